@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was read against the requirements by people who had no part in
+writing it. They worked concrete cases through it and reported the faults they
+could show. The plan was fixed for each of them before the RTL was written.
+A second reading of the plan then found six more cases, entered here as S1 to
+S6. Each row names the testbench run, check or layout run that covers it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Retire read two SRAMs for every tag, so it ran only at the issue rate.
+       One failing row of 64 reads stalled it for 64 cycles, the backlog never
+       cleared and the read rate fell to 8,447 Mb/s.
+     - A difference flag per tag. A clean tag retires in one cycle without an
+       SRAM access, so retire runs at twice the issue rate.
+     - bench run ``test=workload`` (periodic failing rows on one site, figure
+       ``read_mbps`` held at 8,500 or more)
+   * - R2
+     - medium
+     - The address-and-mask word had room for a 4-bit element index only, so
+       at a table depth of 32 a fail in element 20 was reported as element 4.
+     - No element index is stored. The record carries the read's sequence
+       number, counted in order at retire.
+     - bench run ``test=table_depth`` (fail above element 15, checked by
+       sequence number)
+   * - R3
+     - medium
+     - With activates and precharges only in response cycles, 16 banks with 32
+       reads a row needed 32 row commands in 31 response cycles and lost one
+       read slot in 513.
+     - The last access to a row uses auto-precharge, and each bank's activate
+       is issued ahead inside its own window.
+     - bench runs ``test=workload`` and ``test=bank_rows``
+   * - R4
+     - high
+     - Two responses in consecutive cycles left one without an expected-data
+       read slot. Dropping it retired a stale reorder-buffer word, and keeping
+       its bit set hung retire.
+     - A two-entry response queue. A response that finds it full is marked
+       unchecked, never dropped. A read with no response retires as lost.
+     - bench run ``test=protocol``
+   * - R5
+     - high
+     - After a core reset or an abort, late responses of the earlier run met
+       reissued tags and were compared with the new expected data.
+     - A drain after each core reset and abort, during which responses are
+       dropped and a start is refused.
+     - bench run ``test=resets``
+   * - R6
+     - high
+     - The spine carried up to 650 north-south wires against 449 Metal4
+       tracks.
+     - Address generator, scrambler, table prefetch, sequencer, tag flags and
+       retire sit in the north band beside the ``cfg_`` and ``tbl_`` pins.
+     - global-route congestion map of the placed site in its run record, and
+       the band checks of ``scripts/check_floorplan.tcl``
+   * - R7
+     - medium
+     - A register-port reset in mid-transfer cleared the held address and data
+       while the core side sampled them, so a mixed write could reach a
+       running site.
+     - The register side's holding registers are not reset by
+       ``regport_rst_n``.
+     - bench run ``test=reset_min`` (the reset in each cycle of a transfer)
+   * - R8
+     - medium
+     - The top's rails and TopMetal2 both ran east to west, so the strip cells
+       had no via path to the supply.
+     - Vertical Metal4 straps over both strips, stacked up to TopMetal2.
+     - top floorplan run and its grid check, then ``signoff`` grid and ir at
+       the top
+   * - S1
+     - high
+     - An abort or a core reset left rows open, and the next run activated a
+       bank whose row was still open.
+     - The drain sends ``PREA`` once 256 cycles have passed, which is beyond
+       every timer value, and a start is refused until the drain ends.
+     - bench run ``test=resets`` (the formatter model checks the bank state
+       of every activate)
+   * - S2
+     - high
+     - The drain after a core reset used ``MAX_LATENCY``, which the same reset
+       had returned to its reset value, so late responses of the old run met
+       reissued tags.
+     - After a core reset the drain lasts for the largest latency that the
+       register can hold (4,111 cycles in all).
+     - bench run ``test=resets`` (long latency, reads in flight, restart
+       without false fails)
+   * - S3
+     - high
+     - An abort in the middle of a fail record could leave the merger waiting
+       for beats that never came, which stopped all four sites.
+     - A record whose header has been offered completes through its last
+       beat. The site stays busy until it has, so a start is refused.
+     - bench run ``test=resets`` (abort during a record)
+   * - S4
+     - medium
+     - The lost timeout ignored the command and response pipelines, so a tag
+       could be freed and reissued just before its legal response arrived.
+     - Latency is defined from port to port, and a read is lost only after it
+       has been the oldest outstanding read for ``MAX_LATENCY + 16`` cycles.
+     - bench run ``test=protocol`` (a response at exactly ``MAX_LATENCY``)
+   * - S5
+     - medium
+     - The 32-bit sequence number wraps in a long program, so a fail in
+       element 16 could carry the same number as one in element 0.
+     - A wrap marker record in order at each wrap, and ``SEQ_BASE`` to start
+       a run at any number.
+     - bench run ``test=table_depth`` (``SEQ_BASE`` just below the wrap)
+   * - S6
+     - medium
+     - A core reset during a register read cleared the returned data after the
+       acknowledge had been raised, so the host could get zero without
+       ``reg_err``.
+     - The core side's read-data and error registers are not reset. They are
+       loaded before the acknowledge rises and held until the next request.
+     - bench run ``test=reset_min`` (core reset in each cycle of a read)
+
+Budgets that held
+-----------------
+
+The review recomputed these and found them to hold: the SRAM area of a site
+(443,572 um2), the site core at 52% utilization (1.51 mm2), the die at 2.4:1
+(7.21 mm2), the 321 south-edge pins of a site on 1,000 um, the SRAM read path
+(about 6.2 ns of 7.518 ns with derate, uncertainty and setup), the top clock
+trunk (about 1.5 ns of its 2.6 ns share), the site clock tree rooted in the
+spine (within 2.3 ns), the top's share of the IR drop and the SRAM input hold
+time at the slow corner.
+
+Not reached by the review were the reset synchronizer and scan-mode entry
+details, the number of hold buffers, and the utilization of the north strip
+at a table depth of 32.
