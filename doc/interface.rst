@@ -44,8 +44,8 @@ Clocks and resets
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each reset must stay asserted for at least 8 ``regport_clk`` cycles and at
-least 22 ``core_clk`` cycles, which is 160 ns at the nominal clocks. Both
+Each reset must stay asserted for at least 10 ``regport_clk`` cycles and at
+least 27 ``core_clk`` cycles, which is 200 ns at the nominal clocks. Both
 clocks must run while a reset is asserted. The length follows from the
 handshake between the two clocks.
 
@@ -56,14 +56,14 @@ handshake between the two clocks.
   80 ns. The core side then needs 2 ``core_clk`` edges to release its own
   reset synchronizer.
 * A register-port reset can cut a request that the core side has already
-  sampled. The core side completes it within 6 ``core_clk`` cycles (45 ns), and
+  sampled. The core side completes it within 8 ``core_clk`` cycles (60 ns), and
   its acknowledge reaches the register side after 3 more ``regport_clk``
   edges (60 ns). The register side must see that acknowledge before it sends
-  the next request, so the reset must outlast 105 ns plus the 2 cycles of its
-  own synchronizer.
+  the next request, so the reset must outlast 120 ns plus the 2 cycles of its
+  own synchronizer, 160 ns in all.
 
-The round figure of 160 ns covers both with margin. A shorter reset is
-outside this specification.
+The round figure of 200 ns covers both with a margin of 40 ns. A shorter reset
+is outside this specification.
 
 Register port
 -------------
@@ -291,7 +291,7 @@ Table entries
        data, 5 to 7 solid
    * - ``[15:11]``
      - reserved
-     - ignored
+     - not stored, read as 0
    * - ``[31:16]``
      - ``mask``
      - byte mask, bit ``i`` for data bits ``8i+7:8i``. Reads compare and
@@ -533,8 +533,10 @@ A read without such a condition retires without a record. A differing bit in
 a byte that the mask leaves out is not reported.
 
 When the sequence count wraps from 0xFFFFFFFF to 0, the site sends a wrap
-marker record ahead of the record of any read numbered 0, so that you can
-extend the numbers beyond 32 bits.
+marker record when the read numbered 0xFFFFFFFF retires, whether or not any
+read near the wrap fails. It comes after that read's record and ahead of every
+later one, so that you can extend the numbers beyond 32 bits. ``RECORDS``
+counts the marker.
 
 Fail stream
 -----------

@@ -10,7 +10,9 @@ module stx_reset_sync (
     logic stage1;
     logic stage2;
 
-    // Assert at once, release after two edges
+    // Assert at once, release after two edges. Keep the stages, since synthesis would
+    // otherwise merge synchronizers that share an input and a clock.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_in_n) begin
         if (!rst_in_n) begin
             stage1 <= 1'b0;

@@ -1,0 +1,202 @@
+// Site run control and status
+
+module stx_site_control (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        ctl_start,
+    input  logic        ctl_abort,
+    input  logic [11:0] cfg_max_latency,
+
+    // Generator handshake
+    input  logic        gen_done,
+    input  logic        issue_fire,
+    input  logic        issue_read,
+    output logic        phase,
+    output logic        gen_start,
+    output logic        gen_enable,
+    output logic        prea_request,
+
+    // Matcher and retire
+    input  logic        proto_error,
+    input  logic        record_sent,
+    input  logic        retired_unchecked,
+    input  logic        retired_lost,
+    input  logic        site_idle,
+    input  logic        record_busy,
+    output logic        run,
+    output logic        flush,
+    output logic        draining,
+
+    // Status
+    output logic        sts_busy,
+    output logic        sts_done,
+    output logic        sts_draining,
+    output logic        sts_error,
+    output logic [31:0] sts_reads,
+    output logic [31:0] sts_records,
+    output logic [15:0] sts_proto_errors,
+    output logic [15:0] sts_unchecked,
+    output logic [15:0] sts_lost
+);
+
+    // Alternate issue and response cycles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 1'b0;
+        end else begin
+            phase <= ~phase;
+        end
+    end
+
+    // Track the run state, with the drain as the reset state
+    typedef enum logic [1:0] {
+        STATE_DRAIN = 2'b00,
+        STATE_IDLE  = 2'b01,
+        STATE_RUN   = 2'b11
+    } state_t;
+
+    state_t      state;
+    state_t      state_next;
+    logic        start_accept;
+    logic        run_end;
+    logic        drain_end;
+    logic        drain_after_abort;
+    logic [12:0] drain_count;
+    logic [12:0] abort_drain_last;
+
+    assign run      = state == STATE_RUN;
+    assign draining = state == STATE_DRAIN;
+
+    assign start_accept = ctl_start & ~ctl_abort & ~sts_busy;
+    assign flush        = ctl_abort & sts_busy;
+    assign run_end      = run & ~gen_start & gen_done & site_idle;
+    assign drain_end    = draining & (drain_count == (drain_after_abort ? abort_drain_last : 13'd4110));
+
+    always_comb begin
+        state_next = state;
+        if (flush) begin
+            state_next = STATE_DRAIN;
+        end else if (start_accept) begin
+            state_next = STATE_RUN;
+        end else if (run_end || drain_end) begin
+            state_next = STATE_IDLE;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= STATE_DRAIN;
+        end else begin
+            state <= state_next;
+        end
+    end
+
+    // Time the drain
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            abort_drain_last <= 13'd0;
+        end else if (cfg_max_latency < 12'd496) begin
+            abort_drain_last <= 13'd511;
+        end else begin
+            abort_drain_last <= {1'b0, cfg_max_latency} + 13'd15;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_count       <= 13'd0;
+            drain_after_abort <= 1'b0;
+        end else if (flush) begin
+            drain_count       <= 13'd0;
+            drain_after_abort <= 1'b1;
+        end else if (draining) begin
+            drain_count <= drain_count + 13'd1;
+        end
+    end
+
+    assign prea_request = draining & (drain_count == 13'd256);
+
+    // Start the generator
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gen_start <= 1'b0;
+        end else begin
+            gen_start <= start_accept;
+        end
+    end
+
+    assign gen_enable = run & ~gen_start & ~ctl_abort;
+
+    // Keep busy as its inverse, idle, so that the flip-flop resets to 0
+    logic idle_status;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_status <= 1'b0;
+            sts_done    <= 1'b0;
+        end else begin
+            idle_status <= (state_next == STATE_IDLE) & ~record_busy;
+            if (start_accept) begin
+                sts_done <= 1'b0;
+            end else if (run_end && !flush) begin
+                sts_done <= 1'b1;
+            end
+        end
+    end
+
+    assign sts_busy = ~idle_status;
+    assign sts_draining = draining;
+
+    // Count reads and records a cycle late, to keep the issue decision and fail_ready off the counters
+    logic read_counted;
+    logic record_counted;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_counted   <= 1'b0;
+            record_counted <= 1'b0;
+        end else begin
+            read_counted   <= issue_fire & issue_read;
+            record_counted <= record_sent;
+        end
+    end
+
+    // Count events since the start
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sts_reads        <= 32'd0;
+            sts_records      <= 32'd0;
+            sts_proto_errors <= 16'd0;
+            sts_unchecked    <= 16'd0;
+            sts_lost         <= 16'd0;
+            sts_error        <= 1'b0;
+        end else if (start_accept) begin
+            sts_reads        <= 32'd0;
+            sts_records      <= 32'd0;
+            sts_proto_errors <= 16'd0;
+            sts_unchecked    <= 16'd0;
+            sts_lost         <= 16'd0;
+            sts_error        <= 1'b0;
+        end else begin
+            if (read_counted) begin
+                sts_reads <= sts_reads + 32'd1;
+            end
+            if (record_counted) begin
+                sts_records <= sts_records + 32'd1;
+            end
+            if (proto_error && !(&sts_proto_errors)) begin
+                sts_proto_errors <= sts_proto_errors + 16'd1;
+            end
+            if (retired_unchecked && !(&sts_unchecked)) begin
+                sts_unchecked <= sts_unchecked + 16'd1;
+            end
+            if (retired_lost && !(&sts_lost)) begin
+                sts_lost <= sts_lost + 16'd1;
+            end
+            if (proto_error) begin
+                sts_error <= 1'b1;
+            end
+        end
+    end
+
+endmodule
