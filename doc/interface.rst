@@ -45,7 +45,7 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each reset must stay asserted for at least 10 ``regport_clk`` cycles and at
-least 27 ``core_clk`` cycles, which is 200 ns at the nominal clocks. Both
+least 27 ``core_clk`` cycles, which is about 200 ns at the nominal clocks. Both
 clocks must run while a reset is asserted. The length follows from the
 handshake between the two clocks.
 
@@ -121,7 +121,7 @@ An access is refused with ``reg_err`` in these cases.
 * The register is read-only and the access is a write.
 * The access writes a configuration or table register of a site that is busy
   (``SITE_STATUS.busy`` is 1).
-* The access writes ``CONTROL.start`` of a busy site.
+* The access writes ``CONTROL`` of a busy site with start set and abort clear.
 * The access writes ``TABLE_LAST`` with a value of ``TABLE_DEPTH`` or more.
 * The core domain is in reset, as seen by the register side.
 
@@ -665,7 +665,7 @@ Where requests meet
    * - Abort of an idle site
      - Accepted, no effect
    * - Start and abort in one write
-     - Abort only
+     - Abort only, accepted whether the site is busy or idle
    * - Response for a tag that is not outstanding
      - Dropped, ``PROTO_ERRORS`` counts it, ``error`` rises
    * - Two responses for one tag

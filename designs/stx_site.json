@@ -1,0 +1,58 @@
+{
+  "top": "stx_site",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/site/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "alanya_stx_tb",
+    "files": [
+      "rtl/common/*.sv",
+      "rtl/top/*.sv",
+      "tb/stx_site_model.sv",
+      "tb/stx_formatter_model.sv",
+      "tb/stx_merger_model.sv",
+      "tb/alanya_stx_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_site0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/stx_site_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/stx_site/config.mk",
+    "sdc": [
+      "constraints/stx_site.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,347 @@
+Verification
+============
+
+The top testbench ``alanya_stx_tb`` checks ``alanya_stx`` at its ports
+against the Alanya-STX interface. It was written from that specification and
+the design review, without the RTL. It drives the register port as a host,
+answers each site's command port with a model of the pin formatter and the
+memory device, and takes the fail stream as the receiver. A reference model of
+the site predicts every read and write command and every fail record, and a
+checker of the fail merger follows the records of the four sites.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/alanya_stx_tb.sv``
+     - Clocks, resets, register host, ``fail_ready`` driver, the runs
+   * - ``tb/stx_site_model.sv``
+     - Package with the register map, the expansion of a table into commands,
+       the data generator and scrambler, and the record check of a run
+   * - ``tb/stx_formatter_model.sv``
+     - Formatter and device of one site, instantiated four times
+   * - ``tb/stx_merger_model.sv``
+     - Checker of the fail stream and of the round-robin merger
+   * - ``tb/run_bench.sh``
+     - Builds the testbench with Verilator and runs every run
+   * - ``tb/cells/sg13g2_slgcp_1.v``
+     - Model of the clock gate cell for own simulations
+
+Run every run, or some of them, from the project's root:
+
+.. code-block:: sh
+
+   tb/run_bench.sh
+   tb/run_bench.sh march resets
+
+The script uses the SRAM models of the PDK with ``FUNCTIONAL`` defined and
+builds in ``build/bench/verilator``, with 3 compile threads unless
+``BENCH_THREADS`` says otherwise. Each run is started as
+``+test=NAME +period_ns=7.518`` and passes when its last line, before
+Verilator's own closing report, is ``BENCH PASS``. The first failed check
+prints ``BENCH FAIL`` with the time, site and cycle, raises ``$error`` and
+ends the run. A watchdog ends any run after 3 ms of simulated time.
+
+Checks in every run
+-------------------
+
+Command port
+~~~~~~~~~~~~
+
+The formatter model samples each site's command port at every rising edge of
+``core_clk`` from the first core reset on. It checks these rules.
+
+* Every field is 0 while ``cmd_valid`` is 0, and codes 0 and 6 are never
+  sent.
+* ``ACT`` goes only to a closed bank, at least ``T_RDPRE`` after an ``RDA``
+  and ``T_WRPRE`` after a ``WRA`` to that bank, and ``T_RP`` after ``PREA``.
+  Its column bits, data, mask and tag are 0.
+* ``RD``, ``RDA``, ``WR`` and ``WRA`` go only to an open bank with the same
+  row, at least ``T_RCD`` after its ``ACT``. A read has ``cmd_data`` 0 and a
+  write ``cmd_tag`` 0.
+* ``PREA`` comes at least 256 cycles after the previous command, only during a
+  drain, and with all other fields 0.
+* Reads and writes use one phase and ``ACT`` and ``PREA`` the other, from the
+  core reset on.
+
+Each read and write is compared in order with the reference model (code,
+bank, physical address, mask, and write data). The n-th read of a run carries
+tag n modulo 256, and a tag is never issued again while the read that held it
+is still unanswered. ``ACT`` and ``PREA`` are free within the rules above. The
+device keeps a memory per bank and address, writes only the bytes that the
+mask selects, and reads a location never written as a fixed pattern, or in the
+workload as the expected data.
+
+Responses
+~~~~~~~~~
+
+The formatter answers each read once, at a latency between 4 and
+``MAX_LATENCY`` drawn for the run (random, fixed, or only the two extremes),
+in any order and never in two consecutive cycles. Responses follow a grid of
+one parity, chosen at random for each site, and are scheduled earliest
+deadline first, so no read misses its deadline. The data is the device's word
+with the bits flipped that the run injects. The run can also hold a read back
+forever, or take over the response port with a script that sends responses
+in consecutive cycles and responses for tags that are not outstanding. While
+``rsp_valid`` is 0 the tag and data carry random values.
+
+Fail records
+~~~~~~~~~~~~
+
+The merger checker holds every beat that is not taken and flags any change
+of ``fail_valid``, ``fail_data`` or ``fail_last`` before it moves. It checks
+that ``fail_last`` marks exactly the third beat. A record goes to the site
+named in its header and must be the next record that the site owes, with its
+sequence number, physical address, bank, flags and bitmap. A read owes a
+record when a bit that its mask selects differs, when it was held back (lost),
+or when its response came in a burst (unchecked, see below). The wrap marker
+is owed before the first read numbered 0. At the end of each run no record may
+be missing, and ``READS``, ``RECORDS``, ``PROTO_ERRORS``, ``UNCHECKED``,
+``LOST`` and ``SITE_STATUS`` must match the model.
+
+When a record is first offered, the checker looks at the sites between the
+previous record's site and this one in round-robin order. If one of them had
+a record surely waiting when the previous record was first offered, the
+rotation was broken.
+
+Register port
+~~~~~~~~~~~~~
+
+The host drives a request for one cycle and random values on ``reg_we``,
+``reg_addr`` and ``reg_wdata`` between requests. The monitor checks that
+``reg_ack`` is one cycle long, comes only for a pending request and within 20
+``regport_clk`` cycles, and that ``reg_err`` and ``reg_rdata`` are 0 outside
+``reg_ack``. ``reg_rdata`` must be 0 on writes and on refused accesses.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``+test=workload``
+     - All sites read 16 banks, 32 columns and 12 rows bank-interleaved
+       (6,144 reads each) with random latency up to a ``MAX_LATENCY`` of 48.
+       Site 1 fails columns 0 to 7 of every row, 1,536 records. Prints
+       ``FIGURE read_mbps`` as the lowest site's rate over 8,192 cycles from its
+       read 1,024, and fails below 8,500.
+     - R1, R3, the throughput target, solid data (kinds 0, 5, 6 and 7)
+   * - ``+test=march``
+     - March C- on each site with its own geometry, order, data kind (address,
+       checkerboard, row and column stripe), scrambler key and a map that
+       keeps row and column bits apart (one with sources of 24 or more). Byte
+       masks on one element of three sites, fails injected in 12% of the
+       reads, some only in bytes that the mask leaves out. ``fail_ready``
+       drops in stretches of up to 300 cycles.
+     - Address scrambler, Data, Matching and retire, round-robin merge
+   * - ``+test=backpressure``
+     - 25% of the reads fail on every site. ``fail_ready`` is held low for
+       2,000 cycles from the start, toggled at random, held low for 1,200
+       cycles, then held low in stretches. At the end of each stall every site
+       must have stopped issuing for 400 cycles, and no site may run more than
+       256 reads beyond its seventh unsent record.
+     - ``fail_ready`` held low, Tags
+   * - ``+test=registers``
+     - Reset values of every register, read during the power-on drain. Writes
+       refused during a drain, to a busy site's configuration and table, to
+       read-only registers, to unmapped addresses, ``TABLE_LAST`` at
+       ``TABLE_DEPTH`` or more, table addresses at ``TABLE_DEPTH``. Ones and
+       random values written and read back. Start of a busy site, abort,
+       drain timing, start and abort in one write to an idle site, abort of an
+       idle site, counters after a run with a lost read, a start that clears
+       counters and ``done``, ``error`` after a stray response, and a request
+       while one is pending.
+     - Register map, Where requests meet
+   * - ``+test=protocol``
+     - Site 0 gets two responses in consecutive cycles (both compared). Site
+       1 gets eight in consecutive cycles, the first three must be compared
+       and at least one must be unchecked. Site 2 gets a response for tag 200
+       and a second response for read 1 (``PROTO_ERRORS`` 2). Site 3 never
+       gets read 3 (a lost record), then a late response for it. Then all
+       sites run with every response at exactly 64 cycles (``MAX_LATENCY``)
+       or exactly 4.
+     - R4, Matching and retire
+   * - ``+test=resets``
+     - A register-port reset during a write in mid-traffic, with a read in its
+       first cycle after. An abort of site 2 while one of its records is half
+       out, with reads outstanding at latencies of 450 and 600, late responses
+       during the drain, starts until the first accepted one, and a stray
+       response after the restart. A core reset with ``MAX_LATENCY`` 3000 and
+       reads in flight, a response and a read in the first cycle after it, and
+       a start at the end of its drain. Both resets together in mid-traffic.
+       Each case ends with runs on every site.
+     - R5, Drain, Starting and stopping a run, Where requests meet
+   * - ``+test=reset_min``
+     - Resets at their minimum length at random phases in random traffic. A
+       register-port reset in each of the first 12 cycles of a write (the
+       write takes effect or not, nothing else changes), a core reset alone
+       and both together with an access in the first cycle after, and a core
+       reset in each of the first 12 cycles of a read (true data or
+       ``reg_err``).
+     - R7, Minimum reset lengths
+   * - ``+test=table_depth``
+     - Every table entry up to ``TABLE_DEPTH`` on all sites, entries without
+       operations, op code 3, reads and writes in one entry, random reserved
+       bits. Fails in the last element (and in element 21 at a depth above
+       20), and around the wrap of ``SEQ_BASE`` values near 0xFFFFFFFF.
+     - R2, Table entries, the wrap marker
+   * - ``+test=bank_rows``
+     - Row changes with 4 banks, one bank ascending and descending in order 1,
+       and 16 banks with two columns in descending order 0. The one-bank read
+       entries must take the cycle count of the earliest legal schedule, with
+       at most 2 cycles more per row. The 16-bank entries must keep a read or
+       write in every issue cycle.
+     - R3, Device timing
+
+The set also repeats ``march``, ``backpressure`` and ``reset_min`` with
+``+seed=2``, so that their random latencies, fails, programs and reset
+phases differ. Name such a run ``march@2`` when you give it to
+``tb/run_bench.sh``.
+
+Readings of the interface
+-------------------------
+
+Where the Alanya-STX interface leaves a choice, the testbench takes the
+reading below.
+
+* A reset lasts at least 8 ``regport_clk`` cycles and 22 ``core_clk``
+  cycles, which is 165.4 ns at the nominal clocks, and not the 160 ns stated
+  with them. The minimum resets last the longer of the two.
+* The wrap marker is sent at every wrap of the sequence count, whether or not
+  the read numbered 0 fails. It comes after the records of reads numbered up
+  to 0xFFFFFFFF and before those numbered from 0. ``RECORDS`` counts it, and
+  ``UNCHECKED`` and ``LOST`` do not. A run that starts at ``SEQ_BASE`` 0 sends
+  none.
+* Issue and response cycles alternate without a break from the core reset on,
+  across runs, aborts and drains.
+* A response for a tag that is not outstanding can take a place in the
+  response queue. From the fourth response of a burst in consecutive cycles,
+  and for 8 cycles after a burst of three or more, a read may retire checked
+  or unchecked. Comparison slots come once in two cycles, so a burst of eight
+  leaves at least one read unchecked.
+* After an abort, at most two records of the aborted run may still come (the
+  one that was under way and one whose header was offered at the site's port),
+  and the one under way must complete.
+* A site's next record counts as waiting at the merger 24 cycles after its
+  previous record left the top and its read and all earlier reads were
+  answered, plus 2 cycles for each read in between. The interface does not
+  give this latency.
+* The ``PREA`` of a drain comes within 256 and 272 cycles of the release of
+  ``core_rst_n``, or of the access that aborted the site.
+* A one-bank row change may take one issue or response slot (2 cycles) more
+  than its timers.
+* The refusal of ``TABLE_LAST`` compares the 5-bit field. The testbench
+  writes only values that fit the field, and does not read back the reserved
+  bits of table entries.
+* Start and abort in one write is tested only on an idle site, where it is
+  accepted and has no effect. On a busy site the interface allows both a
+  refusal and an abort.
+* The first cycle after a reset ends is the first rising edge of the clock of
+  that side after the release at the port.
+
+Results
+-------
+
+The figures below come from ``tb/run_bench.sh`` on the RTL as it stood when
+this page was last updated, with Verilator 5.046. The last three runs repeat
+a run with ``+seed=2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+     - Fail records
+     - Wall time (s)
+   * - ``+test=workload``
+     - pass, ``FIGURE read_mbps 8512``
+     - 17,913
+     - 1,536
+     - 0.6
+   * - ``+test=march``
+     - pass
+     - 8,530
+     - 246
+     - 0.1
+   * - ``+test=backpressure``
+     - pass
+     - 15,987
+     - 490
+     - 0.2
+   * - ``+test=registers``
+     - pass
+     - 16,381
+     - 33
+     - 0.2
+   * - ``+test=protocol``
+     - pass
+     - 7,716
+     - 47
+     - 0.1
+   * - ``+test=resets``
+     - pass
+     - 28,309
+     - 212
+     - 0.4
+   * - ``+test=reset_min``
+     - pass
+     - 13,401
+     - 42
+     - 0.2
+   * - ``+test=table_depth``
+     - pass
+     - 8,288
+     - 20
+     - 0.1
+   * - ``+test=bank_rows``
+     - pass
+     - 6,349
+     - 30
+     - 0.1
+   * - ``+test=march +seed=2``
+     - pass
+     - 8,597
+     - 253
+     - 0.2
+   * - ``+test=backpressure +seed=2``
+     - pass
+     - 16,463
+     - 489
+     - 0.2
+   * - ``+test=reset_min +seed=2``
+     - pass
+     - 13,553
+     - 47
+     - 0.2
+
+The twelve runs took 2.5 s together after a build of about 295 s, at
+``TABLE_DEPTH`` 16. In the workload each site issued 4,096 reads in its
+window of 8,192 cycles, one read every 15.036 ns or 8,512.9 Mb/s, the most
+that alternating issue and response cycles allow. The one-bank read entries
+of ``bank_rows`` took 117 and 115 cycles, exactly the model's count. In
+``reset_min`` 11 of the 12 cut writes took effect, and a core reset during a
+read gave the true data 8 times and ``reg_err`` 4 times.
+
+Not checked
+-----------
+
+The testbench does not check the scan ports, ``test_mode`` or ``scan_en``,
+which are held at 0. It does not check the saturation of the 16-bit counters,
+``fail_data`` while ``fail_valid`` is 0, or a reset shorter than the minimum.
+The tag-to-outstanding-bit limit and the retire of clean tags within 2 cycles
+are assertions of the RTL, not of the testbench.
+
+The end of a drain is seen through register reads, which come about every 25
+``core_clk`` cycles, so a drain that is a few cycles too short or too long
+goes unnoticed. The round-robin check can judge only decisions in which
+another site surely had a record waiting. Most of these come after the long
+stalls of ``backpressure`` (13 of 489 decisions at the default seed), while a
+sustained rotation of four sites is too fast for the margin above.
