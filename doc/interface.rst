@@ -627,7 +627,7 @@ Starting and stopping a run
 3. The run ends when every entry has been issued, every read has retired and
    every record has left the site. ``busy`` falls and ``done`` rises.
 
-An abort stops issue at once and discards the reads that have not retired,
+An abort stops issue within two cycles of reaching the site and discards the reads that have not retired,
 without records, except that a record whose header has already been offered
 on the site's fail port completes through its last beat. The site then
 drains. Starting again is refused until the drain has ended.

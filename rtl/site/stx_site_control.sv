@@ -48,6 +48,20 @@ module stx_site_control (
         end
     end
 
+    // Register the control pulses at the port, since they come from the top's register bank
+    logic start_pulse;
+    logic abort_pulse;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_pulse <= 1'b0;
+            abort_pulse <= 1'b0;
+        end else begin
+            start_pulse <= ctl_start;
+            abort_pulse <= ctl_abort;
+        end
+    end
+
     // Track the run state, with the drain as the reset state
     typedef enum logic [1:0] {
         STATE_DRAIN = 2'b00,
@@ -67,8 +81,8 @@ module stx_site_control (
     assign run      = state == STATE_RUN;
     assign draining = state == STATE_DRAIN;
 
-    assign start_accept = ctl_start & ~ctl_abort & ~sts_busy;
-    assign flush        = ctl_abort & sts_busy;
+    assign start_accept = start_pulse & ~abort_pulse & ~sts_busy;
+    assign flush        = abort_pulse & sts_busy;
     assign run_end      = run & ~gen_start & gen_done & site_idle;
     assign drain_end    = draining & (drain_count == (drain_after_abort ? abort_drain_last : 13'd4110));
 
@@ -125,7 +139,7 @@ module stx_site_control (
         end
     end
 
-    assign gen_enable = run & ~gen_start & ~ctl_abort;
+    assign gen_enable = run & ~gen_start & ~abort_pulse;
 
     // Keep busy as its inverse, idle, so that the flip-flop resets to 0
     logic idle_status;
@@ -147,17 +161,21 @@ module stx_site_control (
     assign sts_busy = ~idle_status;
     assign sts_draining = draining;
 
-    // Count reads and records a cycle late, to keep the issue decision and fail_ready off the counters
+    // Count reads, records and protocol errors a cycle late, to keep the issue decision, fail_ready and the tag check off the counters.
+    // A protocol error in the cycle of a start is dropped, as the start clears the counters.
     logic read_counted;
     logic record_counted;
+    logic proto_counted;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_counted   <= 1'b0;
             record_counted <= 1'b0;
+            proto_counted  <= 1'b0;
         end else begin
             read_counted   <= issue_fire & issue_read;
             record_counted <= record_sent;
+            proto_counted  <= proto_error & ~start_accept;
         end
     end
 
@@ -184,7 +202,7 @@ module stx_site_control (
             if (record_counted) begin
                 sts_records <= sts_records + 32'd1;
             end
-            if (proto_error && !(&sts_proto_errors)) begin
+            if (proto_counted && !(&sts_proto_errors)) begin
                 sts_proto_errors <= sts_proto_errors + 16'd1;
             end
             if (retired_unchecked && !(&sts_unchecked)) begin
@@ -193,7 +211,7 @@ module stx_site_control (
             if (retired_lost && !(&sts_lost)) begin
                 sts_lost <= sts_lost + 16'd1;
             end
-            if (proto_error) begin
+            if (proto_counted) begin
                 sts_error <= 1'b1;
             end
         end
