@@ -1,0 +1,263 @@
+Alanya-STX constraints
+======================
+
+The timing constraints of Alanya-STX are written for each level and mode. The
+site partition ``stx_site`` has its own constraints, whose port budgets follow
+from the top's, and the top ``alanya_stx`` carries the specification's budgets
+at the block's ports. Each level has a functional mode ``func`` and a scan
+shift mode ``shift``, and a third file that the flow reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Level
+     - Used by
+   * - ``constraints/stx_site.flow.sdc``
+     - site
+     - the flow; ``scan_en`` and ``test_mode`` are left free
+   * - ``constraints/stx_site.func.sdc``
+     - site
+     - sign-off, mode ``func``
+   * - ``constraints/stx_site.shift.sdc``
+     - site
+     - sign-off, mode ``shift``
+   * - ``constraints/alanya_stx.flow.sdc``
+     - top
+     - the flow; ``scan_en`` and ``test_mode`` are left free
+   * - ``constraints/alanya_stx.func.sdc``
+     - top
+     - sign-off, mode ``func``
+   * - ``constraints/alanya_stx.shift.sdc``
+     - top
+     - sign-off, mode ``shift``
+
+The functional file of each level holds ``scan_en`` and ``test_mode`` at 0 by
+case analysis and then reads the flow's file, so the two cannot drift apart.
+The flow times the shift paths as ordinary paths of the functional clock, which
+is how it repairs their hold. Sign-off then holds the test controls at each
+mode's values.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - both
+     - 7.518 ns (133 MHz)
+     - 50 ns (20 MHz)
+   * - ``regport_clk``
+     - top
+     - 20 ns (50 MHz)
+     - 50 ns (20 MHz)
+
+Every clock has an uncertainty of 225 ps for setup and 50 ps for hold. Cell
+and net delays are derated by 5% early and late. Every input is driven by
+``sg13g2_buf_2``, the clock ports included, and every output drives 20 fF.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the level's registers,
+through ``at_mean_arrival`` of the sign-off's ``sdc.tcl``. Before the clock
+tree exists this is the ideal clock edge. Once the tree is built, the flow sets
+``clock_tree_built`` and reads the constraints again, and the delays then refer
+to the register nearest the mean arrival. Every minimum delay is 0 ns, so each
+port keeps its hold check.
+
+Top level
+~~~~~~~~~
+
+These are the specification's budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``site0_cmd_*`` to ``site3_cmd_*``
+     - ``core_clk``
+     -
+     - 2.8 ns
+   * - ``site0_rsp_*`` to ``site3_rsp_*``
+     - ``core_clk``
+     - 3.0 ns
+     -
+   * - ``fail_valid``, ``fail_data``, ``fail_last``, ``fail_ready``
+     - ``core_clk``
+     - 3.8 ns
+     - 3.8 ns
+   * - ``reg_*``
+     - ``regport_clk``
+     - 9.0 ns
+     - 9.0 ns
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``core_clk``
+     - 3.8 ns
+     - 3.8 ns
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``regport_clk``
+     - 9.0 ns
+     - 9.0 ns
+   * - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 1.0 ns (flow only)
+     -
+
+Site partition
+~~~~~~~~~~~~~~
+
+The site's budgets are the time that the top takes outside the partition's
+pins. The command and response ports reach the top's ports through one port
+buffer in the 15.12 um strip south of the partition, with no register between.
+So the site's budget is the top's budget plus an allowance of 0.5 ns. It covers
+the port buffer and its short wires at the slow corner (about 0.3 ns) and the
+difference between the mean clock arrival at the top's registers and at the
+site's (0.2 ns, within the trunk's skew share).
+
+The ports on the north edge run between a site register and a register of the
+top in the north strip directly above. For these the period is shared evenly.
+The outside share of 3.8 ns leaves the site 7.518 - 3.8 - 0.225 = 3.49 ns for
+its clock-to-output or its input logic and setup. The table port is the
+exception. The top selects one of up to 32 table words with ``tbl_index``
+before its answer register, so it takes 4.5 ns, and ``tbl_index`` leaves the
+site from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside share
+     - Derivation
+   * - ``cmd_*``
+     - out
+     - 3.3 ns
+     - 2.8 ns at the top's ports, plus 0.5 ns
+   * - ``rsp_*``
+     - in
+     - 3.5 ns
+     - 3.0 ns at the top's ports, plus 0.5 ns
+   * - ``fail_valid``, ``fail_data``, ``fail_last``
+     - out
+     - 3.8 ns
+     - even share with the merger's skid register
+   * - ``fail_ready``
+     - in
+     - 3.8 ns
+     - even share
+   * - ``cfg_*``, ``ctl_start``, ``ctl_abort``, ``tbl_entry``
+     - in
+     - 3.8 ns
+     - even share with the register bank
+   * - ``tbl_index``
+     - out
+     - 4.5 ns
+     - the top's table selection
+   * - ``sts_*``
+     - out
+     - 3.8 ns
+     - even share
+   * - ``core_rst_n``
+     - in
+     - 3.8 ns
+     - from the top's reset synchronizer, timed for recovery and removal
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3.8 ns
+     - even share
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1.0 ns (flow only)
+     - see Modes
+
+The ``cfg_`` inputs do not change while a site runs, since the register bank
+refuses such writes. They still get an ordinary budget and no false path, so a
+write between two runs settles within one cycle and the timer checks every path
+from them.
+
+In shift mode every port of both levels gets 10 ns each way, a fifth of the
+shift period.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 0
+     - 0
+   * - ``shift``
+     - 1
+     - 1
+
+In shift mode ``scan_en`` opens every clock gate and selects the scan inputs,
+and ``test_mode`` hands the reset ports to the flip-flops directly. The tester
+holds both resets inactive while the chains shift. In the flow's files the two
+test controls change only between shift and capture, with idle cycles around
+them, so they are given a short budget of 1.0 ns. That budget makes the flow
+build their trees and repair hold on the shift paths, and sign-off does not
+use it.
+
+Exceptions
+----------
+
+Only the top has exceptions. Each stands in its file with its reason above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - ``func``
+     - ``shift``
+     - Reason
+   * - ``core_rst_n``
+     - its synchronizer
+     - max 7.518 ns, no hold
+     - max 50 ns, no hold
+     - asserted asynchronously, released through two stages
+   * - ``regport_rst_n``
+     - its synchronizer
+     - max 20 ns, no hold
+     - max 50 ns, no hold
+     - asserted asynchronously, released through two stages
+   * - ``regport_clk``
+     - ``core_clk``
+     - max 7.518 ns, no hold
+     - max 50 ns, no hold
+     - request through a two-stage synchronizer, address and data held
+   * - ``core_clk``
+     - ``regport_clk``
+     - max 7.518 ns, no hold
+     - max 50 ns, no hold
+     - acknowledge through a two-stage synchronizer, read data held
+
+Every bound uses ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``. One core period is less than the two synchronizer
+edges that the receiving side waits, in either direction, so the held fields
+have settled before they are used. There is no clock group and no full false
+path.
+
+SRAM output limit
+-----------------
+
+The kit's Liberty files of both SRAMs give the output pins a
+``max_capacitance`` of 6.4e-14, farads written in a file whose unit is the
+picofarad. The timer reads it as zero, and ``repair_design`` stops on it
+(RSZ-0169). The flow therefore reads run-time copies under ``build/`` in which
+the limit is 0.064 pF, the largest load of the pins' own delay tables. The
+site's constraints hold ``u_*/u_sram/A_DOUT[*]`` to the same 0.064 pF, and the
+sign-off configuration lists these pins as macro pins with that reason.

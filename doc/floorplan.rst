@@ -1,0 +1,312 @@
+Alanya-STX floorplan
+====================
+
+Alanya-STX is built in two levels. The site partition ``stx_site`` is placed
+once and used four times as ``u_site0`` to ``u_site3``, in a row along the
+south edge of the top ``alanya_stx``. Its SRAMs set its shape. Each SRAM blocks
+Metal1 to Metal4 and has all its signal pins on Metal2 along one long edge, so
+every pin edge faces the logic that uses it, and north-south traffic runs in a
+spine east of the SRAM column. The flow writes every part of the floorplan
+with its own scripts under ``flow/scripts``, which find the instances, pins and
+cell masters by query. This document gives the sizes and how they were
+derived, the clock plan, the power grid and the manufacturability rules as the
+flow builds them.
+
+Site partition
+--------------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 963.36 um x 1,527.12 um (101 steps of 15.12 um tall)
+   * - Core
+     - 948.00 um x 1,512.00 um at (7.68, 7.56), 400 rows
+   * - SRAM column
+     - 784.48 um wide, flush with the west core edge
+   * - Spine
+     - 163.52 um wide, east of the SRAM column, 340 Metal2 and 340 Metal4 tracks
+   * - Routing layers
+     - Metal2 to Metal5
+   * - Starting utilization
+     - 51%
+
+The core follows from the first synthesis of the site. With the buffers of
+the synthesis script removed and the tie cells added, the floorplan holds
+731,516 um2, of which the five SRAMs take 443,572 um2. At 52% this asks for
+1,406,762 um2, which is 930.4 um across at a height of 1,512 um. The spine then
+sets the width. The busiest crossing of the spine carries about 340 nets (the
+command fields, write and response data, tags and SRAM controls). To use no
+more than half of its upright tracks on Metal2 and Metal4, the spine needs 340
+tracks of 0.48 um on each, 163.2 um. The core is therefore 948.0 um wide
+(1,975 sites), and the starting utilization is 51%. The placed netlist stays
+below the count: at most 308 nets cross the mid-line of an SRAM with only the
+spine beside it, 45% of its tracks.
+
+Bands
+~~~~~
+
+The SRAMs stand in five rows, south to north. Each lower edge lies on a
+multiple of 1.68 um, so the SRAM grid's straps miss the reserved Metal5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band or SRAM
+     - y (um)
+     - Orientation
+     - Contents
+   * - south band
+     - 7.56 to 136.08
+     -
+     - command and response port registers, response queue
+   * - ``u_exp_lo/u_sram``
+     - 136.08
+     - MX, pins up
+     -
+   * - low lane band
+     - 254.86 to 351.12
+     -
+     - data generator, XOR and reorder-buffer read register, bits 63:0
+   * - ``u_rob_lo/u_sram``
+     - 351.12
+     - R0, pins down
+     -
+   * - ``u_exp_hi/u_sram``
+     - 472.08
+     - MX, pins up
+     - back to back with ``u_rob_lo``
+   * - high lane band
+     - 590.86 to 687.12
+     -
+     - the same for bits 127:64
+   * - ``u_rob_hi/u_sram``
+     - 687.12
+     - R0, pins down
+     -
+   * - ``u_addr_mask/u_sram``
+     - 808.08
+     - MX, pins up
+     - back to back with ``u_rob_hi``
+   * - north band
+     - 926.86 to 1,519.56
+     -
+     - address generator, sequencer, tag flags, retire, fail record path
+
+The band contents are not fenced. The placer puts them there because of the
+pins and the SRAM pin edges, and the floorplan check holds at least 70% of the
+cells of ``u_addr_gen``, ``u_sequencer``, ``u_tag_alloc``, ``u_retire`` and
+``u_control`` north of ``u_addr_mask``. In the placed site the shares are
+100%, 94%, 100%, 74% and 100%.
+
+Each SRAM has a hard placement blockage over itself, 10 um beyond its pin edge
+for the tie cells and pin escapes, and 2 um beyond its other edges except the
+west one, which lies on the core edge.
+
+Pins
+~~~~
+
+All pins are on Metal2, centred on its tracks, and placed by
+``site_pins.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+   * - south
+     - ``rsp_data[i]``, ``rsp_data[i+64]``, ``cmd_data[i]``, ``cmd_data[i+64]``
+     - in the column of SRAM bit i, over the SRAM column
+   * - south
+     - ``cmd_mask``
+     - in the middle column of each byte
+   * - south
+     - ``cmd_valid``, ``cmd_op``, ``cmd_bank``, ``cmd_addr``, ``cmd_tag``,
+       ``rsp_valid``, ``rsp_tag``
+     - under the spine
+   * - north
+     - ``sts_``, ``cfg_``, ``tbl_``, ``ctl_``, ``fail_``
+     - spread over the SRAM column, west to east in that order
+   * - north
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - over the west half of the spine
+   * - north
+     - ``core_clk``
+     - over the middle of the spine
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 4,173.12 um x 1,738.80 um, 2.4:1
+   * - Core
+     - (3.84, 3.78) to (4,169.28, 1,735.02)
+   * - Partitions
+     - x = 105.84, 1,103.76, 2,101.68 and 3,099.60 um, y = 15.12 um, R0
+   * - Channels
+     - 34.56 um
+   * - South strip
+     - 15.12 um, the port buffers
+   * - North strip
+     - 196.56 um, the top's logic
+   * - Routing layers
+     - Metal2 to TopMetal1
+
+The partitions sit on the 15.12 um grid in both directions, which is 4 rows
+and 9 groups of four Metal5 tracks, so their reserved tracks line up with the
+top's. ``top_partitions.tcl`` takes the smallest pitch on the grid that leaves
+a channel of at least 20 um, 997.92 um (66 steps), and centres the row on the
+die. The die width is then 3 x 997.92 + 963.36 + 2 x 105.84 = 4,173.12 um
+(with an east margin of 110.16 um), and the height at 2.4:1 is 1,738.80 um.
+Below the partitions lies a strip of 15.12 um, and above them 196.56 um for the
+register bank, the register port, the fail merger and the clock trunk.
+
+One hard placement blockage covers the row of partitions, its channels and its
+two ends, and one row above it, so the channels stay plain. The top's cells go
+in the north strip and its port buffers in the south strip.
+
+The first synthesis of the top has 17,802 cells and 323,558 um2 at a table
+depth of 16. That is 40% of the north strip, leaving room for scan, the clock
+tree and repair, and for a depth of 32.
+
+Each command and response port of site k lies on the south edge right under
+the matching pin of ``u_sitek``. ``core_clk`` is at the north-west corner,
+then the other clocks, the resets, the test ports and the register port
+spread over the west half of the north edge. The fail stream sits at the north
+centre.
+
+Clock plan
+----------
+
+``core_clk`` enters at the north-west corner. Its trunk runs on Metal5 to the
+middle of the north strip and branches as an H-tree to the clock pin of each
+site above its spine, so the four sites see trunks of equal length, about 3.8
+mm. Inside a site the trunk runs on Metal4 down the spine to its mid-height
+before the tree fans out. The budget is 2.6 ns from the die's pin to the site
+pin and 2.3 ns from there to the registers and SRAM clocks, within the limit of
+5.1 ns. ``regport_clk`` clocks only the register side of the register port in
+the north-west.
+
+The flow so far ends at placement with ideal clocks. The trunks and the tree
+are not built yet, and neither are the clock layer rules that go with them.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps
+   * - site
+     - Metal1
+     - rails on every row, 0.44 um
+   * - site
+     - Metal5
+     - 1.0 um, 0.68 um apart, 20.16 um pitch, over the SRAMs only
+   * - site
+     - TopMetal1
+     - 2.2 um, 2.0 um apart, 75.6 um pitch; the partition's supply pins
+   * - top
+     - Metal1
+     - rails on every row of the strips
+   * - top
+     - Metal4
+     - 1.8 um, 1.8 um apart, 45.36 um pitch, over both strips
+   * - top
+     - TopMetal2
+     - 4.0 um, 4.0 um apart, 45.36 um pitch, over the whole die to its west
+       and east edges
+
+In the site the rails join TopMetal1 through stacked vias. The SRAMs' supply
+pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stand upright on Metal4, so a grid of
+its own crosses each SRAM with Metal5 straps and joins them to TopMetal1. The
+Metal5 straps run only over the SRAMs, because a strap of the other net over a
+rail would cut that rail's via stack. Each strap covers the three free tracks
+between two reserved ones.
+
+At the top the rails run east to west like TopMetal2, so upright Metal4 straps
+over both strips join them, stacked up to TopMetal2. A macro grid joins
+TopMetal2 to each partition's TopMetal1 pins. The chip feeds the block at the
+ends of its TopMetal2 straps. The static IR drop is shared as 1.0% to the top
+and 2.0% to the site. It has not been measured yet.
+
+Manufacturability rules
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - As built
+   * - Every fourth Metal5 track, from the die origin at 0.42 um pitch, free of
+       signal shapes
+     - ``tracks.tcl`` gives Metal5 three track patterns of pitch 1.68 um at
+       0.42, 0.84 and 1.26 um, so no router puts a wire on a reserved track.
+       The site's Metal5 straps lie between reserved tracks
+   * - One site of padding on each side of every cell with five or more
+       signal pins
+     - ``padding.tcl`` finds these masters by their signal pins (19 of the
+       kit's cells, every flip-flop among them) and pads them before every
+       legalization
+   * - Clock trunks on Metal5 or TopMetal1 at the top and Metal4 or Metal5 in a
+       partition
+     - not built yet
+
+The grid's own via stacks from Metal1 to TopMetal1 land on Metal5 in every
+fourth row on a reserved track. They are supply shapes, not signal shapes.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the flow's
+settings to the targets above. It prints each check and exits non-zero on any
+failure, or when a file or setting is missing. A database from global
+placement is first legalized with the flow's own padding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+   * - utilization
+     - cells and macros over the core, at most 70% in the site and 60% at the
+       top
+   * - macros
+     - fixed, in the core, on the grid; the SRAMs flush west in band order and
+       orientation; the partitions R0 on the 15.12 um grid with channels of
+       at most 40 um
+   * - bands-and-spine
+     - the north-band units and the spine's nets at half its tracks (site)
+   * - keep-outs
+     - a hard blockage around every macro, and no cell in one
+   * - pin-sides
+     - command and response ports south, the others north; the clock over the
+       spine or at the north-west corner; the register port west and the fail
+       stream centre
+   * - scan
+     - every flip-flop a scan flip-flop on exactly one chain from its
+       ``scan_in`` to its ``scan_out``, with ``scan_en`` on its enable
+   * - routing-layers
+     - ``MAX_ROUTING_LAYER`` Metal5 in the site and TopMetal1 at the top, and no
+       signal wire above it
+   * - reserved-tracks
+     - no Metal5 track and no signal shape on a reserved track
+   * - padding
+     - the hooks in place, and a free site beside every padded cell
+
+Run it with ``make check-floorplan``. ``make check-floorplan-fails`` builds a
+copy of the placed site with four known faults (``tests/cases/bad_floorplan.tcl``)
+and passes only if the check refuses it.

@@ -1,0 +1,106 @@
+# Flow targets of both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/orfs
+FLOW_CORES ?= 8
+SITE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/stx_site/base
+TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/alanya_stx/base
+
+SRAM_VIEWS = $(FLOW_WORK)/views
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+ORFS_SITE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/stx_site/config.mk SRAM_VIEWS=$(SRAM_VIEWS) \
+	$(if $(SITE_RTL),SITE_RTL="$(SITE_RTL)")
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alanya_stx/config.mk SITE_VIEWS=$(FLOW_WORK)/views/stx_site \
+	SITE_GDS=$(SITE_RESULTS)/6_final.gds $(if $(TOP_RTL),TOP_RTL="$(TOP_RTL)")
+
+.PHONY: site-synth site-floorplan site-gpl site-place site-abstract top-synth top-floorplan top-place
+.PHONY: early check-floorplan check-floorplan-fails sram-views placed-images
+
+# SRAM timing views. The kit's files give the output pins' max_capacitance as "6.4e-14", farads in a
+# file whose unit is the picofarad, which stops repair_design (RSZ-0169); the copies read 0.064 pF,
+# the largest load in the pins' own delay tables.
+SRAM_KIT_LIBS = $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib)
+SRAM_COPIES = $(patsubst $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%,$(SRAM_VIEWS)/%,$(SRAM_KIT_LIBS))
+
+sram-views: $(SRAM_COPIES)
+
+$(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+	grep -q 'max_capacitance : 0.064' $@
+
+# Site partition
+site-synth: sram-views
+	$(ORFS_SITE) synth
+
+site-floorplan: site-synth
+	$(ORFS_SITE) floorplan
+
+site-gpl: site-floorplan
+	$(ORFS_SITE) 3_3_place_gp
+
+site-place: site-floorplan
+	$(ORFS_SITE) place place_repair_timing
+
+# Write each corner's timing view in a session of its own, since a session with both corners gives the
+# fast view the slow clock-to-output. The top reads the views from here.
+SITE_VIEWS = $(FLOW_WORK)/views/stx_site
+STDCELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+SRAM_SLOW = $(SRAM_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(SRAM_VIEWS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_TYP = $(SRAM_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(SRAM_VIEWS)/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_FAST = $(SRAM_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(SRAM_VIEWS)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
+ABSTRACT = ABSTRACT_DB=$(SITE_RESULTS)/3_6_place_repair_timing.odb ABSTRACT_SDC=$(CURDIR)/constraints/stx_site.flow.sdc \
+	ABSTRACT_OUT=$(SITE_VIEWS) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads $(FLOW_CORES) -exit flow/scripts/site_abstract.tcl
+
+site-abstract: site-place
+	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(STDCELL_LIB)_slow_1p08V_125C.lib $(SRAM_SLOW)" $(ABSTRACT)
+	ABSTRACT_CORNER=typ ABSTRACT_LIBS="$(STDCELL_LIB)_typ_1p20V_25C.lib $(SRAM_TYP)" $(ABSTRACT)
+	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(SRAM_FAST)" $(ABSTRACT)
+
+# Top level, with the placed partition's abstract
+top-synth:
+	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
+
+top-floorplan: top-synth site-abstract
+	$(ORFS_TOP) floorplan
+
+top-place: top-floorplan
+	$(ORFS_TOP) place place_repair_timing
+
+# Constraints of every level, on the placed partition and the top's netlist
+EARLY_SITE ?= $(SITE_RESULTS)/3_3_place_gp.odb
+EARLY_TOP ?= $(TOP_RESULTS)/1_2_yosys.v
+
+early: site-gpl top-synth
+	signoff run signoff/stx_site.toml --early $(EARLY_SITE)
+	signoff run signoff/alanya_stx.toml --early $(EARLY_TOP)
+
+# Floorplan and scan targets of the placed partition
+CHECK_LEVEL ?= stx_site
+CHECK_DB ?= $(SITE_RESULTS)/3_3_place_gp.odb
+
+check-floorplan: site-gpl
+	CHECK_LEVEL=$(CHECK_LEVEL) CHECK_DB=$(CHECK_DB) CHECK_CONFIG=flow/$(CHECK_LEVEL)/config.mk \
+		openroad -no_init -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl
+
+# Show the floorplan check failing on a copy of the placed partition with known faults
+BAD_DB = $(FLOW_WORK)/cases/bad_floorplan.odb
+
+check-floorplan-fails: site-gpl
+	mkdir -p $(dir $(BAD_DB))
+	GOOD_DB=$(SITE_RESULTS)/3_3_place_gp.odb BAD_DB=$(BAD_DB) openroad -no_init -exit tests/cases/bad_floorplan.tcl
+	if CHECK_LEVEL=stx_site CHECK_DB=$(BAD_DB) CHECK_CONFIG=flow/stx_site/config.mk \
+		openroad -no_init -threads $(FLOW_CORES) -exit scripts/check_floorplan.tcl; then \
+		echo "check-floorplan-fails: the faulty floorplan passed"; exit 1; fi
+	echo "check-floorplan-fails: the faulty floorplan was refused"
+
+# Placed layout pictures of both levels, for the run records
+IMAGES = $(FLOW_WORK)/images
+
+placed-images:
+	mkdir -p $(IMAGES)
+	IMAGE_DB=$(SITE_RESULTS)/3_6_place_repair_timing.odb IMAGE_PNG=$(IMAGES)/stx_site_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/placed_image.tcl
+	IMAGE_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb IMAGE_PNG=$(IMAGES)/alanya_stx_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/placed_image.tcl

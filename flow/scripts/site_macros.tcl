@@ -1,0 +1,33 @@
+# Site SRAM placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+
+# Stack the SRAMs flush with the west core edge, south to north. Each pin edge faces the band that uses
+# it: MX turns the pins up, R0 keeps them down. The pairs without a band between them stand back to back.
+# Every lower edge lies on a multiple of 1.68 um, so the SRAM grid's straps miss the reserved tracks.
+set stack {
+  u_exp_lo/u_sram    136.08 MX
+  u_rob_lo/u_sram    351.12 R0
+  u_exp_hi/u_sram    472.08 MX
+  u_rob_hi/u_sram    687.12 R0
+  u_addr_mask/u_sram 808.08 MX
+}
+foreach {name y orientation} $stack {
+  if {[$block findInst $name] eq "NULL"} {
+    error "SRAM $name is missing from the netlist"
+  }
+  place_macro -macro_name $name -location [list $core_left $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Keep cells 10 um off each pin edge, for the ties and pin escapes, and 2 um off the other edges
+foreach {name y orientation} $stack {
+  set box [[$block findInst $name] getBBox]
+  set pins_up [expr {$orientation eq "MX"}]
+  set below [expr {round(($pins_up ? 2.0 : 10.0) * $dbu)}]
+  set above [expr {round(($pins_up ? 10.0 : 2.0) * $dbu)}]
+  set halo [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $below}] \
+    [expr {[$box xMax] + round(2.0 * $dbu)}] [expr {[$box yMax] + $above}]]
+}

@@ -1,0 +1,21 @@
+# Top power grid
+
+# Supply connections, the partitions' supply pins included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid, fed at both ends of its TopMetal2 straps. The rails run east to west like TopMetal2, so
+# upright Metal4 straps over the north and south strips join them, stacked up to TopMetal2. The first
+# TopMetal2 pair lies inside the 11.34 um of rows south of the partitions, which have no other way up.
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer Metal4 -width 1.8 -spacing 1.8 -pitch 45.36 -offset 10.0
+add_pdn_stripe -grid top -layer TopMetal2 -width 3.0 -spacing 2.2 -pitch 45.36 -offset 0.3 -extend_to_boundary
+add_pdn_connect -grid top -layers {Metal1 Metal4}
+add_pdn_connect -grid top -layers {Metal4 TopMetal2}
+
+# Partitions, joined from TopMetal2 to their TopMetal1 supply pins
+define_pdn_grid -name partitions -macro -cells stx_site -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}

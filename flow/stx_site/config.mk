@@ -1,0 +1,66 @@
+# Site partition flow settings
+
+export DESIGN_NAME = stx_site
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+SITE_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv) $(wildcard $(PROJECT_ROOT)/rtl/site/*.sv)
+
+# Macros, with the SRAM timing views from the run-time copies that flow.mk writes
+SRAM_WIDE = RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_NARROW = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_VIEWS ?= $(PROJECT_ROOT)/build/orfs/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_WIDE).lef $(PLATFORM_DIR)/lef/$(SRAM_NARROW).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM_WIDE).gds $(PLATFORM_DIR)/gds/$(SRAM_NARROW).gds
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM_WIDE)_typ_1p20V_25C.lib $(SRAM_VIEWS)/$(SRAM_NARROW)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/$(SRAM_WIDE)_slow_1p08V_125C.lib $(SRAM_VIEWS)/$(SRAM_NARROW)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/$(SRAM_WIDE)_fast_1p32V_m55C.lib $(SRAM_VIEWS)/$(SRAM_NARROW)_fast_1p32V_m55C.lib
+export LOAD_ADDITIONAL_FILES = 0
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Synthesis
+export VERILOG_FILES = $(SITE_RTL)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/stx_site.flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+
+# Floorplan
+export DIE_AREA = 0 0 963.36 1527.12
+export CORE_AREA = 7.68 7.56 955.68 1519.56
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/site_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/site_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/site_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export SCAN_CHAINS = 0:core_clk 1:core_clk
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+
+# Clock tree and later stages
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Abstract for the top, from the placed partition
+export ABSTRACT_SOURCE = 3_place
