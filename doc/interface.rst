@@ -513,8 +513,8 @@ outstanding bit of a tag is clear at most 6 cycles after its response is on
 the port.
 
 Responses wait for a comparison slot in a two-entry queue. A response that
-arrives while two earlier ones are waiting is not compared, and its read
-retires as unchecked. A response for an outstanding tag is never dropped.
+arrives while two earlier ones are waiting and neither leaves the queue in
+that cycle is not compared, and its read retires as unchecked. A response for an outstanding tag is never dropped.
 Responses that keep the formatter's rule are never unchecked, and the first
 three responses of a burst in consecutive cycles are always compared. Which of
 the later ones are unchecked depends on the phase at which the burst starts.
@@ -675,6 +675,14 @@ Where requests meet
      - Queued. A response that finds two waiting is unchecked
    * - Response during a drain
      - Dropped, not counted
+   * - Response on the port up to 2 cycles before the read command that
+       takes its tag
+     - May be matched to that read, whose own response then counts as a
+       protocol error. The formatter never sends a response before its
+       command
+   * - Abort during a drain
+     - The drain restarts and never ends earlier than the drain already
+       running
    * - Response that never comes
      - The read retires as lost
    * - Response at exactly ``MAX_LATENCY``
