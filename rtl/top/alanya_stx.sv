@@ -1,7 +1,7 @@
 // Alanya-STX top level
 
 module alanya_stx #(
-    parameter int TABLE_DEPTH = 16
+    parameter int TABLE_DEPTH = 8
 ) (
     input  logic           core_clk,
     input  logic           regport_clk,
