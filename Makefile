@@ -23,4 +23,4 @@ model:
 	$(MAKE) -C model model
 
 # Everything that CI runs
-ci: lock-bench site-gpl early check-floorplan
+ci: lock-bench site-gpl early check-floorplan check-floorplan-fails ci-gate-fails

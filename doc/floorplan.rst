@@ -45,8 +45,9 @@ command fields, write and response data, tags and SRAM controls). To use no
 more than half of its upright tracks on Metal2 and Metal4, the spine needs 340
 tracks of 0.48 um on each, 163.2 um. The core is therefore 948.0 um wide
 (1,975 sites), and the starting utilization is 51%. The placed netlist stays
-below the count: at most 308 nets cross the mid-line of an SRAM with only the
-spine beside it, 45% of its tracks.
+below the count. Counting each synthesized net once, through the buffers that
+the flow adds, at most 280 nets cross the mid-line of an SRAM with only the
+spine beside it, 41% of its tracks.
 
 Bands
 ~~~~~
@@ -102,7 +103,7 @@ The band contents are not fenced. The placer puts them there because of the
 pins and the SRAM pin edges, and the floorplan check holds at least 70% of the
 cells of ``u_addr_gen``, ``u_sequencer``, ``u_tag_alloc``, ``u_retire`` and
 ``u_control`` north of ``u_addr_mask``. In the placed site the shares are
-100%, 94%, 100%, 74% and 100%.
+100%, 95%, 100%, 73% and 100%.
 
 Each SRAM has a hard placement blockage over itself, 10 um beyond its pin edge
 for the tie cells and pin escapes, and 2 um beyond its other edges except the
@@ -178,7 +179,8 @@ in the north strip and its port buffers in the south strip.
 
 The first synthesis of the top has 17,802 cells and 323,558 um2 at a table
 depth of 16. That is 40% of the north strip, leaving room for scan, the clock
-tree and repair, and for a depth of 32.
+tree and repair, and for a depth of 32. After scan, port buffers and repair
+the placed top fills 67.7% of the two strips.
 
 Each command and response port of site k lies on the south edge right under
 the matching pin of ``u_sitek``. ``core_clk`` is at the north-west corner,
@@ -282,8 +284,8 @@ placement is first legalized with the flow's own padding.
    * - Check
      - What it holds
    * - utilization
-     - cells and macros over the core, at most 70% in the site and 60% at the
-       top
+     - cells and macros over the core in the site, cells over the free strips
+       at the top, at most 70% at both
    * - macros
      - fixed, in the core, on the grid; the SRAMs flush west in band order and
        orientation; the partitions R0 on the 15.12 um grid with channels of
@@ -310,3 +312,10 @@ placement is first legalized with the flow's own padding.
 Run it with ``make check-floorplan``. ``make check-floorplan-fails`` builds a
 copy of the placed site with four known faults (``tests/cases/bad_floorplan.tcl``)
 and passes only if the check refuses it.
+
+The flow itself stops at global placement of either level when
+``ci_checks.tcl`` finds an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or a supply pin off its net. ``make ci-gate-fails``
+plants one of each in the placed site (``tests/cases/bad_placement.tcl``) and
+passes only if all four are refused.
+

@@ -15,7 +15,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alanya_stx/config.mk SITE_VIEWS=
 	SITE_GDS=$(SITE_RESULTS)/6_final.gds $(if $(TOP_RTL),TOP_RTL="$(TOP_RTL)")
 
 .PHONY: site-synth site-floorplan site-gpl site-place site-abstract top-synth top-floorplan top-place
-.PHONY: early check-floorplan check-floorplan-fails sram-views placed-images
+.PHONY: early check-floorplan check-floorplan-fails ci-gate-fails sram-views placed-images
 
 # SRAM timing views. The kit's files give the output pins' max_capacitance as "6.4e-14", farads in a
 # file whose unit is the picofarad, which stops repair_design (RSZ-0169); the copies read 0.064 pF,
@@ -104,3 +104,22 @@ placed-images:
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/placed_image.tcl
 	IMAGE_DB=$(TOP_RESULTS)/3_6_place_repair_timing.odb IMAGE_PNG=$(IMAGES)/alanya_stx_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/placed_image.tcl
+
+# Show the placement gate failing on the placed partition with known faults and a constraint that
+# matches nothing; the first pass's output stands in for the floorplan log
+CASE_LOGS = $(FLOW_WORK)/cases/logs
+CASE_LIBS = $(STDCELL_LIB)_slow_1p08V_125C.lib $(SRAM_SLOW)
+
+ci-gate-fails: site-gpl
+	mkdir -p $(CASE_LOGS)
+	CASE_STEP=constraints GOOD_DB=$(SITE_RESULTS)/3_3_place_gp.odb CASE_LIBS="$(CASE_LIBS)" \
+		openroad -no_init -exit tests/cases/bad_placement.tcl > $(CASE_LOGS)/2_1_floorplan.log 2>&1
+	if CASE_STEP=gate GOOD_DB=$(SITE_RESULTS)/3_3_place_gp.odb CASE_LIBS="$(CASE_LIBS)" LOG_DIR=$(CASE_LOGS) \
+		FLOW_SCRIPTS=$(CURDIR)/flow/scripts openroad -no_init -exit tests/cases/bad_placement.tcl \
+		> $(CASE_LOGS)/gate.log 2>&1; then \
+		cat $(CASE_LOGS)/gate.log; echo "ci-gate-fails: the faulty placement passed"; exit 1; fi
+	grep '^ci:' $(CASE_LOGS)/gate.log
+	for check in check_setup sdc_matches macros supplies; do \
+		grep -q "ci: $$check FAIL" $(CASE_LOGS)/gate.log || \
+		{ echo "ci-gate-fails: $$check did not fail"; exit 1; }; done
+	echo "ci-gate-fails: the faulty placement was refused"

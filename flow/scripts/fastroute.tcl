@@ -1,10 +1,10 @@
 # Global routing layers
 
-# Keep Metal2 and Metal3 loosely filled, since crowding there slows detailed routing most
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Derate every routing layer by 15%. Derating Metal2 by 65% and Metal3 by 50%, which keeps detailed
+# routing quick elsewhere, left the SRAM rows of the site with 2.6 times the overflow.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.15
+}
 if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
   set_global_routing_layer_adjustment TopMetal1 0.15
 }

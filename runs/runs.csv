@@ -1,0 +1,9 @@
+run,date,commit,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utilization_pct,cells
+site-r1,2026-12-23,uncommitted,stx_site,3_3_place_gp,,,,,,337455,51.7,19984
+site-r2,2026-12-23,uncommitted,stx_site,3_6_place_repair_timing,-1.004,-717.0,0.001,,,375855,57.2,23966
+site-r3,2026-12-23,uncommitted,stx_site,3_6_place_repair_timing,-1.070,-149.8,-0.004,51265,,392210,58.3,23323
+site-r4,2026-12-23,uncommitted,stx_site,3_6_place_repair_timing,-0.220,-1.81,-0.001,,,392124,58.3,23182
+top-r1,2026-12-23,uncommitted,alanya_stx,2_4_floorplan_pdn,,,,,,,,
+top-r2,2026-12-23,uncommitted,alanya_stx,3_6_place_repair_timing,-18.862,-25975.9,-18.031,,,,,
+top-r3,2026-12-23,uncommitted,alanya_stx,3_6_place_repair_timing,-0.356,-0.52,0.136,,,562326,68.1,27443
+top-r4,2026-12-23,uncommitted,alanya_stx,3_6_place_repair_timing,-0.351,-0.51,0.136,,,559260,67.7,27335
