@@ -34,8 +34,9 @@ Findings
        at a table depth of 32 a fail in element 20 was reported as element 4.
      - No element index is stored. The record carries the read's sequence
        number, counted in order at retire.
-     - bench run ``test=table_depth`` (fail above element 15, checked by
-       sequence number)
+     - bench run ``test=table_depth``, at the delivered ``TABLE_DEPTH`` of 8
+       (a fail in the last element, checked by sequence number). A depth of
+       32 is not built, so the case of element 20 is not run
    * - R3
      - medium
      - With activates and precharges only in response cycles, 16 banks with 32

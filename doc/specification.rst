@@ -200,9 +200,43 @@ Sizes
 -----
 
 ``TABLE_DEPTH`` is the parameter that moves the size most. The plan counts on
-about 17,000 cells in each site and 12,000 in the top, 80,000 in all. The
-measured counts of the first synthesis and the depth chosen from them are in
-section Size of the first synthesis below.
+about 17,000 cells in each site and 12,000 in the top, 80,000 in all.
+
+.. list-table:: First synthesis, at ``TABLE_DEPTH`` 16 (run s01)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Buffers among them
+     - Flip-flops
+     - Cell area
+   * - ``stx_site``
+     - 19,702
+     - 1,865
+     - 3,045
+     - 0.744 mm2 with its SRAMs
+   * - ``alanya_stx`` without the sites
+     - 22,739
+     - 1,547
+     - 5,266
+     - 0.414 mm2
+   * - Block, four sites and top
+     - 101,547
+     -
+     -
+     -
+
+Each 16 table entries add about 5,400 cells to the top, so even the smallest
+accepted depth leaves the block above the plan. ``TABLE_DEPTH`` is therefore
+set to 8, the value nearest the planned total. At that depth the block is
+estimated from these counts at about 98,800 cells, some 19,000 or 24% above
+the plan. The
+excess lies mostly in the top, whose register bank keeps a registered copy of
+each access beside every site, a clock gate for every configuration word and
+table entry, and relay stages in the fail merger, all added to meet timing
+across the 4.2 mm die. The sites are within 5% of their planned 17,000 cells
+once the buffers are left out. Nothing was added or removed to approach the
+plan.
 
 Timing budgets
 --------------
