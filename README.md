@@ -10,9 +10,45 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
+<img src="runs/top-r5/alanya_stx_placed.png" alt="Placed top level" width="480">
+
 ## Status
 
-The design is not signed off. Both levels are taken through placement only.
+The design is **not signed off**. Both levels are placed at the real clock,
+with the whole RTL at `TABLE_DEPTH` 8. No clock tree, routing, GDS or full
+`signoff` run exists yet, so every layout, timing and deck check of
+`signoff` stands open in `signoff/pending`.
+
+Closed: the interface specification, the review table, the Murphi models of
+the tag and retire protocol, the RTL of both levels, the testbench with
+mutants in CI, and placement within 5% of the period at both levels.
+
+Open: global routing of the site overflows (run r3), clock trees, routing,
+GDS, abstracts for hand-off, the own sign-off scripts (flat timing, insertion
+delay and skew, scan flush, four-state reset simulation, current density),
+coverage, and the block size, which lies about 24% above the planned 80,000
+cells (see the specification, section Sizes).
+
+## Targets and results
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Read rate of the lowest site | 8,500 Mb/s or more | 8,512 Mb/s | bench `test=workload` | 085de84 |
+| Response port to outstanding bit | 6 cycles at most | 3 cycles (RTL assertion) | bench, every run | 085de84 |
+| Placed setup slack, site, slow, func | -0.38 ns or better | RESULT_SITE_WNS | r5 | RESULT_COMMIT |
+| Placed setup slack, top, slow, func | -0.38 ns or better | RESULT_TOP_WNS | r5 | RESULT_COMMIT |
+| Mutants caught | 26 of 30 and 14 of 20 | bars met | CI | RESULT_COMMIT |
+| Site starting utilization | 52% | 51% (core 948 x 1,512 um) | r4 | 65c4097 |
+| Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
+| Channels between sites | 40 um at most | 34.56 um | r4 | 65c4097 |
+| Cells of the block | about 80,000 | 101,547 at depth 16 (first synthesis) | s01 | 8ae89f7 |
+| Core insertion delay | 5.1 ns at most | not measured, no clock tree | | |
+| Skew | 0.8 ns at most | not measured, no clock tree | | |
+| Static IR drop | 1.0% top, 2.0% site | not measured, no routed grid | | |
+
+The placed slacks come from OpenSTA with placement parasitics and ideal
+clocks. The top's slack rests on the site's placed timing views and is an
+estimate.
 
 ## Test command
 
@@ -21,17 +57,19 @@ make ci
 ```
 
 This runs `signoff run signoff/alanya_stx.toml --only lock,design,bench,mutants`,
-the site flow through global placement with its own checks, `signoff run
---early` on both levels and the floorplan check script. CI calls it from
+the site flow through global placement with its own gate on unconstrained
+endpoints, unmatched constraints, illegal macros and unconnected supplies,
+`signoff run --early` on both levels, and the floorplan check script, and
+shows the gate and the check refusing their bad inputs. CI calls it from
 `.ci/run`.
 
 ## Required tools
 
 - `signoff`, the project's sign-off command. Only its verdict SIGNOFF PASS
   counts as signed off.
-- OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, Yosys,
-  Verilator, KLayout, and the IHP SG13G2 PDK in `$PDK_ROOT`.
-- `rumur` for `make model`, which runs outside CI.
+- OpenROAD-flow-scripts with the ihp-sg13g2 platform, OpenROAD, Yosys with
+  read_slang, Verilator, KLayout, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+- `rumur` for `make model`, which runs outside CI and installs it if needed.
 
 ## Documents
 
