@@ -8,7 +8,7 @@ TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/alanya_stx/base
 
 SRAM_VIEWS = $(FLOW_WORK)/views
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 ORFS_SITE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/stx_site/config.mk SRAM_VIEWS=$(SRAM_VIEWS) \
 	$(if $(SITE_RTL),SITE_RTL="$(SITE_RTL)")
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alanya_stx/config.mk SITE_VIEWS=$(FLOW_WORK)/views/stx_site \
