@@ -64,6 +64,23 @@ module stx_addr_gen (
         end
     end
 
+    // Register the geometry at the port, since it arrives late from the top's register bank
+    logic [15:0] row_last_port;
+    logic [7:0]  column_last_port;
+    logic [3:0]  bank_last_port;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_last_port    <= 16'd0;
+            column_last_port <= 8'd0;
+            bank_last_port   <= 4'd0;
+        end else begin
+            row_last_port    <= cfg_row_last;
+            column_last_port <= cfg_col_last;
+            bank_last_port   <= cfg_bank_last;
+        end
+    end
+
     // Hold the values before the last ones, to find the end of a count without an adder in front of the compare
     logic [15:0] row_before_last;
     logic [7:0]  column_before_last;
@@ -75,9 +92,9 @@ module stx_addr_gen (
             column_before_last <= 8'd0;
             bank_before_last   <= 4'd0;
         end else begin
-            row_before_last    <= cfg_row_last - 16'd1;
-            column_before_last <= cfg_col_last - 8'd1;
-            bank_before_last   <= cfg_bank_last - 4'd1;
+            row_before_last    <= row_last_port - 16'd1;
+            column_before_last <= column_last_port - 8'd1;
+            bank_before_last   <= bank_last_port - 4'd1;
         end
     end
 
