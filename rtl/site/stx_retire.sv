@@ -191,13 +191,26 @@ module stx_retire (
         end
     end
 
+    // Flag the last number before the wrap a retire ahead, to keep the 32-bit compare off the decision path
+    logic           sequence_at_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_at_last <= 1'b0;
+        end else if (restart) begin
+            sequence_at_last <= &cfg_seq_base;
+        end else if (retire_advance) begin
+            sequence_at_last <= sequence_number == 32'hFFFF_FFFE;
+        end
+    end
+
     // Queue a wrap marker after read 0xFFFFFFFF
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             marker_pending <= 1'b0;
         end else if (flush || restart) begin
             marker_pending <= 1'b0;
-        end else if (retire_advance && (&sequence_number)) begin
+        end else if (retire_advance && sequence_at_last) begin
             marker_pending <= 1'b1;
         end else if (!record_valid) begin
             marker_pending <= 1'b0;
