@@ -228,9 +228,8 @@ about 17,000 cells in each site and 12,000 in the top, 80,000 in all.
 
 Each 16 table entries add about 5,400 cells to the top, so even the smallest
 accepted depth leaves the block above the plan. ``TABLE_DEPTH`` is therefore
-set to 8, the value nearest the planned total. At that depth the block is
-estimated from these counts at about 98,800 cells, some 19,000 or 24% above
-the plan. The
+set to 8, the value nearest the planned total. At that depth the block
+synthesizes to 99,077 cells (run r7), some 19,000 or 24% above the plan. The
 excess lies mostly in the top, whose register bank keeps a registered copy of
 each access beside every site, a clock gate for every configuration word and
 table entry, and relay stages in the fail merger, all added to meet timing

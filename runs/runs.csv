@@ -7,3 +7,9 @@ top-r1,2026-12-23,uncommitted,alanya_stx,2_4_floorplan_pdn,,,,,,,,
 top-r2,2026-12-23,uncommitted,alanya_stx,3_6_place_repair_timing,-18.862,-25975.9,-18.031,,,,,
 top-r3,2026-12-23,uncommitted,alanya_stx,3_6_place_repair_timing,-0.356,-0.52,0.136,,,562326,68.1,27443
 top-r4,2026-12-23,uncommitted,alanya_stx,3_6_place_repair_timing,-0.351,-0.51,0.136,,,559260,67.7,27335
+r5,2026-12-23,628e782,stx_site,3_6_place_repair_timing,-0.62,-6.28,,,,,,19623
+r5,2026-12-23,628e782,alanya_stx,3_6_place_repair_timing,-0.89,-0.95,,,,,,19037
+r6,2026-12-23,3701b9d,stx_site,3_6_place_repair_timing,-0.47,-2.75,,,,,,19695
+r6,2026-12-23,3701b9d,alanya_stx,3_6_place_repair_timing,-0.02,-0.02,,,,,,19037
+r7,2026-12-23,ba3d75f,stx_site,3_6_place_repair_timing,-0.01,-0.02,,,,,,20010
+r7,2026-12-23,ba3d75f,alanya_stx,3_6_place_repair_timing,0.01,0.00,,,,,,19037

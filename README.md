@@ -10,7 +10,7 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
-<img src="runs/top-r5/alanya_stx_placed.png" alt="Placed top level" width="480">
+<img src="runs/r7/alanya_stx_placed.png" alt="Placed top level" width="480">
 
 ## Status
 
@@ -35,13 +35,13 @@ cells (see the specification, section Sizes).
 |---|---|---|---|---|
 | Read rate of the lowest site | 8,500 Mb/s or more | 8,512 Mb/s | bench `test=workload` | 085de84 |
 | Response port to outstanding bit | 6 cycles at most | 3 cycles (RTL assertion) | bench, every run | 085de84 |
-| Placed setup slack, site, slow, func | -0.38 ns or better | RESULT_SITE_WNS | r5 | RESULT_COMMIT |
-| Placed setup slack, top, slow, func | -0.38 ns or better | RESULT_TOP_WNS | r5 | RESULT_COMMIT |
-| Mutants caught | 26 of 30 and 14 of 20 | bars met | CI | RESULT_COMMIT |
+| Placed setup slack, site, slow, func | -0.38 ns or better | -0.01 ns | r7 | ba3d75f |
+| Placed setup slack, top, slow, func | -0.38 ns or better | +0.01 ns | r7 | ba3d75f |
+| Mutants caught | 26 of 30 and 14 of 20 | bars met, one survivor | local CI run | 3f163c0 |
 | Site starting utilization | 52% | 51% (core 948 x 1,512 um) | r4 | 65c4097 |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 34.56 um | r4 | 65c4097 |
-| Cells of the block | about 80,000 | 101,547 at depth 16 (first synthesis) | s01 | 8ae89f7 |
+| Cells of the block | about 80,000 | 101,547 at depth 16, 99,077 at depth 8 (synthesis) | s01, r7 | 8ae89f7, ba3d75f |
 | Core insertion delay | 5.1 ns at most | not measured, no clock tree | | |
 | Skew | 0.8 ns at most | not measured, no clock tree | | |
 | Static IR drop | 1.0% top, 2.0% site | not measured, no routed grid | | |
