@@ -46,9 +46,7 @@ set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core -max 1.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
-# Give scan_in the short budget of the other test inputs here, since it holds still outside shift and
-# the shift mode's own constraints time it at 20 MHz
-set_input_delay {*}$core -max 1.0 $core_scan
+set_input_delay {*}$core -max 3.8 $core_scan
 set_input_delay {*}$core -min 0.0 $core_scan
 set_output_delay {*}$core -max 3.8 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out

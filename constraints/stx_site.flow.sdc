@@ -32,9 +32,7 @@ set_input_delay {*}$core -min 0.0 [get_ports rsp_*]
 # Fail stream
 set_output_delay {*}$core -max 3.8 [get_ports {fail_valid fail_data[*] fail_last}]
 set_output_delay {*}$core -min 0.0 [get_ports {fail_valid fail_data[*] fail_last}]
-# fail_ready comes from the ready flip-flop of the top's skid register in the strip just north of the
-# site, so it arrives early in the cycle
-set_input_delay {*}$core -max 2.5 [get_ports fail_ready]
+set_input_delay {*}$core -max 3.8 [get_ports fail_ready]
 set_input_delay {*}$core -min 0.0 [get_ports fail_ready]
 
 # Configuration, table, control and status

@@ -62,5 +62,14 @@ The r7 layout pictures are ``runs/r7/stx_site_placed.png`` and
 ``runs/r7/alanya_stx_placed.png``. At the block level synthesis gives
 4 x 20,010 + 19,037 = 99,077 cells, 24% above the planned 80,000.
 
+After r7 both budget changes were taken back, because sign-off's ``sdc``
+check holds every port to at least 3.8 ns (``fail_ready`` at the site,
+``scan_in`` at the top). The ``fail_ready`` path then stands near its r6
+figure of -0.36 ns, and the top's ``scan_in[6]`` path into ``u_site3`` near
+its r5 figure of -0.89 ns, which misses the placed target. Both are estimates
+from the earlier runs, since r7 was not repeated with these budgets. The
+``scan_in`` path needs a fix in the design, for example a scan input register
+near each site, rather than a budget.
+
 Not run: clock trees, global and detailed routing, and every later stage.
 The global-routing overflow of the site (run r3) has not been tried again.

@@ -21,9 +21,9 @@ with the whole RTL at `TABLE_DEPTH` 8. No clock tree, routing, GDS or full
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
-mutants in CI, and placement within 5% of the period at both levels.
+mutants in CI, and placement within 5% of the period at the site.
 
-Open: global routing of the site overflows (run r3), clock trees, routing,
+Open: the top's scan_in paths into the sites miss the placed target under the 3.8 ns port budget (runs/placed-r5-r7.rst), global routing of the site overflows (run r3), clock trees, routing,
 GDS, abstracts for hand-off, the own sign-off scripts (flat timing, insertion
 delay and skew, scan flush, four-state reset simulation, current density),
 coverage, and the block size, which lies about 24% above the planned 80,000
@@ -35,8 +35,8 @@ cells (see the specification, section Sizes).
 |---|---|---|---|---|
 | Read rate of the lowest site | 8,500 Mb/s or more | 8,512 Mb/s | bench `test=workload` | 085de84 |
 | Response port to outstanding bit | 6 cycles at most | 3 cycles (RTL assertion) | bench, every run | 085de84 |
-| Placed setup slack, site, slow, func | -0.38 ns or better | -0.01 ns | r7 | ba3d75f |
-| Placed setup slack, top, slow, func | -0.38 ns or better | +0.01 ns | r7 | ba3d75f |
+| Placed setup slack, site, slow, func | -0.38 ns or better | -0.01 ns in r7; about -0.36 ns with the 3.8 ns fail_ready budget restored (estimate) | r7 | ba3d75f |
+| Placed setup slack, top, slow, func | -0.38 ns or better | +0.01 ns in r7; about -0.89 ns with the 3.8 ns scan_in budget restored (estimate, misses) | r5, r7 | ba3d75f |
 | Mutants caught | 26 of 30 and 14 of 20 | bars met, one survivor | local CI run | 3f163c0 |
 | Site starting utilization | 52% | 51% (core 948 x 1,512 um) | r4 | 65c4097 |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
