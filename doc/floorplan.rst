@@ -24,30 +24,32 @@ Outline
    * - Item
      - Value
    * - Die
-     - 963.36 um x 1,527.12 um (101 steps of 15.12 um tall)
+     - 1,010.88 um x 1,527.12 um (101 steps of 15.12 um tall)
    * - Core
-     - 948.00 um x 1,512.00 um at (7.68, 7.56), 400 rows
+     - 995.52 um x 1,512.00 um at (7.68, 7.56), 400 rows
    * - SRAM column
      - 784.48 um wide, flush with the west core edge
    * - Spine
-     - 163.52 um wide, east of the SRAM column, 340 Metal2 and 340 Metal4 tracks
+     - 211.04 um wide, east of the SRAM column, 439 Metal2 and 439 Metal4 tracks
    * - Routing layers
      - Metal2 to Metal5
    * - Starting utilization
-     - 51%
+     - 49%
 
 The core follows from the first synthesis of the site. With the buffers of
 the synthesis script removed and the tie cells added, the floorplan holds
 731,516 um2, of which the five SRAMs take 443,572 um2. At 52% this asks for
 1,406,762 um2, which is 930.4 um across at a height of 1,512 um. The spine then
-sets the width. The busiest crossing of the spine carries about 340 nets (the
-command fields, write and response data, tags and SRAM controls). To use no
-more than half of its upright tracks on Metal2 and Metal4, the spine needs 340
-tracks of 0.48 um on each, 163.2 um. The core is therefore 948.0 um wide
-(1,975 sites), and the starting utilization is 51%. The placed netlist stays
-below the count. Counting each synthesized net once, through the buffers that
-the flow adds, at most 280 nets cross the mid-line of an SRAM with only the
-spine beside it, 41% of its tracks.
+sets the width. The plan expects about 340 nets at the busiest crossing of
+the spine (the command fields, write and response data, tags and SRAM
+controls). Counting each synthesized net once, through the buffers that the
+flow adds, the site placed in run r8 had 439 nets crossing the mid-line of
+``u_rob_hi``. To use no more than half of its upright tracks on Metal2 and
+Metal4, the spine needs 439 tracks of 0.48 um on each, 210.7 um. The spine is
+211.04 um wide, the core 995.52 um (2,074 sites), and the starting
+utilization is 49%. A first spine of 163.52 um, sized for 340 nets, routed
+globally without overflow but left 4,723 violations in detailed routing (run
+r9).
 
 Bands
 ~~~~~
@@ -102,11 +104,17 @@ out, so the global router sent about 90 nets straight over each SRAM row.
      -
      - address generator, sequencer, tag flags, retire, fail record path
 
-The band contents are not fenced. The placer puts them there because of the
-pins and the SRAM pin edges, and the floorplan check holds at least 70% of the
-cells of ``u_addr_gen``, ``u_sequencer``, ``u_tag_alloc``, ``u_retire`` and
-``u_control`` north of ``u_addr_mask``. In the placed site the shares are
-100%, 95%, 100%, 73% and 100%.
+The band contents are not fenced. The placer puts most of them there because
+of the pins and the SRAM pin edges. After each global placement,
+``site_bands.tcl`` moves the cells of ``u_addr_gen``, ``u_sequencer``,
+``u_tag_alloc``, ``u_retire`` and ``u_control`` that lie south of
+``u_addr_mask`` into the north band, all but the reorder-buffer read register,
+which stays at its SRAM pins. Each moved cell keeps its x and goes to the
+nearest bin of 24 um by four rows that stays at or below 65% full. The first
+version packed the moved cells into a band 60 um deep, which the repair
+buffers then filled to 90%, and detailed routing left most of its 4,723
+violations there (run r9). The floorplan check holds at least 70% of the
+cells of each of these units north of ``u_addr_mask``.
 
 Each SRAM has a hard placement blockage over itself, 10 um beyond its pin edge
 for the tie cells and pin escapes, and 2 um beyond its other edges except the
@@ -171,9 +179,9 @@ Top level
    * - Core
      - (3.84, 3.78) to (4,169.28, 1,735.02)
    * - Partitions
-     - x = 105.84, 1,103.76, 2,101.68 and 3,099.60 um, y = 15.12 um, R0
+     - x = 15.12, 1,058.40, 2,101.68 and 3,144.96 um, y = 15.12 um, R0
    * - Channels
-     - 34.56 um
+     - 32.40 um
    * - South strip
      - 15.12 um, the port buffers
    * - North strip
@@ -184,9 +192,10 @@ Top level
 The partitions sit on the 15.12 um grid in both directions, which is 4 rows
 and 9 groups of four Metal5 tracks, so their reserved tracks line up with the
 top's. ``top_partitions.tcl`` takes the smallest pitch on the grid that leaves
-a channel of at least 20 um, 997.92 um (66 steps), and centres the row on the
-die. The die width is then 3 x 997.92 + 963.36 + 2 x 105.84 = 4,173.12 um
-(with an east margin of 110.16 um), and the height at 2.4:1 is 1,738.80 um.
+a channel of at least 20 um, 1,043.28 um (69 steps), and centres the row on
+the die on the same grid. The row is 3 x 1,043.28 + 1,010.88 = 4,140.72 um
+wide, which leaves 15.12 um on the west and 17.28 um on the east of the die
+of 4,173.12 um. The die height at 2.4:1 is 1,738.80 um.
 Below the partitions lies a strip of 15.12 um, and above them 196.56 um for the
 register bank, the register port, the fail merger and the clock trunk.
 

@@ -261,16 +261,16 @@ review or a failing test, named in its commit.
    * - Die
      - 4,173.12 um x 1,738.80 um, 2.4:1
    * - Partition
-     - 963.36 um x 1,527.12 um, 51% starting utilization
+     - 1,010.88 um x 1,527.12 um, 49% starting utilization
    * - Channels
-     - 34.56 um
+     - 32.40 um
 
-The partition is 1% below the planned 52% starting utilization, because its
-width follows the spine. The placed site shows that the spine is still too
-narrow by the spine rule of the floorplan (439 crossing nets for 340), which
-asks for a partition 47.5 um wider. That partition still fits the frozen die,
-with channels of 25.4 um, so the die stays as frozen and the partition's width
-is the one item of the outline left open.
+The partition is 3% below the planned 52% starting utilization, because its
+width follows the spine. The site placed in run r8, with a partition of
+963.36 um, showed 439 nets crossing the row of ``u_rob_hi`` for the 340 that
+its spine could take by the spine rule of the floorplan, and its detailed
+routing did not converge (run r9). The partition is therefore 47.52 um wider,
+with a spine of 211.04 um. The die stays as frozen, with channels of 32.40 um.
 
 Timing budgets
 --------------

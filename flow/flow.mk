@@ -11,10 +11,10 @@ SRAM_VIEWS = $(FLOW_WORK)/views
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 ORFS_SITE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/stx_site/config.mk SRAM_VIEWS=$(SRAM_VIEWS) \
 	$(if $(SITE_RTL),SITE_RTL="$(SITE_RTL)")
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alanya_stx/config.mk SITE_VIEWS=$(FLOW_WORK)/views/stx_site \
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alanya_stx/config.mk SITE_VIEWS=$(FLOW_WORK)/views/stx_site_cts \
 	SITE_GDS=$(FLOW_WORK)/results/ihp-sg13g2/stx_site/eco/6_final.gds $(if $(TOP_RTL),TOP_RTL="$(TOP_RTL)")
 
-.PHONY: site-synth site-floorplan site-gpl site-place site-cts site-route site-final site-abstract
+.PHONY: site-synth site-floorplan site-gpl site-place site-cts site-route site-final site-abstract site-cts-abstract
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final site-eco top-eco
 .PHONY: early check-floorplan check-floorplan-fails ci-gate-fails sram-views placed-images routed-images
 
@@ -71,11 +71,23 @@ site-abstract: site-eco
 	ABSTRACT_CORNER=typ ABSTRACT_LIBS="$(STDCELL_LIB)_typ_1p20V_25C.lib $(SRAM_TYP)" $(ABSTRACT)
 	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(SRAM_FAST)" $(ABSTRACT)
 
+# Build the top from the partition's clock-tree-stage views, so that both levels route side by side.
+# Its outline and pins are final there, and the top's ECO and sign-off read the final views.
+SITE_CTS_VIEWS = $(FLOW_WORK)/views/stx_site_cts
+CTS_ABSTRACT = ABSTRACT_DB=$(SITE_RESULTS)/4_cts.odb ABSTRACT_SPEF= ABSTRACT_TREE=1 \
+	ABSTRACT_SDC=$(CURDIR)/constraints/stx_site.flow.sdc ABSTRACT_OUT=$(SITE_CTS_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -threads $(FLOW_CORES) -exit flow/scripts/site_abstract.tcl
+
+site-cts-abstract: site-cts
+	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(STDCELL_LIB)_slow_1p08V_125C.lib $(SRAM_SLOW)" $(CTS_ABSTRACT)
+	ABSTRACT_CORNER=typ ABSTRACT_LIBS="$(STDCELL_LIB)_typ_1p20V_25C.lib $(SRAM_TYP)" $(CTS_ABSTRACT)
+	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(SRAM_FAST)" $(CTS_ABSTRACT)
+
 # Top level, with the placed partition's abstract
 top-synth:
 	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
 
-top-floorplan: top-synth site-abstract
+top-floorplan: top-synth site-cts-abstract
 	$(ORFS_TOP) floorplan
 
 top-place: top-floorplan
@@ -104,13 +116,13 @@ site-eco: site-final
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST)" $(ECO)
 	$(ORFS_SITE) FLOW_VARIANT=eco do-6_report do-gds
 
-top-eco: top-final
+top-eco: top-final site-abstract
 	mkdir -p $(TOP_ECO)
 	ECO_IN_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 		ECO_SDC=$(CURDIR)/constraints/alanya_stx.flow.sdc ECO_OUT_DB=$(TOP_ECO)/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW) $(SITE_VIEWS)/stx_site_slow.lib" \
 		ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST) $(SITE_VIEWS)/stx_site_fast.lib" $(ECO)
-	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS_TOP) SITE_VIEWS=$(SITE_VIEWS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Constraints of every level, on the placed partition and the top's netlist
 EARLY_SITE ?= $(SITE_RESULTS)/3_3_place_gp.odb

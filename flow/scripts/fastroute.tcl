@@ -10,12 +10,12 @@ if {[info exists ::env(METAL2_ADJUSTMENT)]} {
 }
 
 # Give the site's Metal4 nearly all its tracks, since it carries the spine's buses past the SRAM rows,
-# where no cell needs pin access. Hold back only 10% of the horizontal layers, since the lane bands'
-# traffic to the spine overflowed at the via stacks of the last TopMetal1 strap before it.
+# where no cell needs pin access. Give the horizontal layers their full capacity, since the lane bands'
+# traffic to the spine overflowed at the via stacks of the last two TopMetal1 straps before it.
 if {$::env(MAX_ROUTING_LAYER) eq "Metal5"} {
-  set_global_routing_layer_adjustment Metal3 0.10
+  set_global_routing_layer_adjustment Metal3 0.0
   set_global_routing_layer_adjustment Metal4 0.05
-  set_global_routing_layer_adjustment Metal5 0.10
+  set_global_routing_layer_adjustment Metal5 0.0
 }
 
 # Give the top's horizontal layers their full capacity. Its north strip is 4.2 mm long and 187 um

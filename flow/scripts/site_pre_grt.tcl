@@ -5,3 +5,6 @@ source $::env(FLOW_SCRIPTS)/padding.tcl
 # Apply the layer settings again, since the flow reads them only at the floorplan
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 source $::env(FLOW_SCRIPTS)/site_spine_repeaters.tcl
+
+# Keep the reserved Metal5 tracks free
+source $::env(FLOW_SCRIPTS)/reserved_tracks.tcl

@@ -32,8 +32,8 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # Floorplan
-export DIE_AREA = 0 0 963.36 1527.12
-export CORE_AREA = 7.68 7.56 955.68 1519.56
+export DIE_AREA = 0 0 1010.88 1527.12
+export CORE_AREA = 7.68 7.56 1003.20 1519.56
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
