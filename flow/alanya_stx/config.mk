@@ -43,6 +43,7 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_partitions.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/top_rows.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/top_keepouts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 
@@ -74,7 +75,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export CLOCK_ROUTING_LAYERS = Metal5-TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_antennas.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -89,12 +89,17 @@ foreach clock [array names flops] {
   set sorted [lsort -integer -index 2 $flops($clock)]
   set sorted [lsort -integer -index 1 $sorted]
   set order [keep_stages_together [lmap entry $sorted {lindex $entry 0}]]
+
+  # Move a first stage that would end the last chain to the front of the order
+  for {set moves 0} {$moves < [llength $order] && [string match *stage1* [[lindex $order end] getName]]} {incr moves} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
   set count [llength $chains($clock)]
   set length [expr {([llength $order] + $count - 1) / $count}]
   set start 0
   foreach chain $chains($clock) {
     set members [lrange $order $start [expr {$start + $length - 1}]]
-    while {[string match *stage1* [[lindex $members end] getName]]} {
+    while {[string match *stage1* [[lindex $members end] getName]] && $start + $length < [llength $order]} {
       incr length
       set members [lrange $order $start [expr {$start + $length - 1}]]
     }

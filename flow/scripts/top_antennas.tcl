@@ -5,9 +5,6 @@ source $::env(FLOW_SCRIPTS)/padding.tcl
 # Apply the layer settings again, since the flow reads them only at the floorplan
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 
-# Keep the reserved Metal5 tracks free
-source $::env(FLOW_SCRIPTS)/reserved_tracks.tcl
-
 # Put an antenna diode beside each partition input. The partition's abstract carries no antenna
 # values, so the repair cannot see the gates on the far side of its edge. The gates that a partition
 # drives are the top's own, and the repair sees them.
