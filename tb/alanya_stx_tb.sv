@@ -456,12 +456,17 @@ module alanya_stx_tb;
                 end
             end
         end
+
+        // Wake once more 1 ps after each reset edge. Verilator otherwise leaves the gate netlist's
+        // test-mode reset bypass at its old value until the next clock edge.
+        #0.001;
         #(release_ns - $realtime);
         if (regport) regport_rst_n = 1;
         if (core) begin
             core_rst_n = 1;
             core_reset_released(release_ns);
         end
+        #0.001;
     endtask
 
     // Check an access made in the first cycle after a reset ends

@@ -298,13 +298,15 @@ module stx_sequencer (
 
     // Device rules
 
-    a_access_phase : assert property (@(posedge clk) !issue_fire || !phase)
+    // Disable the checks during reset. A gate-level run starts from random flip-flop values with the
+    // reset already low, so the first clock edge still sees that state.
+    a_access_phase : assert property (@(posedge clk) disable iff (!rst_n) !issue_fire || !phase)
         else $error("read or write outside an issue cycle");
 
-    a_access_open : assert property (@(posedge clk) !issue_fire || bank_open[issue_bank])
+    a_access_open : assert property (@(posedge clk) disable iff (!rst_n) !issue_fire || bank_open[issue_bank])
         else $error("read or write to a closed bank");
 
-    a_activate_closed : assert property (@(posedge clk) !activate_fire || !bank_open[activate_bank])
+    a_activate_closed : assert property (@(posedge clk) disable iff (!rst_n) !activate_fire || !bank_open[activate_bank])
         else $error("activate of an open bank");
 
 endmodule

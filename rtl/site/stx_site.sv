@@ -391,6 +391,19 @@ module stx_site (
         !(expected_read_enable || record_read_enable) || phase)
         else $error("SRAM read outside a response cycle");
 
+    // Check single access to each SRAM here, where the reset is known
+    expected_single_access : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+        !(issue_set && expected_read_enable))
+        else $error("expected-data SRAM written and read in one cycle");
+
+    reorder_single_access : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+        !(reorder_write_enable && record_read_enable))
+        else $error("reorder-buffer SRAM written and read in one cycle");
+
+    address_single_access : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+        !(issue_set && record_read_enable))
+        else $error("address-and-mask SRAM written and read in one cycle");
+
     // Check the issue tag
     issue_tag_free : assert property (@(posedge core_clk) disable iff (!core_rst_n)
         !issue_set || !outstanding[next_tag])

@@ -35,8 +35,4 @@ module stx_sram_256x48 (
         .A_BIST_BM   (48'd0)
     );
 
-    // Check single access
-    single_access : assert property (@(posedge clk) !(write_enable && read_enable))
-        else $error("write and read in one cycle");
-
 endmodule
