@@ -17,3 +17,5 @@ r8,2026-12-24,1b162fc,stx_site,4_1_cts/5_1_grt,-0.16,-0.31,0.21,0,,428461,60.8,1
 r8,2026-12-24,1b162fc,alanya_stx,4_1_cts/5_1_grt,-0.03,-0.05,0.25,0,,505503,61.2,19037
 r9,2026-12-24,4f6f2c6,stx_site,5_2_route (stopped after 9 iterations),,,,0,4723,,,19666
 r9,2026-12-24,1a7c109,alanya_stx,eco 6_final,-0.756,-8.324,0.068,0,0,508790,61.3,19037
+r10,2026-12-24,6bbed64,stx_site,6_final (no ECO),-0.41,-10.89,0.13,0,0,,,
+r10,2026-12-24,6bbed64,alanya_stx,5_route,,,,0,0,,,

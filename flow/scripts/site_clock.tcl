@@ -73,7 +73,7 @@ for {set index [expr {[llength $bands] - 1}]} {$index >= 0} {incr index -1} {
     $trunk setLocation [expr {$spine_x + round(($index % 2 ? -8.0 : 8.0) * $dbu)}] $y
     $trunk setPlacementStatus PLACED
     [$trunk findITerm A] connect $feed
-    set feed [odb::dbNet_create $block core_clk_trunk_$index]
+    set feed [odb::dbNet_create $block core_clk_feed_$index]
     $feed setSigType CLOCK
     [$trunk findITerm X] connect $feed
   }

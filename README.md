@@ -17,34 +17,35 @@ the top `alanya_stx`.
 The design is **not signed off**. The RTL is frozen (see the specification,
 section RTL freeze) at `TABLE_DEPTH` 8. Both levels route globally without
 overflow (run r8). The top is routed in detail with no router violation and
-has been through the timing ECO and a full `signoff` run (run r9). The site's
-detailed routing did not converge in the same session, so the site has no
-routed database, GDS, final netlist or views of its own yet, and the top was
-judged with the site's views from its clock-tree stage. Every open item is in
-`signoff/pending` with its figure; the own scripts' items stand there under
-keys without a colon.
+has been through the timing ECO and a full `signoff` run (run r9). In run r10
+the site, widened to 1,010.88 um for the spine that the floorplan's rule asks
+for, routed to 0 router violations and was written to GDS, and the top,
+built on the site's clock-tree-stage views, routed to 0 violations. Neither
+has been through the ECO or a complete `signoff` run since. Every open item
+is in `signoff/pending` with its figure; the own scripts' items stand there
+under keys without a colon. The figures of run r10 come from commit 6bbed64.
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
 mutants and coverage in CI, placement and clock trees within 5% of the period
-at both levels, the clock trunks of both levels, global routing of both
-levels, and detailed routing and antenna repair of the top.
+at both levels, the clock trunks of both levels, global and detailed routing
+of both levels, and the spine width.
 
-Open: detailed routing of the site (4,723 router violations, mostly on
-Metal2, when stopped after 9 iterations), and with it the site's GDS, views and sign-off,
-the top's GDS, DRC, LVS, power and IR; the spine, which is narrower than the
-floorplan's own rule asks (439 crossing nets for 340); gate-level simulation
-failures on the top (test mode in run `resets`, and the third random start on
-the final netlist); the top's setup slack at sign-off (-0.756 ns after the
-second ECO), its slew limit in the fail merger and 26 antenna nets that the
-ECO's route left; signal shapes on reserved
-Metal5 tracks at the top (878); and the block
+Open: the site's setup slack after routing (-0.41 ns by the flow, no ECO
+yet), its final netlist, which named a trunk buffer and its net alike
+(fixed in the script, not yet rebuilt), its views and sign-off; the top's
+finish, ECO, GDS, DRC, LVS, power and IR on the final views; the top's fail
+merger timing (-0.756 ns at sign-off in run r9); gate-level simulation
+(both r9 failures explained and fixed in the assertions and the bench at
+commit 7530666, not yet rerun by `signoff`); the east site's clock pin, 0.7 ps
+after the others after the clock tree of run r10; signal shapes on reserved
+Metal5 tracks (obstructions added in run r10, not yet counted); and the block
 size, about 22% above the planned 80,000 cells.
 
-## Targets and results
+Figures name their run; runs r8, r9 and r10 are recorded in runs/route-r8.rst,
+runs/route-r9.rst and runs/route-r10.rst, earlier runs in the other records of runs/.
 
-Figures name their run; runs r8 and r9 are recorded in runs/route-r8.rst and
-runs/route-r9.rst, earlier runs in the other records of runs/.
+## Targets and results
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -54,8 +55,9 @@ runs/route-r9.rst, earlier runs in the other records of runs/.
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | signoff mutants | 2b7a7fa |
 | Setup slack after the clock tree, slow, func | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
-| Global-route overflow | 0 | site 0, top 0 | r8 | 1b162fc |
-| Router violations | 0 | top 0; site 4,723 when stopped after 9 iterations | r9 | 4f6f2c6 |
+| Global-route overflow | 0 | site 0, top 0 | r10 | 6bbed64 |
+| Router violations | 0 | site 0, top 0 | r10 | 6bbed64 |
+| Setup slack, routed site, slow, func (flow extraction) | 0 ns or better | -0.41 ns, no ECO yet | r10 | 6bbed64 |
 | Setup slack at sign-off, top, slow, func | 0 ns or better | -0.756 ns after the second ECO (-0.486 ns after the first) | r9 | 1a7c109 |
 | Hold slack at sign-off, top | 0 ns or better | +0.068 ns | r9 | 1a7c109 |
 | Sign-off checks passed, top | every check | 19 of 29 judged; 10 open, none failing outside the pending list | r9 | 1a7c109 |
@@ -65,9 +67,9 @@ runs/route-r9.rst, earlier runs in the other records of runs/.
 | Padding violations | 0 | top 0 | r9 | 4f6f2c6 |
 | Signal shapes on reserved Metal5 tracks | 0 | top 878 (misses) | r9 | 4f6f2c6 |
 | Static IR drop | 1.0% top, 2.0% site | not measured, no partition GDS | | |
-| Site starting utilization | 52% | 51% (core 948 x 1,512 um) | r4 | 65c4097 |
+| Site starting utilization | 52% | 49% (core 995.52 x 1,512 um, width set by the spine) | r10 | 33e88b4 |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
-| Channels between sites | 40 um at most | 34.56 um | r4 | 65c4097 |
+| Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
 | Cells of the block | about 80,000 | 97,697 (synthesis, frozen RTL) | r8 | 1b162fc |
 
 The slacks after the clock tree come from OpenSTA with placement parasitics.
