@@ -64,8 +64,17 @@ checks: ``equiv`` and ``crossings`` could not read the final netlist, because
 ``site_clock.tcl`` named a trunk buffer and its output net alike
 (``core_clk_trunk_1``), which Yosys refuses. The script now names the nets
 ``core_clk_feed_N``. The routed site predates that fix, so it must be built
-again, and its other sign-off checks were not complete when the session
-ended.
+again. The other checks of that run, as far as it got before the session
+ended (drc and the rest still running, not judged)::
+
+   PASS  lock design size placement grid bench corners macros routing
+         exceptions clocks constrained sdc lvs (11 of 11)
+   FAIL  antenna, parasitics (0 of 3), electrical (11 of 19),
+         slack (39 of 42), coverage (2 of 3), mutants (1 of 2)
+   ERROR rtl, structure, equiv, crossings (the netlist name clash),
+         power, ir, gatesim (1 of 2)
+
+None of these failures was diagnosed in this run.
 
 Top
 ---
