@@ -111,14 +111,14 @@ ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts openroad -no_in
 
 site-eco: site-final
 	mkdir -p $(SITE_ECO)
-	ECO_IN_DB=$(SITE_RESULTS)/6_final.odb ECO_SPEF=$(SITE_RESULTS)/6_final.spef \
+	DESIGN_NAME=stx_site ECO_IN_DB=$(SITE_RESULTS)/6_final.odb \
 		ECO_SDC=$(CURDIR)/constraints/stx_site.flow.sdc ECO_OUT_DB=$(SITE_ECO)/6_1_fill.odb ECO_MAX_LAYER=Metal5 \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST)" $(ECO)
 	$(ORFS_SITE) FLOW_VARIANT=eco do-6_report do-gds
 
 top-eco: top-final site-abstract
 	mkdir -p $(TOP_ECO)
-	ECO_IN_DB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	DESIGN_NAME=alanya_stx ECO_IN_DB=$(TOP_RESULTS)/6_final.odb \
 		ECO_SDC=$(CURDIR)/constraints/alanya_stx.flow.sdc ECO_OUT_DB=$(TOP_ECO)/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW) $(SITE_VIEWS)/stx_site_slow.lib" \
 		ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST) $(SITE_VIEWS)/stx_site_fast.lib" $(ECO)

@@ -1,13 +1,14 @@
 # Timing ECO on a routed level
 
-foreach name {FLOW_HOME ECO_IN_DB ECO_SPEF ECO_SDC ECO_OUT_DB ECO_MAX_LAYER ECO_SLOW_LIBS ECO_FAST_LIBS FLOW_SCRIPTS} {
+foreach name {FLOW_HOME ECO_IN_DB ECO_SDC ECO_OUT_DB ECO_MAX_LAYER ECO_SLOW_LIBS ECO_FAST_LIBS FLOW_SCRIPTS} {
   if {![info exists ::env($name)]} {
     error "eco: $name is not set"
   }
 }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set out_root [file rootname $::env(ECO_OUT_DB)]
 
-# Load both corners, the routed database and its extracted parasitics
+# Load both corners and the routed database
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -19,15 +20,44 @@ read_db $::env(ECO_IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-report_worst_slack -max
-report_worst_slack -min
-
-# Note each net's pins and the place and master of their cells, to find the nets that the repair touches
 set block [ord::get_db_block]
+
+# Extract the routed wires as sign-off does. Its via cuts take the ir analysis's resistances, and its
+# slow and fast corners take the extracted capacitance times 1.12 and 0.88, which the SPEF's
+# capacitance unit carries here.
+set via_ohms [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
+dict for {layer ohms} $via_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+
+proc extract_routed {name} {
+  global platform out_root
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_root.$name.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set in [open $out_root.$name.spef]
+    set spef [open $out_root.$name.$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        set line "*C_UNIT $factor PF"
+      }
+      puts $spef $line
+    }
+    close $in
+    close $spef
+    read_spef -corner $corner $out_root.$name.$corner.spef
+  }
+  puts "eco: $name extraction"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+# Note each net's pins and the place and master of their cells, to find the nets that a repair touches
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -36,48 +66,91 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before [$net getName] [net_signature $net]
+
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set signatures [$net getName] [net_signature $net]
+  }
+  return $signatures
 }
 
-# Repair slew, capacitance and setup, then hold, and legalize with the padding in force
+# Take the wires off every net whose pins or cells changed, and route those nets again. The reserved
+# Metal5 obstructions are in the database already.
+proc reroute_changed {before} {
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+  puts "eco: $rerouted nets to route again"
+  if {$rerouted > 0} {
+    detailed_route -verbose 1
+  }
+  return $rerouted
+}
+
+# Repair the antenna ratio of the new wires. The repair puts its diodes against padded cells, so
+# legalize them with the padding in force and route the nets of every cell that moved again.
+proc repair_routed_antennas {} {
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    puts "eco: antenna round $round"
+    set before [net_signatures]
+    repair_antennas
+    global_route -start_incremental
+    detailed_placement
+    reroute_changed $before
+  }
+  check_placement -verbose
+  check_antennas
+}
+
+# Repair slew, capacitance, setup and hold on the given parasitics, legalize with the padding in force,
+# and route what changed. The global router must follow the repair from its start, or the nets that
+# the repair adds get no guides and stay open.
+proc repair_round {name} {
+  set before [net_signatures]
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement -verbose
+  if {[reroute_changed $before] > 0} {
+    repair_routed_antennas
+  }
+  extract_routed $name
+}
+
+# Route with the level's own settings
 source $::env(FLOW_SCRIPTS)/padding.tcl
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) $::env(ECO_MAX_LAYER)
 set ::env(CLOCK_ROUTING_LAYERS) [expr {$::env(ECO_MAX_LAYER) eq "TopMetal1" ? "Metal5-TopMetal1" : "Metal4-Metal5"}]
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
-# Keep margins for sign-off's extraction, whose slow corner takes 12% more capacitance than the
-# flow's. The global router must follow the repair from its start, or the nets that the repair adds
-# get no guides and stay open.
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.4 -repair_tns 100
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-check_placement -verbose
 
-# Take the wires off every net whose pins or cells changed, and route those nets again
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+# First round on the routed level's own extraction
+extract_routed routed
+remove_fillers
+repair_round first
+
+# Second round when setup or hold still fail on the first round's route, whose rerouted nets can come
+# out longer than their estimates
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  repair_round second
 }
-global_route -end_incremental
-puts "eco: $rerouted nets to route again"
-detailed_route -verbose 1
 
 # Fill the rows again and join every new cell to the supply
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 write_db $::env(ECO_OUT_DB)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUT_DB)].sdc
+write_sdc -no_timestamp $out_root.sdc
 puts "eco: wrote $::env(ECO_OUT_DB)"

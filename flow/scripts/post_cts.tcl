@@ -20,7 +20,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold against the built tree, after the level's own clock corrections
+# Repair setup and hold against the built tree, after the level's own clock corrections, with wire
+# loads matched to sign-off's extraction at each corner
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+source $::env(FLOW_SCRIPTS)/repair_margins.tcl
 estimate_parasitics -placement
 if {[info exists ::env(CLOCK_MATCH_TCL)]} {
   source $::env(CLOCK_MATCH_TCL)

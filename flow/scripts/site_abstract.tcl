@@ -22,7 +22,22 @@ if {$tree_built} {
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
-  read_spef $::env(ABSTRACT_SPEF)
+  # Scale the capacitance as sign-off does at this corner, through the SPEF's capacitance unit
+  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  file mkdir $::env(ABSTRACT_OUT)
+  set in [open $::env(ABSTRACT_SPEF)]
+  set scaled $::env(ABSTRACT_OUT)/stx_site_$corner.spef
+  set out [open $scaled w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      set line "*C_UNIT $factor PF"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  read_spef $scaled
+  file delete $scaled
 } else {
   estimate_parasitics -placement
 }

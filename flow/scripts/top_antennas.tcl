@@ -5,6 +5,10 @@ source $::env(FLOW_SCRIPTS)/padding.tcl
 # Apply the layer settings again, since the flow reads them only at the floorplan
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 
+# Estimate the routed wires as sign-off extracts them, for the repairs after global routing
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+source $::env(FLOW_SCRIPTS)/repair_margins.tcl
+
 # Put an antenna diode beside each partition input. The partition's abstract carries no antenna
 # values, so the repair cannot see the gates on the far side of its edge. The gates that a partition
 # drives are the top's own, and the repair sees them.

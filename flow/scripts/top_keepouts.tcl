@@ -11,3 +11,6 @@ set height [[[$block findInst u_site0] getMaster] getHeight]
 # counts the blockage as lost area and then finds no room for the cells.
 set north [expr {$grid + $height + round((2.0 + 3.78) * $dbu)}]
 odb::dbBlockage_create $block [$core xMin] $grid [$core xMax] $north
+
+# Place the fail merger's registers over the fail stream pins
+source $::env(FLOW_SCRIPTS)/top_fail_merger.tcl
