@@ -61,7 +61,10 @@ $register_root setPlacementStatus PLACED
 # Run the trunk east with a repeater every 0.5 mm or so to the middle of the four pins
 set left [lindex $site_pins 0 0]
 set right [lindex $site_pins 3 0]
-set centre [expr {($left + $right) / 2}]
+# Put the H-tree's centre 50 um east of the pins' middle, so that the east branch is 100 um shorter
+# than the west one. The branches were equal by design in runs r9 and r10, and the router's detours
+# still left the east site 6 ps and then 0.7 ps after u_site2.
+set centre [expr {($left + $right) / 2 + round(50.0 * $dbu)}]
 set steps [expr {int(ceil(($centre - $pin_x) / (500.0 * $dbu)))}]
 set net $root_net
 for {set step 1} {$step < $steps} {incr step} {
@@ -72,7 +75,10 @@ set centre_net [add_buffer core_clk_h0 $trunk_master $centre $trunk_y $net]
 
 # Branch 1 mm each way, with a repeater half way, then 0.5 mm to a buffer above each pin
 set pair_west [expr {([lindex $site_pins 0 0] + [lindex $site_pins 1 0]) / 2}]
-set pair_east [expr {([lindex $site_pins 2 0] + [lindex $site_pins 3 0]) / 2}]
+# Put the east pair's branch buffer 40 um east of the pair's middle, so that the east site's leaf is
+# the nearer one. With the buffer at the middle, the leaves' input pins, which sit east of their
+# cells' origins, left the east leaf 17 um farther and the east site 3.9 ps after u_site2.
+set pair_east [expr {([lindex $site_pins 2 0] + [lindex $site_pins 3 0]) / 2 + round(40.0 * $dbu)}]
 set leaf_y [expr {[lindex $site_pins 0 1] + round(12.0 * $dbu)}]
 foreach {side x pins} [list west $pair_west [lrange $site_pins 0 1] east $pair_east [lrange $site_pins 2 3]] {
   set half [add_buffer core_clk_h1_${side}_mid $trunk_master [expr {($centre + $x) / 2}] $trunk_y $centre_net]

@@ -21,16 +21,17 @@ PHYS_LEVELS ?= stx_site alanya_stx
 PHYS_DB_stx_site ?= $(PHYS_RESULTS)/stx_site/eco/6_final.odb
 PHYS_DB_alanya_stx ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.odb
 
-# Flat timing inputs: the flow's final netlists and SPEF (one extraction for both corners), or with
-# FLAT_FROM=signoff each level's sign-off output and its SPEF of each corner
-FLAT_FROM ?= flow
+# Flat timing inputs: each level's sign-off output and its SPEF of each corner, which carry sign-off's
+# corner factors on capacitance, or with FLAT_FROM=flow the flow's final netlists and SPEF (one
+# extraction for both corners, without those factors)
+FLAT_FROM ?= signoff
 ifeq ($(FLAT_FROM),signoff)
 FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/alanya_stx/layout/final.v
 FLAT_SITE_NETLIST ?= $(SIGNOFF_OUT)/stx_site/layout/final.v
-FLAT_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/alanya_stx/parasitics/slow.spef
-FLAT_TOP_SPEF_fast ?= $(SIGNOFF_OUT)/alanya_stx/parasitics/fast.spef
-FLAT_SITE_SPEF_slow ?= $(SIGNOFF_OUT)/stx_site/parasitics/slow.spef
-FLAT_SITE_SPEF_fast ?= $(SIGNOFF_OUT)/stx_site/parasitics/fast.spef
+FLAT_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/alanya_stx/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast ?= $(SIGNOFF_OUT)/alanya_stx/parasitics/fast_1p32V_m40C.spef
+FLAT_SITE_SPEF_slow ?= $(SIGNOFF_OUT)/stx_site/parasitics/slow_1p08V_125C.spef
+FLAT_SITE_SPEF_fast ?= $(SIGNOFF_OUT)/stx_site/parasitics/fast_1p32V_m40C.spef
 else
 FLAT_TOP_NETLIST ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.v
 FLAT_SITE_NETLIST ?= $(PHYS_RESULTS)/stx_site/eco/6_final.v
