@@ -30,7 +30,18 @@
     "inc": [],
     "instance": "dut.u_site0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=march",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=protocol",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=table_depth",
+      "+test=bank_rows",
+      "+test=march +seed=2",
+      "+test=backpressure +seed=2",
+      "+test=reset_min +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

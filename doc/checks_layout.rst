@@ -59,13 +59,16 @@ timing ``6_final.v`` and ``6_final.spef``. Every input is a make variable.
    * - ``PHYS_DB_stx_site``, ``PHYS_DB_alanya_stx``
      - each level's ``6_final.odb``
    * - ``FLAT_FROM``
-     - ``flow``; ``signoff`` reads each level's sign-off output instead
+     - ``signoff``, each level's sign-off output, whose SPEF of each corner
+       carries sign-off's capacitance factor; ``flow`` reads the flow's
+       final files instead
    * - ``FLAT_TOP_NETLIST``, ``FLAT_SITE_NETLIST``
-     - ``6_final.v``, or ``layout/final.v`` of the sign-off output
+     - ``layout/final.v`` of the sign-off output, or ``6_final.v``
    * - ``FLAT_TOP_SPEF_slow``, ``FLAT_TOP_SPEF_fast``,
        ``FLAT_SITE_SPEF_slow``, ``FLAT_SITE_SPEF_fast``
-     - ``6_final.spef`` for both corners, or ``parasitics/slow.spef`` and
-       ``parasitics/fast.spef`` of the sign-off output
+     - ``parasitics/slow_1p08V_125C.spef`` and
+       ``parasitics/fast_1p32V_m40C.spef`` of the sign-off output, or
+       ``6_final.spef`` for both corners
    * - ``FLAT_SDC``
      - ``constraints/alanya_stx.func.sdc``
    * - ``SIGNOFF_OUT``

@@ -261,3 +261,50 @@ picofarad. The timer reads it as zero, and ``repair_design`` stops on it
 the limit is 0.064 pF, the largest load of the pins' own delay tables. The
 site's constraints hold ``u_*/u_sram/A_DOUT[*]`` to the same 0.064 pF, and the
 sign-off configuration lists these pins as macro pins with that reason.
+
+Wire parasitics in the flow
+---------------------------
+
+Sign-off extracts the routed wires with the kit's extraction rules, gives each
+via cut the resistance of its IR analysis (20 ohm on Via1 to Via4), and
+multiplies the extracted capacitance by 1.12 at the slow corner and 0.88 at
+the fast one. The platform's own wire estimates are lower. On the routed site
+of run r10 the flow's extraction read -0.41 ns of setup, and sign-off -1.09 ns
+on the same wires; the platform gives Metal5 0.086 fF/um, and extraction
+0.148 fF/um in the site and 0.180 fF/um in the top.
+
+From the clock tree on, the flow therefore estimates wires with each level's
+fitted capacitance per layer (``flow/scripts/layer_rc.tcl``), times the
+corner's factor, and with sign-off's via resistance. The fits are least-squares
+fits of each net's extracted capacitance against its routed length by layer.
+
+.. list-table:: Fitted wire capacitance (fF/um)
+   :header-rows: 1
+
+   * - Layer
+     - ``stx_site`` (run r10)
+     - ``alanya_stx`` (run r9)
+     - Platform
+   * - Metal2
+     - 0.175
+     - 0.180
+     - 0.169
+   * - Metal3
+     - 0.204
+     - 0.215
+     - 0.183
+   * - Metal4
+     - 0.176
+     - 0.145
+     - 0.166
+   * - Metal5
+     - 0.148
+     - 0.180
+     - 0.086
+
+The repairs after the tree and after global routing keep 0.1 ns of setup and
+10% of slew and capacitance in hand (``repair_margins.tcl``), for the detours
+that detailed routing adds. The timing ECO extracts the routed level itself
+with sign-off's settings and writes the corner factors into the SPEF's
+capacitance unit, and the partition's timing views are written the same way,
+so that the ECO and the top see the slack that sign-off will.

@@ -152,7 +152,8 @@ Runs
    * - ``+test=march``
      - March C- on each site with its own geometry, order, data kind (address,
        checkerboard, row and column stripe), scrambler key and a map that
-       keeps row and column bits apart (one with sources of 24 or more). Byte
+       keeps row and column bits apart (one with each source from 24 to 31 on
+       a row bit). Byte
        masks on one element of three sites, fails injected in 12% of the
        reads, some only in bytes that the mask leaves out. ``fail_ready``
        drops in stretches of up to 300 cycles.
@@ -188,6 +189,10 @@ Runs
        followed closely by failing and clean reads, and one read that never
        comes among failing and clean reads. Each site must retire exactly six
        reads unchecked and one lost, and count the late response for the lost
+       read. Then every site runs three laps of 256 reads. The first two laps
+       are answered in consecutive cycles, one starting in an issue cycle and
+       one between, so tags 3 to 255 must each retire unchecked exactly once.
+       The third lap keeps the formatter's rule and must have no unchecked
        read. Last, all sites run with every response at exactly 64 cycles
        (``MAX_LATENCY``) or exactly 4.
      - R4, Matching and retire
@@ -347,8 +352,8 @@ a run with ``+seed=2``.
      - 0.8
    * - ``+test=march``
      - pass
-     - 8,530
-     - 246
+     - 8,791
+     - 249
      - 0.2
    * - ``+test=backpressure``
      - pass
@@ -362,9 +367,9 @@ a run with ``+seed=2``.
      - 0.2
    * - ``+test=protocol``
      - pass
-     - 9,834
-     - 125
-     - 0.1
+     - 16,016
+     - 1,419
+     - 0.3
    * - ``+test=resets``
      - pass
      - 40,206
@@ -387,9 +392,9 @@ a run with ``+seed=2``.
      - 0.2
    * - ``+test=march +seed=2``
      - pass
-     - 8,549
-     - 253
-     - 0.2
+     - 8,812
+     - 254
+     - 0.1
    * - ``+test=backpressure +seed=2``
      - pass
      - 16,232
@@ -401,7 +406,7 @@ a run with ``+seed=2``.
      - 51
      - 0.2
 
-The twelve runs took 3.3 s together at ``TABLE_DEPTH`` 8. In the workload
+The twelve runs took 4.4 s together at ``TABLE_DEPTH`` 8. In the workload
 each site issued 4,096 reads in its window of 8,192 cycles, one read every
 15.036 ns or 8,512.9 Mb/s, the most that alternating issue and response
 cycles allow. In ``bank_rows`` every one-bank entry took exactly the model's

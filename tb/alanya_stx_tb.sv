@@ -766,9 +766,11 @@ module alanya_stx_tb;
         random_permutation(rows);
         for (int i = 0; i < 8; i++) result.scramble_map[i] = 5'(columns[i]);
         for (int i = 8; i < 24; i++) result.scramble_map[i] = 5'(rows[i - 8]);
+        // Move the sources of row bits 8 to 15 onto the constants 24 to 31, one each.
+        // Those row bits are 0 in every geometry that uses this map, so the addresses keep their values.
         if (constant_high_bits) begin
             for (int i = 8; i < 24; i++) begin
-                if (result.scramble_map[i] >= 20) result.scramble_map[i] = 5'($urandom_range(31, 24));
+                if (result.scramble_map[i] >= 16) result.scramble_map[i] = result.scramble_map[i] + 5'd8;
             end
         end
         result.scramble_key = 24'($urandom);
@@ -1343,6 +1345,77 @@ module alanya_stx_tb;
         end
     endtask
 
+    // Answer two laps of 256 reads in consecutive cycles, then a third within the formatter's rule.
+    // After its first three responses a burst leaves every second read unchecked, and the second lap starts at the
+    // other phase, so tags 3 to 255 each retire unchecked once and the third lap finds every flag clear again.
+    task automatic test_unchecked_laps();
+        localparam int LAP = 256;
+        site_config_t value;
+        stx_run runs[4];
+        longint start;
+        $display("bench: protocol: two laps of 256 responses in consecutive cycles, then a lap within the rule");
+        for (int k = 0; k < 4; k++) begin
+            value = geometry(base_config(k), 4, 8, 24);
+            value.max_latency = 4000;
+            value.table_entry[0] = table_entry_word(OPERATION_READ, k[0], OPERATION_NONE, 0, k[1], 0, 4, 16'hFFFF);
+            value.table_last = 0;
+            configure_site(k, value);
+            set_latency(k, 4, 4000, 0);
+            site_model[k].script_mode = 1;
+            site_model[k].fill_expected = 1;
+        end
+        for (int k = 0; k < 4; k++) begin
+            runs[k] = site_model[k].begin_run(core_cycle);
+            flip_random_reads(runs[k], 10);
+            launch_run(k);
+        end
+
+        // Script each lap once all its reads have issued
+        for (int lap = 0; lap < 3; lap++) begin
+            for (int k = 0; k < 4; k++) begin
+                int first;
+                int issue_phase;
+                first = LAP * lap;
+                wait_reads(runs[k], first + LAP, 10000, "unchecked laps");
+                start = core_cycle + 6;
+                if (lap < 2) begin
+                    issue_phase = int'(runs[k].access_cycles[0] % 2);
+                    if ((int'(start % 2) == issue_phase) != (lap == 0)) start++;
+                    for (int i = 0; i < LAP; i++) script_answer(k, runs[k], first + i, start + i);
+                end else begin
+                    for (int i = 0; i < LAP; i++) script_answer(k, runs[k], first + i, start + 2 * i);
+                end
+                $display("bench: protocol: site %0d lap %0d answered from cycle %0d", k, lap, start);
+            end
+        end
+        finish_runs(4'hF, 20000, "unchecked laps");
+
+        // Count how often each tag retired unchecked
+        for (int k = 0; k < 4; k++) begin
+            int lap_count[2];
+            int wrong;
+            lap_count = '{0, 0};
+            wrong = 0;
+            for (int tag = 0; tag < LAP; tag++) begin
+                int times;
+                times = 0;
+                for (int lap = 0; lap < 2; lap++) begin
+                    if (runs[k].unchecked_state(LAP * lap + tag) == UNCHECKED) begin
+                        lap_count[lap]++;
+                        times++;
+                    end
+                end
+                if (times != ((tag >= 3) ? 1 : 0)) wrong++;
+            end
+            $display("bench: protocol: site %0d retired %0d and %0d reads unchecked in the two burst laps", k,
+                     lap_count[0], lap_count[1]);
+            if (wrong != 0) begin
+                report_failure($sformatf("protocol: site %0d has %0d tags not left unchecked exactly once by the burst laps",
+                                         k, wrong));
+            end
+        end
+    endtask
+
     // Responses that break the formatter rules
     task automatic test_protocol();
         site_config_t value;
@@ -1467,8 +1540,9 @@ module alanya_stx_tb;
         repeat (30) @(negedge core_clk);
         for (int k = 0; k < 4; k++) begin
             reg_read_check(site_address(k, REG_PROTO_ERRORS), 1, $sformatf("site %0d PROTO_ERRORS after a late response", k));
-            site_model[k].script_mode = 0;
         end
+        test_unchecked_laps();
+        for (int k = 0; k < 4; k++) site_model[k].script_mode = 0;
 
         // Responses at exactly 4 cycles and exactly MAX_LATENCY
         $display("bench: protocol: fixed latencies of 64 on sites 0 and 1 and 4 on sites 2 and 3");
