@@ -156,7 +156,15 @@ Runs
        a row bit). Byte
        masks on one element of three sites, fails injected in 12% of the
        reads, some only in bytes that the mask leaves out. ``fail_ready``
-       drops in stretches of up to 300 cycles.
+       drops in stretches of up to 300 cycles. Then every site runs eight
+       short programs that write and read one address in each of its banks
+       (site ``k`` has ``k+1``), with every address bit on a constant source
+       from 24 to 31. Each site rotates the sources by one bit from program
+       to program, so every physical address bit takes every constant source
+       once, in the rows of its ``ACT`` commands and in the addresses of its
+       reads, writes and records. On site 0 the last command is a read
+       issued with no other read outstanding, and the run must not end
+       before that read has retired.
      - Address scrambler, Data, Matching and retire, round-robin merge
    * - ``+test=backpressure``
      - 25% of the reads fail on every site. ``fail_ready`` is held low for
@@ -349,22 +357,22 @@ a run with ``+seed=2``.
      - pass, ``FIGURE read_mbps 8512``
      - 17,913
      - 1,536
-     - 0.8
+     - 1.0
    * - ``+test=march``
      - pass
-     - 8,791
-     - 249
-     - 0.2
+     - 20,009
+     - 263
+     - 0.4
    * - ``+test=backpressure``
      - pass
      - 16,644
      - 490
-     - 0.3
+     - 0.4
    * - ``+test=registers``
      - pass
      - 15,354
      - 28
-     - 0.2
+     - 0.3
    * - ``+test=protocol``
      - pass
      - 16,016
@@ -374,7 +382,7 @@ a run with ``+seed=2``.
      - pass
      - 40,206
      - 1,108
-     - 0.5
+     - 0.6
    * - ``+test=reset_min``
      - pass
      - 13,630
@@ -392,21 +400,21 @@ a run with ``+seed=2``.
      - 0.2
    * - ``+test=march +seed=2``
      - pass
-     - 8,812
-     - 254
-     - 0.1
+     - 20,201
+     - 281
+     - 0.5
    * - ``+test=backpressure +seed=2``
      - pass
      - 16,232
      - 489
-     - 0.3
+     - 0.4
    * - ``+test=reset_min +seed=2``
      - pass
      - 13,527
      - 51
-     - 0.2
+     - 0.3
 
-The twelve runs took 4.4 s together at ``TABLE_DEPTH`` 8. In the workload
+The twelve runs took 4.7 s together at ``TABLE_DEPTH`` 8. In the workload
 each site issued 4,096 reads in its window of 8,192 cycles, one read every
 15.036 ns or 8,512.9 Mb/s, the most that alternating issue and response
 cycles allow. In ``bank_rows`` every one-bank entry took exactly the model's

@@ -777,6 +777,15 @@ module alanya_stx_tb;
         return result;
     endfunction
 
+    // Map with every address bit on a constant source
+    function automatic site_config_t constant_scrambler(site_config_t value, int offset);
+        site_config_t result;
+        result = value;
+        for (int i = 0; i < 24; i++) result.scramble_map[i] = 5'(24 + (i + offset) % 8);
+        result.scramble_key = 24'($urandom);
+        return result;
+    endfunction
+
     function automatic site_config_t base_config(int site);
         site_config_t value;
         value = reset_config();
@@ -963,6 +972,7 @@ module alanya_stx_tb;
     // March C- on every site with its own geometry, order, data and scrambler
     task automatic test_march();
         site_config_t value;
+        site_config_t sweep[4];
         int kinds[4];
         kinds = '{4, 1, 2, 3};
         wait_drain(4'hF, "power-on reset");
@@ -1011,6 +1021,36 @@ module alanya_stx_tb;
         finish_runs(4'hF, 40000, "march");
         $display("bench: march: %0d records, %0d round-robin decisions checked, %0d with several sites waiting",
                  u_merger.records_total, u_merger.round_robin_checks, u_merger.contested_decisions);
+
+        // One address in each bank, written and read back
+        // Keep a single bank on site 0, so that its last command is a read issued with no other read outstanding.
+        for (int k = 0; k < 4; k++) begin
+            sweep[k] = geometry(base_config(k), k + 1, 1, 1);
+            sweep[k].table_entry[0] = table_entry_word(OPERATION_WRITE, 0, OPERATION_NONE, 0, 0, k[0], kinds[k],
+                                                       16'hFFFF);
+            sweep[k].table_entry[1] = table_entry_word(OPERATION_READ, 0, OPERATION_NONE, 0, 1, k[0], kinds[k],
+                                                       16'hFFFF);
+            sweep[k].table_last = 1;
+        end
+
+        // Sweep the constant sources over every address bit
+        // Each site steps its offset through all eight values, so that every source from 24 to 31 reaches every
+        // physical address bit, in the ACT's row as well as in the read and write addresses.
+        for (int lap = 0; lap < 8; lap++) begin
+            for (int k = 0; k < 4; k++) begin
+                configure_site(k, constant_scrambler(sweep[k], lap + k));
+                set_latency(k, 4, int'(sweep[k].max_latency), 0);
+            end
+            for (int k = 0; k < 4; k++) begin
+                stx_run run;
+                run = site_model[k].begin_run(core_cycle);
+                flip_random_reads(run, 25);
+                launch_run(k);
+            end
+            finish_runs(4'hF, 5000, $sformatf("march constant sources, lap %0d", lap));
+        end
+        $display("bench: march: constant sources 24 to 31 on every address bit of every site, %0d records in all",
+                 u_merger.records_total);
     endtask
 
     // Reads issued while fail_ready is low must stop once the tags are used up
