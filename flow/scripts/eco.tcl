@@ -27,17 +27,29 @@ set block [ord::get_db_block]
 
 # Extract the routed wires as sign-off does. Its via cuts take the ir analysis's resistances, and its
 # slow and fast corners take the extracted capacitance times 1.12 and 0.88, which the SPEF's
-# capacitance unit carries here.
+# capacitance unit carries here. The extraction runs in a session of its own on a copy of the
+# database, since it reorders the wires of the database that it reads, and the detailed router then
+# reads some of them back as diagonal segments and stops (DRT-1010).
 set via_ohms [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
 dict for {layer ohms} $via_ohms {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-define_process_corner -ext_model_index 0 X
 
 proc extract_routed {name} {
-  global platform out_root
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_root.$name.spef
+  global platform out_root via_ohms
+  write_db $out_root.$name.odb
+  set script [open $out_root.$name.extract.tcl w]
+  puts $script "read_db $out_root.$name.odb"
+  dict for {layer ohms} $via_ohms {
+    puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $script "write_spef $out_root.$name.spef"
+  close $script
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $out_root.$name.extract.tcl \
+    > $out_root.$name.extract.log 2>@1
+  file delete $out_root.$name.odb
   foreach {corner factor} {slow 1.12 fast 0.88} {
     set in [open $out_root.$name.spef]
     set spef [open $out_root.$name.$corner.spef w]
@@ -79,7 +91,7 @@ proc net_signatures {} {
 # Take the wires off every net whose pins or cells changed, and route those nets again. The reserved
 # Metal5 obstructions are in the database already.
 proc reroute_changed {before} {
-  set rerouted 0
+  set changed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -88,14 +100,14 @@ proc reroute_changed {before} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    incr changed
   }
   global_route -end_incremental
-  puts "eco: $rerouted nets to route again"
-  if {$rerouted > 0} {
+  puts "eco: $changed nets to route again"
+  if {$changed > 0} {
     detailed_route -verbose 1
   }
-  return $rerouted
+  return $changed
 }
 
 # Repair the antenna ratio of the new wires. The repair puts its diodes against padded cells, so
