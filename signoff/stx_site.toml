@@ -86,3 +86,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones at the floorplan, and the two chains are stitched after a first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["tbl_entry[11]", "tbl_entry[12]", "tbl_entry[13]", "tbl_entry[14]", "tbl_entry[15]"]
+reason = "bits 15 to 11 of a sequence-table entry are reserved (interface specification, sequence table), and the site reads the entry's other fields only"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the site's resets arrive synchronized from the top, whose synchronizers take the test-mode bypass; the port stays so that the partition's test ports match the interface specification"

@@ -160,6 +160,9 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   repair_round second
 }
 
+# Name every port's net after its port
+source $::env(FLOW_SCRIPTS)/port_nets.tcl
+
 # Fill the rows again and join every new cell to the supply
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect

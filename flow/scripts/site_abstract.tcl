@@ -71,6 +71,26 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   puts "abstract: clock insertion of the $corner view set to 0"
 }
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_OUT)/stx_site.lef
+  set lef $::env(ABSTRACT_OUT)/stx_site.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Hold the Metal1 obstruction to the core and 0.5 um round it. Metal1 carries only the rows' rails,
+  # and the obstruction over the whole height touched the rail of the top's row that abuts the
+  # partition's south edge, which sign-off counts as a short to VDD.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set bottom [expr {([$core yMin] - round(0.5 * $dbu)) / double($dbu)}]
+  set top [expr {([$core yMax] + round(0.5 * $dbu)) / double($dbu)}]
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set count [regsub {(LAYER Metal1 ;\s*RECT\s+\S+\s+)\S+(\s+\S+\s+)\S+(\s*;)} $text "\\1$bottom\\2$top\\3" text]
+  if {$count != 1} {
+    error "abstract: found no Metal1 obstruction in $lef"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
 }
 puts "abstract: wrote the $corner view to $::env(ABSTRACT_OUT)"

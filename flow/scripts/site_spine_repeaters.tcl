@@ -93,7 +93,14 @@ foreach net [$block getNets] {
     set repeater [odb::dbInst_create $block $repeater_master $name]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "${name}_net"]
+    # A port among the loads takes its name to the repeater's output net, so that no net of the
+    # partition carries a port's name without the port
+    set output_name "${name}_net"
+    if {[llength [lsearch -all -inline -glob $group *dbBTerm*]]} {
+      set output_name [$net getName]
+      $net rename "${name}_feed"
+    }
+    set output [odb::dbNet_create $block $output_name]
     foreach iterm $group {
       $iterm disconnect
       $iterm connect $output
