@@ -19,3 +19,5 @@ r9,2026-12-24,4f6f2c6,stx_site,5_2_route (stopped after 9 iterations),,,,0,4723,
 r9,2026-12-24,1a7c109,alanya_stx,eco 6_final,-0.756,-8.324,0.068,0,0,508790,61.3,19037
 r10,2026-12-24,6bbed64,stx_site,6_final (no ECO),-0.41,-10.89,0.13,0,0,,,
 r10,2026-12-24,6bbed64,alanya_stx,5_route,,,,0,0,,,
+r11,2026-12-24,1aede8f,stx_site,6_final (before ECO; sign-off extraction),-0.061,-0.061,0.063,0,0,432410,,
+r11,2026-12-24,1aede8f,alanya_stx,6_final (before ECO; sign-off on clock-tree-stage views),-0.280,-0.280,,0,0,,,

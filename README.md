@@ -10,40 +10,43 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
-<img src="runs/r9/alanya_stx_routed.png" alt="Routed top level" width="480">
+<img src="runs/r11/alanya_stx_routed.png" alt="Routed top level" width="480">
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see the specification,
-section RTL freeze) at `TABLE_DEPTH` 8. Both levels route globally without
-overflow (run r8). The top is routed in detail with no router violation and
-has been through the timing ECO and a full `signoff` run (run r9). In run r10
-the site, widened to 1,010.88 um for the spine that the floorplan's rule asks
-for, routed to 0 router violations and was written to GDS, and the top,
-built on the site's clock-tree-stage views, routed to 0 violations. Neither
-has been through the ECO or a complete `signoff` run since. Every open item
-is in `signoff/pending` with its figure; the own scripts' items stand there
-under keys without a colon. The figures of run r10 come from commit 6bbed64.
+section RTL freeze) at `TABLE_DEPTH` 8. In run r11 both levels were routed
+to 0 router violations with the flow's wire estimates matched to sign-off's
+extraction, written to GDS (site) and judged by a complete `signoff` run
+before their timing ECO. The site misses setup by 0.061 ns on one endpoint
+and the capacitance limit on 8 pins; its final netlist drove 18 ports twice
+through the spine repeaters, which is fixed in the scripts (commit 21c304d)
+but not yet rebuilt. The top misses setup by 0.280 ns on one endpoint, with
+7 slew and 13 capacitance misses, 2 antenna nets and 4 rail shorts against
+the partition's old abstract. The site's ECO did not finish in run r11, so
+neither level has final views, a recorded `signoff` run or the own scripts'
+results on its final netlist. Every open item is in `signoff/pending` with
+its figure; the own scripts' items stand there under keys without a colon.
+The figures of run r11 come from commits 700f042 and 1aede8f.
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
-mutants and coverage in CI, placement and clock trees within 5% of the period
-at both levels, the clock trunks of both levels, global and detailed routing
-of both levels, and the spine width.
+mutants and coverage at both levels, placement and clock trees within 5% of
+the period, global and detailed routing of both levels, the spine width, the
+fail merger's timing (-0.756 ns in run r9, -0.280 ns on another path in run
+r11), the reserved Metal5 tracks (0 signal shapes at both levels), the east
+site's clock pin (7.4 ps before `u_site2` on the routed top), and site DRC,
+LVS, antenna, IR, power and gate-level simulation in run r11.
 
-Open: the site's setup slack after routing (-0.41 ns by the flow, no ECO
-yet), its final netlist, which named a trunk buffer and its net alike
-(fixed in the script, not yet rebuilt), its views and sign-off; the top's
-finish, ECO, GDS, DRC, LVS, power and IR on the final views; the top's fail
-merger timing (-0.756 ns at sign-off in run r9); gate-level simulation
-(both r9 failures explained and fixed in the assertions and the bench at
-commit 7530666, not yet rerun by `signoff`); the east site's clock pin, 0.7 ps
-after the others after the clock tree of run r10; signal shapes on reserved
-Metal5 tracks (obstructions added in run r10, not yet counted); and the block
-size, about 22% above the planned 80,000 cells.
+Open: the site's ECO and rebuild with the port-name fix, both levels' final
+views and sign-off with `--record`, the top's ECO, drc, IR, LVS and
+gate-level simulation on the final views, the clock trunks' Metal4 drops at
+the top (up to 326 um against 125 um), padding beside the flow's antenna
+diodes, the own scripts on the final netlists, and the block size, about 22%
+above the planned 80,000 cells.
 
-Figures name their run; runs r8, r9 and r10 are recorded in runs/route-r8.rst,
-runs/route-r9.rst and runs/route-r10.rst, earlier runs in the other records of runs/.
+Figures name their run; runs r8 to r11 are recorded in runs/route-r8.rst to
+runs/route-r11.rst, earlier runs in the other records of runs/.
 
 ## Targets and results
 
@@ -51,22 +54,24 @@ runs/route-r9.rst and runs/route-r10.rst, earlier runs in the other records of r
 |---|---|---|---|---|
 | Read rate of the lowest site | 8,500 Mb/s or more | 8,512 Mb/s | bench `test=workload`, signoff goals | 4f6f2c6 |
 | Response port to outstanding bit | 6 cycles at most | 3 cycles (RTL assertion) | bench, every run | 4f6f2c6 |
-| Line and branch coverage | 90% | 100% and 100% (1,030 lines, 462 branches) | signoff coverage | 2b7a7fa |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | signoff mutants | 2b7a7fa |
+| Line and branch coverage | 90% | top 100% and 100% (1,030 lines, 462 branches); site 100% and 100% (786, 349) | signoff coverage | 8a9042f |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; site 30 of 30 and 20 of 20 | signoff mutants | 654e21b |
 | Setup slack after the clock tree, slow, func | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
-| Global-route overflow | 0 | site 0, top 0 | r10 | 6bbed64 |
-| Router violations | 0 | site 0, top 0 | r10 | 6bbed64 |
-| Setup slack, routed site, slow, func (flow extraction) | 0 ns or better | -0.41 ns, no ECO yet | r10 | 6bbed64 |
-| Setup slack at sign-off, top, slow, func | 0 ns or better | -0.756 ns after the second ECO (-0.486 ns after the first) | r9 | 1a7c109 |
+| Global-route overflow | 0 | site 0, top 0 | r11 | 1aede8f |
+| Router violations | 0 | site 0, top 0 | r11 | 1aede8f |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | -0.061 ns, 1 endpoint, before the ECO (-1.09 ns in r10) | r11 | 700f042 |
+| Hold slack at sign-off, site | 0 ns or better | +0.063 ns | r11 | 700f042 |
+| Setup slack at sign-off, top, slow, func | 0 ns or better | -0.280 ns, 1 endpoint, before the ECO, site views of the clock-tree stage | r11 | 1aede8f |
 | Hold slack at sign-off, top | 0 ns or better | +0.068 ns | r9 | 1a7c109 |
+| Sign-off checks passed, site | every check | all but 6 (structure, equiv, rtl, slack, electrical, record), before the ECO | r11 | 700f042 |
 | Sign-off checks passed, top | every check | 19 of 29 judged; 10 open, none failing outside the pending list | r9 | 1a7c109 |
-| Partition clock pins, east no later | east site no later | 1.708, 1.684, 1.636, 1.643 ns west to east (6 ps after `u_site2`, misses) | r9, flow extraction | 1a7c109 |
+| Partition clock pins, east no later | east site no later | 1.822, 1.821, 1.720, 1.713 ns west to east (7.4 ps before `u_site2`) | r11, flow extraction | 1aede8f |
 | Core insertion delay | 5.1 ns at most | top registers up to 4.33 ns; flat figure not run | r9 | 1a7c109 |
 | Skew | 0.8 ns at most | not run flat | | |
-| Padding violations | 0 | top 0 | r9 | 4f6f2c6 |
-| Signal shapes on reserved Metal5 tracks | 0 | top 878 (misses) | r9 | 4f6f2c6 |
-| Static IR drop | 1.0% top, 2.0% site | not measured, no partition GDS | | |
+| Padding violations | 0 | site 26, top 53, beside the flow's antenna diodes (misses) | r11 | 1aede8f |
+| Signal shapes on reserved Metal5 tracks | 0 | site 0, top 0 | r11 | 1aede8f |
+| Static IR drop | 1.0% top, 2.0% site | site passes at sign-off; top not reached | r11 | 700f042 |
 | Site starting utilization | 52% | 49% (core 995.52 x 1,512 um, width set by the spine) | r10 | 33e88b4 |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
