@@ -7,7 +7,7 @@ clock-tree-stage views, at commits 700f042 and 1aede8f. The site ran at 8
 threads and the top at 4, side by side. Both levels then went through a
 complete ``signoff`` run on copies of the configurations that name the routed
 databases before their ECO (``build/exp``, not committed). The site's ECO was
-still in detailed routing when this record was written.
+stopped in detailed routing to land the run.
 
 Cause
 -----
@@ -86,7 +86,8 @@ extracts. The ECO now extracts in a session of its own. Its first round
 repaired 6 setup endpoints and 35 slew, capacitance and fanout nets and
 rerouted 134 nets, but the legalizer moved cells up to 110 um onto other nets'
 wires, and routing fell from 7,646 violations to 43 in 13 passes and then
-stayed there. It had not finished when this record was written.
+stayed there. It was stopped there, unfinished, to land the run; the legalizer's
+long moves are the next thing to look at.
 
 Top
 ---
@@ -129,7 +130,7 @@ clean sign-off of the partition's own final layout.
 What did not run
 ----------------
 
-The site's ECO did not finish, so neither level has final timing views,
+The site's ECO was stopped unfinished, so neither level has final timing views,
 final netlists after the ECO or a recorded sign-off run. The own scripts that
 need the final netlists (flat timing, clock tree, scan shift, reset
 simulation, current density, utilization) were not run on run r11. The top's
