@@ -134,5 +134,5 @@ The site's ECO was stopped unfinished, so neither level has final timing views,
 final netlists after the ECO or a recorded sign-off run. The own scripts that
 need the final netlists (flat timing, clock tree, scan shift, reset
 simulation, current density, utilization) were not run on run r11. The top's
-sign-off run was still in drc, IR and gate-level simulation when this record
-was written.
+sign-off run passed IR and was still in drc and gate-level simulation when
+the run was recorded.

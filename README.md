@@ -71,7 +71,7 @@ runs/route-r11.rst, earlier runs in the other records of runs/.
 | Skew | 0.8 ns at most | not run flat | | |
 | Padding violations | 0 | site 26, top 53, beside the flow's antenna diodes (misses) | r11 | 1aede8f |
 | Signal shapes on reserved Metal5 tracks | 0 | site 0, top 0 | r11 | 1aede8f |
-| Static IR drop | 1.0% top, 2.0% site | site passes at sign-off; top not reached | r11 | 700f042 |
+| Static IR drop | 1.0% top, 2.0% site | both pass at sign-off, before the ECO | r11 | 1aede8f |
 | Site starting utilization | 52% | 49% (core 995.52 x 1,512 um, width set by the spine) | r10 | 33e88b4 |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
