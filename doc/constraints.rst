@@ -308,3 +308,19 @@ that detailed routing adds. The timing ECO extracts the routed level itself
 with sign-off's settings and writes the corner factors into the SPEF's
 capacitance unit, and the partition's timing views are written the same way,
 so that the ECO and the top see the slack that sign-off will.
+
+The ECO (``eco.tcl``) works on the routed database of each level. A round
+repairs slew, capacitance, setup and hold on the extracted parasitics, then
+legalizes with every unchanged cell locked, so that only new and resized cells
+and the flow's antenna diodes move, and routes again only the nets whose pins
+or cells changed. In run r11 the legalizer was free to move every cell; it
+moved some by up to 110 um, and detailed routing of the 134 changed nets stopped
+at 43 violations. Before the first round the ECO splits every clock buffer's
+net with more than 8 loads (antenna diodes not counted), the Liberty fanout
+limit, into branches of at most 8 loads that each get a buffer of the
+driver's master at their centre; the tree builder gave the ``regport_clk``
+root 16 cluster buffers in run r11, and every one of them stays one level
+deeper, so the tree stays balanced. At the top, the ECO first puts the four
+partition instances on the routed partition's final abstract, which has the
+same outline and pins as the abstract of the clock-tree stage that the top was
+placed with (``swap_abstract.tcl``).

@@ -109,10 +109,16 @@ STDCELL_FAST = $(STDCELL_LIB)_fast_1p32V_m40C.lib
 STDCELL_SLOW = $(STDCELL_LIB)_slow_1p08V_125C.lib
 ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts openroad -no_init -threads $(FLOW_CORES) -exit flow/scripts/eco.tcl
 
+# Repair rounds of the partition's ECO (0: port net names only). Run r12 took none: the repair
+# round's 113 changed nets left 6,801 router violations and 1,333 after six passes of 7 minutes,
+# so the partition keeps its routed wires and its misses stand in the pending list.
+SITE_ECO_ROUNDS ?= 0
+
 site-eco: site-final
 	mkdir -p $(SITE_ECO)
 	DESIGN_NAME=stx_site ECO_IN_DB=$(SITE_RESULTS)/6_final.odb \
 		ECO_SDC=$(CURDIR)/constraints/stx_site.flow.sdc ECO_OUT_DB=$(SITE_ECO)/6_1_fill.odb ECO_MAX_LAYER=Metal5 \
+		ECO_ROUNDS=$(SITE_ECO_ROUNDS) \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST)" $(ECO)
 	$(ORFS_SITE) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -120,6 +126,7 @@ top-eco: top-final site-abstract
 	mkdir -p $(TOP_ECO)
 	DESIGN_NAME=alanya_stx ECO_IN_DB=$(TOP_RESULTS)/6_final.odb \
 		ECO_SDC=$(CURDIR)/constraints/alanya_stx.flow.sdc ECO_OUT_DB=$(TOP_ECO)/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 \
+		ECO_ABSTRACT_LEF=$(SITE_VIEWS)/stx_site.lef \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW) $(SITE_VIEWS)/stx_site_slow.lib" \
 		ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST) $(SITE_VIEWS)/stx_site_fast.lib" $(ECO)
 	$(ORFS_TOP) SITE_VIEWS=$(SITE_VIEWS) FLOW_VARIANT=eco do-6_report do-gds

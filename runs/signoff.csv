@@ -4,4 +4,15 @@ alanya_stx,bench_read_mbps,8512
 alanya_stx,synth_cells,19033
 stx_site,bench_cycles,13110
 stx_site,bench_read_mbps,8512
+stx_site,cell_area_um2,432410
+stx_site,core_area_um2,1.50523e+06
+stx_site,die_area_um2,1.54374e+06
+stx_site,excepted_endpoints,0
+stx_site,exceptions,4
+stx_site,hold_slack_ns,0.06251
+stx_site,period_ns,7.518
+stx_site,power_mw,52.9279
+stx_site,setup_slack_ns,-0.060504
 stx_site,synth_cells,19661
+stx_site,timed_endpoints,20386
+stx_site,wire_length_um,2.45696e+06

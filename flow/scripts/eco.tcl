@@ -17,6 +17,9 @@ foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_IN_DB)
+if {[info exists ::env(ECO_ABSTRACT_LEF)]} {
+  source $::env(FLOW_SCRIPTS)/swap_abstract.tcl
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
@@ -105,7 +108,12 @@ proc reroute_changed {before} {
   global_route -end_incremental
   puts "eco: $changed nets to route again"
   if {$changed > 0} {
-    detailed_route -verbose 1
+    global out_root
+    detailed_route -verbose 1 -output_drc $out_root.drc.rpt
+    set report [open $out_root.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    puts "eco: $violations router violations after routing again"
   }
   return $changed
 }
@@ -116,13 +124,102 @@ proc repair_routed_antennas {} {
   for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     puts "eco: antenna round $round"
     set before [net_signatures]
+    set places [cell_places]
     repair_antennas
     global_route -start_incremental
-    detailed_placement
+    legalize_changed $places
     reroute_changed $before
   }
   check_placement -verbose
   check_antennas
+}
+
+# Note each placed cell's master and place, so that the legalizer moves only new and resized cells.
+# Moving unchanged cells shifted some by up to 110 um in run r11 and left the router short-circuited.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+  }
+  return $places
+}
+
+# Legalize with every unchanged cell locked, then release them again. Antenna diodes stay free: the
+# flow's repair puts some against padded cells, and the legalizer moves them away.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+    if {[dict get $before $name] ne "[[$inst getMaster] getName] [$inst getLocation]"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "eco: [llength $locked] unchanged cells locked for legalization"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Split every clock buffer's net that drives more cells than the Liberty fanout limit of 8. The tree
+# builder gives a small clock net a single level: the regport_clk root drove 16 cluster buffers in run
+# r11. The loads are taken in order of their place from west to east, in groups of equal size, and
+# each group gets a buffer of the driver's own master at its centre, so that every load stays one
+# level deeper than before and the tree stays balanced. Antenna diodes on the net are not counted.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]
+                && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        # An antenna diode is a load of capacitance, not of fanout
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} continue
+    set places {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend places [list $x $y $iterm]
+    }
+    set places [lsort -integer -index 0 $places]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $places [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name "[[$driver getInst] getName]_split$group"
+      set branch [odb::dbNet_create $block ${name}_net]
+      $branch setSigType CLOCK
+      set buffer [odb::dbInst_create $block $master $name]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    }
+    puts "eco: [$net getName] drove [llength $loads] cells; split into $groups branches"
+    incr split
+  }
+  return $split
 }
 
 # Repair slew, capacitance, setup and hold on the given parasitics, legalize with the padding in force,
@@ -130,11 +227,13 @@ proc repair_routed_antennas {} {
 # the repair adds get no guides and stay open.
 proc repair_round {name} {
   set before [net_signatures]
+  set places [cell_places]
   global_route -start_incremental
+  split_clock_fanout 8
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
-  detailed_placement
+  legalize_changed $places
   check_placement -verbose
   if {[reroute_changed $before] > 0} {
     repair_routed_antennas
@@ -149,14 +248,21 @@ set ::env(MAX_ROUTING_LAYER) $::env(ECO_MAX_LAYER)
 set ::env(CLOCK_ROUTING_LAYERS) [expr {$::env(ECO_MAX_LAYER) eq "TopMetal1" ? "Metal5-TopMetal1" : "Metal4-Metal5"}]
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 
+# Repair rounds: ECO_ROUNDS, 2 unless set. With 0, the stage only names the port nets and writes the
+# routed database unchanged otherwise.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+puts "eco: up to $rounds repair rounds"
+
 # First round on the routed level's own extraction
-extract_routed routed
-remove_fillers
-repair_round first
+if {$rounds > 0} {
+  extract_routed routed
+  remove_fillers
+  repair_round first
+}
 
 # Second round when setup or hold still fail on the first round's route, whose rerouted nets can come
 # out longer than their estimates
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {$rounds > 1 && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
   repair_round second
 }
 
@@ -164,7 +270,9 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
 source $::env(FLOW_SCRIPTS)/port_nets.tcl
 
 # Fill the rows again and join every new cell to the supply
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+if {$rounds > 0} {
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+}
 global_connect
 write_db $::env(ECO_OUT_DB)
 write_sdc -no_timestamp $out_root.sdc
