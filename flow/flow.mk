@@ -122,11 +122,20 @@ site-eco: site-final
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST)" $(ECO)
 	$(ORFS_SITE) FLOW_VARIANT=eco do-6_report do-gds
 
+# The top's ECO repairs on the functional mode's constraints. The flow's own constraints leave scan_en
+# free, so that shift paths get hold repair in the flow, and on the partition's final views they time
+# scan_en into each partition at the functional clock: -1.48 ns in run r12, a path that neither
+# sign-off mode has, and the repair spent its round there.
+# Repair rounds of the top's ECO. Run r12 took none: the round's 195 changed nets started detailed
+# routing at 18,628 violations and stood at 1,767 after four passes of 2 to 7 minutes, too slow for
+# the run; the top keeps its routed wires and takes the partition's final abstract.
+TOP_ECO_ROUNDS ?= 0
+
 top-eco: top-final site-abstract
 	mkdir -p $(TOP_ECO)
 	DESIGN_NAME=alanya_stx ECO_IN_DB=$(TOP_RESULTS)/6_final.odb \
-		ECO_SDC=$(CURDIR)/constraints/alanya_stx.flow.sdc ECO_OUT_DB=$(TOP_ECO)/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 \
-		ECO_ABSTRACT_LEF=$(SITE_VIEWS)/stx_site.lef \
+		ECO_SDC=$(CURDIR)/constraints/alanya_stx.func.sdc ECO_OUT_DB=$(TOP_ECO)/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 \
+		ECO_ABSTRACT_LEF=$(SITE_VIEWS)/stx_site.lef ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW) $(SITE_VIEWS)/stx_site_slow.lib" \
 		ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST) $(SITE_VIEWS)/stx_site_fast.lib" $(ECO)
 	$(ORFS_TOP) SITE_VIEWS=$(SITE_VIEWS) FLOW_VARIANT=eco do-6_report do-gds
