@@ -323,4 +323,18 @@ root 16 cluster buffers in run r11, and every one of them stays one level
 deeper, so the tree stays balanced. At the top, the ECO first puts the four
 partition instances on the routed partition's final abstract, which has the
 same outline and pins as the abstract of the clock-tree stage that the top was
-placed with (``swap_abstract.tcl``).
+placed with (``swap_abstract.tcl``), and at its end writes the top through DEF
+and reads it again with the kit's LEFs and the final abstract alone, so that
+the database holds one abstract of the partition.
+
+Both abstracts of the partition carry the same obstructions
+(``site_abstract.tcl``): on every layer the core and 2 um west and east of it
+over the whole height, since pins and their wires reach the north and south
+edges, and on Metal1, which carries only the rows' rails, the core and 0.5 um
+above and below it. The top's row rails run along each partition's south edge
+and its grid's straps and via stacks 1.4 to 3.2 um inside each partition's
+west edge, where the partition draws nothing. The final abstract reads every
+routed and special wire's points from the routed partition's DEF and fails if
+one lies within 0.3 um of the obstruction's west or east side or beyond; with
+a margin of 0.5 um in place of 2 um it fails on 10 points of the wires at
+x = 6.72 um (run r12).

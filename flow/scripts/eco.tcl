@@ -274,6 +274,28 @@ if {$rounds > 0} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 }
 global_connect
-write_db $::env(ECO_OUT_DB)
 write_sdc -no_timestamp $out_root.sdc
+
+# A database that took the partition's final abstract still holds the first one under the same name,
+# and sign-off compares that one with the partition's views. Write the level through DEF and read it
+# again in a session of its own with the kit's LEFs and the final abstract only.
+if {[info exists ::env(ECO_ABSTRACT_LEF)]} {
+  write_def $out_root.def
+  set script [open $out_root.reload.tcl w]
+  puts $script "read_lef $platform/lef/sg13g2_tech.lef"
+  puts $script "read_lef $platform/lef/sg13g2_stdcell.lef"
+  puts $script "read_lef $::env(ECO_ABSTRACT_LEF)"
+  puts $script "read_def $out_root.def"
+  puts $script "set libs \[lsort \[lmap lib \[\[ord::get_db\] getLibs\] {\$lib getName}\]\]"
+  puts $script "if {\$libs ne {sg13g2_stdcell [file rootname [file tail $::env(ECO_ABSTRACT_LEF)]]}} {"
+  puts $script "  error \"eco: the reloaded database holds the libraries \$libs\""
+  puts $script "}"
+  puts $script "write_db $::env(ECO_OUT_DB)"
+  close $script
+  exec openroad -no_init -no_splash -exit $out_root.reload.tcl > $out_root.reload.log 2>@1
+  file delete $out_root.def
+  puts "eco: reloaded through DEF with the abstract $::env(ECO_ABSTRACT_LEF)"
+} else {
+  write_db $::env(ECO_OUT_DB)
+}
 puts "eco: wrote $::env(ECO_OUT_DB)"

@@ -74,21 +74,88 @@ if {$corner eq "slow"} {
   set lef $::env(ABSTRACT_OUT)/stx_site.lef
   write_abstract_lef -bloat_occupied_layers $lef
 
-  # Hold the Metal1 obstruction to the core and 0.5 um round it. Metal1 carries only the rows' rails,
-  # and the obstruction over the whole height touched the rail of the top's row that abuts the
-  # partition's south edge, which sign-off counts as a short to VDD.
+  # Hold the obstructions to what the partition draws. write_abstract_lef covers the outline on every
+  # layer of a routed partition, and the core 7.68 um in from its west and east edges before routing.
+  # The top's grid and rails are built against the first and checked against the second: its row
+  # rails touched the Metal1 obstruction over the whole height (run r11), and its strap vias at each
+  # partition's south-west corner the Metal2 obstruction over the whole width (run r12). Every layer's
+  # obstruction now spans the core and ABSTRACT_EDGE_UM (2 um unless set) west and east of it, over
+  # the whole height, since pins and their wires reach the north and south edges. Metal1 carries only
+  # the rows' rails and spans the core and 0.5 um above and below it.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set bottom [expr {([$core yMin] - round(0.5 * $dbu)) / double($dbu)}]
-  set top [expr {([$core yMax] + round(0.5 * $dbu)) / double($dbu)}]
+  set die [$block getDieArea]
+  set edge [expr {[info exists ::env(ABSTRACT_EDGE_UM)] ? $::env(ABSTRACT_EDGE_UM) : 2.0}]
+  set west [expr {max([$die xMin], [$core xMin] - round($edge * $dbu))}]
+  set east [expr {min([$die xMax], [$core xMax] + round($edge * $dbu))}]
+  set bottom [expr {[$core yMin] - round(0.5 * $dbu)}]
+  set top [expr {[$core yMax] + round(0.5 * $dbu)}]
+
+  # A routed partition's wires must lie inside that span: read every routed and special wire's points
+  # from its DEF. A wire outside fails the view.
+  if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+    set def [file rootname $::env(ABSTRACT_DB)].def
+    if {![file exists $def]} {
+      error "abstract: no DEF $def beside the routed database, so its wires' span cannot be read"
+    }
+    set channel [open $def]
+    set in_nets 0
+    set points 0
+    set outside {}
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^(SPECIAL)?NETS } $line]} {
+        set in_nets 1
+        continue
+      }
+      if {[regexp {^END (SPECIAL)?NETS} $line]} {
+        set in_nets 0
+        continue
+      }
+      if {!$in_nets} continue
+      # A patch RECT ( dx1 dy1 dx2 dy2 ) counts from the point before it, within that wire's width
+      regsub -all {RECT\s*\([^)]*\)} $line {} line
+      foreach {match x} [regexp -all -inline {\(\s*(-?\d+)\s+(?:-?\d+|\*)} $line] {
+        incr points
+        # A wire of 0.3 um or a via pad stands up to 0.3 um beyond its centre line
+        if {$x - 300 < $west || $x + 300 > $east} {
+          lappend outside $x
+        }
+      }
+    }
+    close $channel
+    if {$points == 0} {
+      error "abstract: read no wire points from $def"
+    }
+    if {[llength $outside] > 0} {
+      error "abstract: [llength $outside] of $points wire points lie within 0.3 um of the obstruction's west or east side or beyond ([expr {$west / double($dbu)}] and [expr {$east / double($dbu)}] um), first at x = [expr {[lindex $outside 0] / double($dbu)}] um"
+    }
+    puts "abstract: $points wire points inside [expr {$west / double($dbu)}] to [expr {$east / double($dbu)}] um"
+  }
+
   set channel [open $lef]
   set text [read $channel]
   close $channel
-  set count [regsub {(LAYER Metal1 ;\s*RECT\s+\S+\s+)\S+(\s+\S+\s+)\S+(\s*;)} $text "\\1$bottom\\2$top\\3" text]
-  if {$count != 1} {
+  set obs_start [string first "  OBS" $text]
+  set obs_end [string first "  END" $text $obs_start]
+  if {$obs_start < 0 || $obs_end < 0} {
+    error "abstract: found no obstructions in $lef"
+  }
+  set obs "  OBS\n"
+  set height [expr {[$die yMax] / double($dbu)}]
+  set layers 0
+  foreach {match layer} [regexp -all -inline {LAYER (\S+) ;} [string range $text $obs_start $obs_end]] {
+    if {$layer eq "Metal1"} {
+      append obs "    LAYER Metal1 ;\n     RECT  [expr {$west / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$east / double($dbu)}] [expr {$top / double($dbu)}] ;\n"
+    } else {
+      append obs "    LAYER $layer ;\n     RECT  [expr {$west / double($dbu)}] 0 [expr {$east / double($dbu)}] $height ;\n"
+    }
+    incr layers
+  }
+  if {$layers == 0 || ![string match "*LAYER Metal1 ;*" $obs]} {
     error "abstract: found no Metal1 obstruction in $lef"
   }
+  set text [string replace $text $obs_start [expr {$obs_end - 1}] $obs]
   set channel [open $lef w]
   puts -nonewline $channel $text
   close $channel
