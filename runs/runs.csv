@@ -21,3 +21,5 @@ r10,2026-12-24,6bbed64,stx_site,6_final (no ECO),-0.41,-10.89,0.13,0,0,,,
 r10,2026-12-24,6bbed64,alanya_stx,5_route,,,,0,0,,,
 r11,2026-12-24,1aede8f,stx_site,6_final (before ECO; sign-off extraction),-0.061,-0.061,0.063,0,0,432410,,
 r11,2026-12-24,1aede8f,alanya_stx,6_final (before ECO; sign-off on clock-tree-stage views),-0.280,-0.280,,0,0,,,
+r12,2026-12-24,2eef89e,stx_site,6_final eco (port net names; no repair round; recorded sign-off),-0.061,-0.061,0.063,0,0,432410,58.2,
+r12,2026-12-24,d99b05c,alanya_stx,6_final eco (final abstract; no repair round; recorded sign-off),-0.280,-0.280,0.033,0,0,515781,62.4,

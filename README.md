@@ -15,38 +15,46 @@ the top `alanya_stx`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see the specification,
-section RTL freeze) at `TABLE_DEPTH` 8. In run r11 both levels were routed
-to 0 router violations with the flow's wire estimates matched to sign-off's
-extraction, written to GDS (site) and judged by a complete `signoff` run
-before their timing ECO. The site misses setup by 0.061 ns on one endpoint
-and the capacitance limit on 8 pins; its final netlist drove 18 ports twice
-through the spine repeaters, which is fixed in the scripts (commit 21c304d)
-but not yet rebuilt. The top misses setup by 0.280 ns on one endpoint, with
-7 slew and 13 capacitance misses, 2 antenna nets and 4 rail shorts against
-the partition's old abstract. The site's ECO did not finish in run r11, so
-neither level has final views, a recorded `signoff` run or the own scripts'
-results on its final netlist. Every open item is in `signoff/pending` with
-its figure; the own scripts' items stand there under keys without a colon.
-The figures of run r11 come from commits 700f042 and 1aede8f.
+section RTL freeze) at `TABLE_DEPTH` 8. Both levels are routed to 0 router
+violations, written to GDS and judged by complete, recorded `signoff` runs in
+run r12 (runs/signoff.csv; record runs/route-r12.rst):
+
+- `stx_site`: SIGNOFF OPEN, 26 checks pass; open are setup (-0.061 ns on one
+  endpoint) and capacitance (8 pins over 300 fF).
+- `alanya_stx`: SIGNOFF OPEN, 26 checks pass; open are setup (-0.280 ns on
+  one endpoint), electrical (13 slew, 13 capacitance, one clock root at
+  fanout 16), antenna (2 nets) and levels (the partition is OPEN).
+
+Neither level took a repair round in its ECO: the rounds' reroutes of 113
+(site) and 195 (top) changed nets did not converge in detailed routing within
+the run, so the ECO stage ran with `ECO_ROUNDS` 0 (port net names, and at the
+top the partition's final abstract). The own scripts ran on the final netlists
+of run r12: scan shift, reset simulation, utilization and current density
+pass at both levels; flat timing misses setup by 0.280 ns, the core clock's
+skew across both levels is 1.393 ns against 0.8 ns, and the manufacturability
+report finds the top's clock trunks off their layers and cells against the
+flow's antenna diodes. Every open item is in `signoff/pending` with its
+figure; the own scripts' items stand there under keys without a colon. The
+figures of run r12 come from commits 2eef89e to d99b05c.
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
 mutants and coverage at both levels, placement and clock trees within 5% of
-the period, global and detailed routing of both levels, the spine width, the
-fail merger's timing (-0.756 ns in run r9, -0.280 ns on another path in run
-r11), the reserved Metal5 tracks (0 signal shapes at both levels), the east
-site's clock pin (7.4 ps before `u_site2` on the routed top), and site DRC,
-LVS, antenna, IR, power and gate-level simulation in run r11.
+the period, global and detailed routing of both levels, GDS of both levels,
+the partition's abstracts (one corner a session), the reserved Metal5 tracks
+(0 signal shapes at both levels), the east site's clock pin, and at sign-off:
+DRC, LVS, IR, power, gate-level simulation, routing and macros at both
+levels, and antenna at the site.
 
-Open: the site's ECO and rebuild with the port-name fix, both levels' final
-views and sign-off with `--record`, the top's ECO, drc, IR, LVS and
-gate-level simulation on the final views, the clock trunks' Metal4 drops at
-the top (up to 326 um against 125 um), padding beside the flow's antenna
-diodes, the own scripts on the final netlists, and the block size, about 22%
-above the planned 80,000 cells.
+Open: setup, slew, capacitance and the `regport_clk` root's fanout at the
+top, setup and capacitance in the site, the top's 2 antenna nets, an ECO
+repair round that routes to 0 violations, the clock skew across both levels,
+the clock trunks' Metal4 drops at the top (up to 326 um against 125 um),
+padding beside the flow's antenna diodes, and the block size, about 22% above
+the planned 80,000 cells.
 
-Figures name their run; runs r8 to r11 are recorded in runs/route-r8.rst to
-runs/route-r11.rst, earlier runs in the other records of runs/.
+Figures name their run; runs r8 to r12 are recorded in runs/route-r8.rst to
+runs/route-r12.rst, earlier runs in the other records of runs/.
 
 ## Targets and results
 
@@ -60,18 +68,23 @@ runs/route-r11.rst, earlier runs in the other records of runs/.
 | Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
 | Global-route overflow | 0 | site 0, top 0 | r11 | 1aede8f |
 | Router violations | 0 | site 0, top 0 | r11 | 1aede8f |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | -0.061 ns, 1 endpoint, before the ECO (-1.09 ns in r10) | r11 | 700f042 |
-| Hold slack at sign-off, site | 0 ns or better | +0.063 ns | r11 | 700f042 |
-| Setup slack at sign-off, top, slow, func | 0 ns or better | -0.280 ns, 1 endpoint, before the ECO, site views of the clock-tree stage | r11 | 1aede8f |
-| Hold slack at sign-off, top | 0 ns or better | +0.068 ns | r9 | 1a7c109 |
-| Sign-off checks passed, site | every check | all but 6 (structure, equiv, rtl, slack, electrical, record), before the ECO | r11 | 700f042 |
-| Sign-off checks passed, top | every check | 19 of 29 judged; 10 open, none failing outside the pending list | r9 | 1a7c109 |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | -0.061 ns, 1 endpoint (ECO without a repair round; -1.09 ns in r10) | r12 | 2eef89e |
+| Hold slack at sign-off, site | 0 ns or better | +0.063 ns | r12 | 2eef89e |
+| Setup slack at sign-off, top, slow, func | 0 ns or better | -0.280 ns, 1 endpoint, on the partition's final views (ECO without a repair round) | r12 | d99b05c |
+| Hold slack at sign-off, top | 0 ns or better | +0.033 ns | r12 | d99b05c |
+| Sign-off checks passed, site | every check | 26 of 28 judged; open: slack, electrical (SIGNOFF OPEN, recorded) | r12 | 2eef89e |
+| Sign-off checks passed, top | every check | 26; open: slack, electrical, antenna, levels (SIGNOFF OPEN, recorded) | r12 | d99b05c |
 | Partition clock pins, east no later | east site no later | 1.822, 1.821, 1.720, 1.713 ns west to east (7.4 ps before `u_site2`) | r11, flow extraction | 1aede8f |
-| Core insertion delay | 5.1 ns at most | top registers up to 4.33 ns; flat figure not run | r9 | 1a7c109 |
-| Skew | 0.8 ns at most | not run flat | | |
-| Padding violations | 0 | site 26, top 53, beside the flow's antenna diodes (misses) | r11 | 1aede8f |
-| Signal shapes on reserved Metal5 tracks | 0 | site 0, top 0 | r11 | 1aede8f |
-| Static IR drop | 1.0% top, 2.0% site | both pass at sign-off, before the ECO | r11 | 1aede8f |
+| Core insertion delay | 5.1 ns at most | 3.856 ns, flat across both levels | r12, check-clocks | d99b05c |
+| Skew | 0.8 ns at most | 1.393 ns flat (SRAM clocks 2.463 ns to top registers 3.856 ns), a miss | r12, check-clocks | d99b05c |
+| Padding violations | 0 | site 26, top 53, beside the flow's antenna diodes (misses) | r12, check-rules | d99b05c |
+| Signal shapes on reserved Metal5 tracks | 0 | site 0, top 0 | r12, check-rules | d99b05c |
+| Static IR drop | 1.0% top, 2.0% site | both pass at sign-off | r12 | d99b05c |
+| Flat setup slack, both levels, slow | 0 ns or better | -0.280 ns, TNS -3.166 ns (a miss); hold +0.146 ns slow, +0.033 ns fast | r12, check-flat-timing | d99b05c |
+| Final utilization | 70% at most | site 58.2%, top 62.4% of the strips between partitions | r12, check-utilization | d99b05c |
+| DC current density | the kit's limits | worst 28.7% (Metal1, VDD), both levels | r12, check-current | d99b05c |
+| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r12, check-scan | d99b05c |
+| Control outputs after reset, gate level | none unknown | none unknown | r12, check-reset | d99b05c |
 | Site starting utilization | 52% | 49% (core 995.52 x 1,512 um, width set by the spine) | r10 | 33e88b4 |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
