@@ -213,8 +213,15 @@ What did not run
 Neither level's repair round is in a result. The copy of the top's round that
 ran beside the sign-off runs at 6 threads reached 0 router violations after
 27 passes (about 1 hour 45 minutes) and was in its antenna rounds (39 and
-then 8 nets) when the run was recorded; it used the abstract with the
-whole-outline obstructions and predates the DEF reload, so it would need both
-before sign-off. The site's round was stopped at 1,333 violations. The layout
+then 8 and 3 nets), which left 3 antenna nets. Its own extraction then read
+setup at -1.22 ns and TNS -24.91 ns, against -0.280 ns before the round and
++0.106 ns that the round had estimated; its second round was stopped. The
+round repaired with the routed parasitics read from SPEF, and every net that
+it made had none: the log warns ``EST-0027 no estimated parasitics. Using
+wire load models`` before each repair, so the new buffers' nets were timed
+without their wires. The next ECO needs estimated parasitics for changed nets
+(global-route estimates after the incremental route) before it repairs. That
+copy also used the abstract with the whole-outline obstructions and predates
+the DEF reload. The site's round was stopped at 1,333 violations. The layout
 of both levels is the routing of run r11 (pictures in runs/r11; the site's
 picture of run r12 is byte for byte that of run r11).

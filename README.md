@@ -48,7 +48,8 @@ levels, and antenna at the site.
 
 Open: setup, slew, capacitance and the `regport_clk` root's fanout at the
 top, setup and capacitance in the site, the top's 2 antenna nets, an ECO
-repair round that routes to 0 violations, the clock skew across both levels,
+repair round that routes to 0 violations and times the nets it makes with
+their wires (a trial of the top's round in run r12 read -1.22 ns after it), the clock skew across both levels,
 the clock trunks' Metal4 drops at the top (up to 326 um against 125 um),
 padding beside the flow's antenna diodes, and the block size, about 22% above
 the planned 80,000 cells.
