@@ -25,10 +25,12 @@ run r12 (runs/signoff.csv; record runs/route-r12.rst):
   one endpoint), electrical (13 slew, 13 capacitance, one clock root at
   fanout 16), antenna (2 nets) and levels (the partition is OPEN).
 
-Neither level took a repair round in its ECO: the rounds' reroutes of 113
-(site) and 195 (top) changed nets did not converge in detailed routing within
-the run, so the ECO stage ran with `ECO_ROUNDS` 0 (port net names, and at the
-top the partition's final abstract). The own scripts ran on the final netlists
+Neither level took a repair round in its ECO. The site's round left 1,333
+router violations after six passes over its 113 changed nets; a trial of the
+top's round routed its 195 nets to 0 violations in 27 passes (1 hour 45
+minutes) but then read -1.22 ns at its own extraction. The ECO stage ran with
+`ECO_ROUNDS` 0 (port net names, and at the top the partition's final
+abstract). The own scripts ran on the final netlists
 of run r12: scan shift, reset simulation, utilization and current density
 pass at both levels; flat timing misses setup by 0.280 ns, the core clock's
 skew across both levels is 1.393 ns against 0.8 ns, and the manufacturability
@@ -49,10 +51,10 @@ levels, and antenna at the site.
 Open: setup, slew, capacitance and the `regport_clk` root's fanout at the
 top, setup and capacitance in the site, the top's 2 antenna nets, an ECO
 repair round that routes to 0 violations and times the nets it makes with
-their wires (a trial of the top's round in run r12 read -1.22 ns after it), the clock skew across both levels,
-the clock trunks' Metal4 drops at the top (up to 326 um against 125 um),
-padding beside the flow's antenna diodes, and the block size, about 22% above
-the planned 80,000 cells.
+their wires, the clock skew across both levels, the clock trunks' Metal4
+drops at the top (up to 326 um against 125 um), padding beside the flow's
+antenna diodes, and the block size, about 22% above the planned 80,000
+cells.
 
 Figures name their run; runs r8 to r12 are recorded in runs/route-r8.rst to
 runs/route-r12.rst, earlier runs in the other records of runs/.
