@@ -5,9 +5,10 @@ Run r12 took the routed databases of run r11 through the scripted ECO stage
 (``eco.tcl``), wrote each level's final report and GDS as the flow variant
 ``eco``, wrote the partition's three timing views in a session each, and ran
 ``signoff`` with ``--record`` on the partition and then on the top, with the
-project's own configurations. The scripts are those of commit 2eef89e and its
-successor (the top's ECO constraints); the site ran at 6 threads and the top at
-8. The partition's figures come from commit 2eef89e.
+project's own configurations. The partition's figures come from commit
+2eef89e (its ECO stage and views at 6 threads; its final abstract's
+obstructions from d99b05c), the top's from commit d99b05c (8 threads). The
+own scripts ran on both recorded runs' outputs.
 
 Site
 ----
