@@ -65,3 +65,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_read_mbps"
 min = 8500
+
+# Outline fixed at RTL freeze: 4,173.12 um x 1,738.80 um, 2.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 7256300

@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.225]
+
+# Partition outline fixed at RTL freeze: 1,010.88 um x 1,527.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 1543800
