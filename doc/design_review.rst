@@ -5,7 +5,8 @@ The plan was read against the requirements by people who had no part in
 writing it. They worked concrete cases through it and reported the faults they
 could show. The plan was fixed for each of them before the RTL was written.
 A second reading of the plan then found six more cases, entered here as S1 to
-S6. Each row names the testbench run, check or layout run that covers it.
+S6, and the layout of both levels found case L1. Each row names the testbench
+run, check or layout run that covers it.
 
 Findings
 --------
@@ -131,6 +132,25 @@ Findings
      - The core side's read-data and error registers are not reset. They are
        loaded before the acknowledge rises and held until the next request.
      - bench run ``test=reset_min`` (core reset in each cycle of a read)
+   * - L1
+     - high
+     - Supply shapes blocked reserved Metal5 tracks, which the rules report did
+       not count. In the site, the rails in every fourth row (y a multiple of
+       15.12 um) lie on a reserved track, and their via stacks up to TopMetal1
+       put Metal5 on it (873 stacks in run r12). The stacks of the other net
+       came within 0.01 um of a track, below the 0.21 um Metal5 spacing that
+       the bus wire needs. At the top, every stack from Metal4 up to TopMetal2
+       had 2.6 um of Metal5 across a track (1,632 stacks in run r12).
+     - The rules report counts supply shapes on reserved tracks beside signal
+       shapes, and fails on either. In the site, the Metal5 part of each stack
+       that comes within spacing of a track is moved to the middle of its gap
+       between two tracks and joined to the rail's stack by a short Metal4
+       bridge, so every rail keeps its own stack. At the top, the stacks up to
+       TopMetal2 have one row of cuts, which leaves 0.62 um of Metal5 between
+       two tracks.
+     - rules report of both levels in run r13 (0 supply and 0 signal shapes on
+       reserved tracks), ``make check-rules-fails`` (a supply strap on a
+       track), and ``signoff`` grid, ir and drc of both levels in run r13
 
 Budgets that held
 -----------------

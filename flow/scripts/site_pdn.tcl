@@ -24,3 +24,9 @@ define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHP
 add_pdn_stripe -grid sram -layer Metal5 -width 1.0 -spacing 0.68 -pitch 20.16 -offset 4.20
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Build the grid here, so that its stacks can be moved off the reserved Metal5 tracks before the flow
+# writes it. The definitions are then cleared, which leaves nothing for the flow's own pdngen to add.
+pdngen
+source $::env(FLOW_SCRIPTS)/pdn_reserved_tracks.tcl
+pdngen -reset

@@ -131,10 +131,10 @@ check-rules:
 	exit $$status
 
 # Show each rule failing on a copy of the site with one fault: an abutted flip-flop, a signal wire on a
-# reserved track and a clock trunk detour on Metal2
+# reserved track, a clock trunk detour on Metal2 and a supply strap on a reserved track
 check-rules-fails:
 	mkdir -p $(PHYS_CASES) $(PHYS_LOGS)
-	for fault in padding track trunk; do \
+	for fault in padding track trunk supply; do \
 		GOOD_DB=$(PHYS_CASE_DB) BAD_DB=$(PHYS_CASES)/bad_rules_$$fault.odb $(OPENROAD_RUN) tests/cases/bad_rules_$$fault.tcl || exit 1; \
 		if RULES_LEVEL=stx_site RULES_DB=$(PHYS_CASES)/bad_rules_$$fault.odb $(OPENROAD_RUN) scripts/checks/rules_report.tcl \
 			> $(PHYS_LOGS)/rules_fails_$$fault.log 2>&1; then \
@@ -145,6 +145,9 @@ check-rules-fails:
 	grep -A1 '^rules: reserved-tracks FAIL' $(PHYS_LOGS)/rules_fails_track.log
 	grep -q '^rules:   core_clk trunk has .* um off Metal4 and Metal5' $(PHYS_LOGS)/rules_fails_trunk.log
 	grep '^rules:   core_clk trunk has' $(PHYS_LOGS)/rules_fails_trunk.log
+	grep -q '^rules: reserved-tracks FAIL' $(PHYS_LOGS)/rules_fails_supply.log
+	grep -q '^rules:   VDD: strap on Metal5 .* on the track at y' $(PHYS_LOGS)/rules_fails_supply.log
+	grep '^rules: .* supply shapes on reserved\|^rules:   VDD: strap on Metal5' $(PHYS_LOGS)/rules_fails_supply.log
 	echo "check-rules-fails: each fault was refused"
 
 # Current density of each level's grid, from signoff's ir output

@@ -435,8 +435,8 @@ puts "rules: padding on $wide masters with five or more signal pins and $flops o
 puts "rules: $padded_cells padded cells, $violations padding violations"
 verdict padding $problems
 
-# Reserved Metal5 tracks: every fourth track from the die origin at 0.42 um pitch carries no signal shape.
-# A shape is on a track when it overlaps the track's own wire, 0.2 um wide.
+# Reserved Metal5 tracks: every fourth track from the die origin at 0.42 um pitch carries no signal or
+# supply shape. A shape is on a track when it overlaps the track's own wire, 0.2 um wide.
 set problems {}
 set metal5 [$tech findLayer Metal5]
 if {$metal5 eq "NULL"} {
@@ -454,34 +454,37 @@ proc reserved_track {y0 y1} {
   }
   return ""
 }
-set signal_nets 0
-set routed 0
-set metal5_shapes 0
-set on_tracks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  incr signal_nets
-  set candidates {}
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr routed
-    foreach shape [wire_shapes $wire] {
-      lassign $shape kind layer length x0 y0 x1 y1
-      if {$layer eq "Metal5"} {
-        lappend candidates [list $kind $x0 $y0 $x1 $y1]
-      }
-    }
-  }
+
+# Metal5 boxes of a net's special wiring and pins, each as {ORIGIN x0 y0 x1 y1}. A special via's boxes
+# come from its via definition, placed at the via's origin.
+proc special_metal5 {net} {
+  global metal5
+  set found {}
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
-        foreach box [$sbox getViaBoxes] {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {$via eq "NULL"} {
+          give_up "cannot read a special via of [$net getName]"
+        }
+        lassign [$sbox getViaXY] vx vy
+        foreach box [$via getBoxes] {
           if {[$box getTechLayer] eq $metal5} {
-            lappend candidates [list "special via" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend found [list "via stack ([$via getName])" \
+              [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
           }
         }
       } elseif {[$sbox getTechLayer] eq $metal5} {
-        lappend candidates [list "special wire" [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        switch [$sbox getWireShapeType] {
+          STRIPE {set origin strap}
+          FOLLOWPIN {set origin rail}
+          DRCFILL {set origin "via stack fill"}
+          default {set origin "special wire"}
+        }
+        lappend found [list $origin [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
       }
     }
   }
@@ -489,25 +492,71 @@ foreach net [$block getNets] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] eq $metal5} {
-          lappend candidates [list pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend found [list pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
   }
+  return $found
+}
+
+# Sort every net's Metal5 shapes into signal and supply, and keep those on a track
+set signal_nets 0
+set supply_nets 0
+set routed 0
+set metal5_shapes [dict create signal 0 supply 0]
+set on_tracks [dict create signal {} supply {}]
+set supply_origins [dict create]
+foreach net [$block getNets] {
+  set kind [expr {[$net getSigType] in {POWER GROUND} ? "supply" : "signal"}]
+  set candidates [special_metal5 $net]
+  if {$kind eq "supply"} {
+    incr supply_nets
+  } else {
+    incr signal_nets
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    if {$kind eq "signal"} {
+      incr routed
+    }
+    foreach shape [wire_shapes $wire] {
+      lassign $shape type layer length x0 y0 x1 y1
+      if {$layer eq "Metal5"} {
+        lappend candidates [list $type $x0 $y0 $x1 $y1]
+      }
+    }
+  }
   foreach candidate $candidates {
-    lassign $candidate kind x0 y0 x1 y1
-    incr metal5_shapes
+    lassign $candidate origin x0 y0 x1 y1
+    dict incr metal5_shapes $kind
     set track [reserved_track $y0 $y1]
-    if {$track ne ""} {
-      incr on_tracks
-      lappend problems "[$net getName]: $kind on Metal5 from ([um $x0], [um $y0]) to ([um $x1], [um $y1]) is on the track at y [um $track]"
+    if {$track eq ""} continue
+    set text "[$net getName]: $origin on Metal5 from ([um $x0], [um $y0]) to ([um $x1], [um $y1]) is on the track at y [um $track]"
+    dict lappend on_tracks $kind $text
+    if {$kind eq "supply"} {
+      dict lappend supply_origins $origin $text
     }
   }
 }
-puts "rules: $signal_nets signal nets, $routed routed, $metal5_shapes Metal5 shapes"
-puts "rules: $on_tracks signal shapes on reserved Metal5 tracks"
+puts "rules: $signal_nets signal nets, $routed routed, [dict get $metal5_shapes signal] Metal5 signal shapes"
+puts "rules: $supply_nets supply nets, [dict get $metal5_shapes supply] Metal5 supply shapes"
+puts "rules: [llength [dict get $on_tracks signal]] signal shapes on reserved Metal5 tracks"
+puts "rules: [llength [dict get $on_tracks supply]] supply shapes on reserved Metal5 tracks"
+dict for {origin shapes} $supply_origins {
+  puts "rules:   [llength $shapes] from $origin"
+}
+
+# List the signal shapes first, then up to three supply shapes of each origin
+set problems [dict get $on_tracks signal]
+dict for {origin shapes} $supply_origins {
+  lappend problems {*}[lrange $shapes 0 2]
+}
 if {!$routed} {
   lappend problems "no signal net is routed"
+}
+if {!$supply_nets || ![dict get $metal5_shapes supply]} {
+  lappend problems "no supply net has a Metal5 shape"
 }
 verdict reserved-tracks $problems
 
