@@ -24,10 +24,14 @@ set_propagated_clock [all_clocks]
 # loads matched to sign-off's extraction at each corner
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 source $::env(FLOW_SCRIPTS)/repair_margins.tcl
+source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
 estimate_parasitics -placement
 if {[info exists ::env(CLOCK_MATCH_TCL)]} {
   source $::env(CLOCK_MATCH_TCL)
 }
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/rebuffer_chains.tcl
+repair_timing_helper
+source $::env(FLOW_SCRIPTS)/rebuffer_chains.tcl
 detailed_placement
 check_placement -verbose

@@ -50,6 +50,27 @@ set_drive 0 [get_ports core_clk]
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(ABSTRACT_OUT)
+
+# Write the mean clock arrival at the registers and SRAMs, which the top's register trees match
+if {$tree_built && $corner eq "slow"} {
+  set arrivals {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] < 100} {
+    error "abstract: only [llength $arrivals] clock arrivals found"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set channel [open $::env(ABSTRACT_OUT)/stx_site_clock.txt w]
+  puts $channel "# Clock arrival at the partition's registers and SRAMs from core_clk, slow corner, written by site_abstract.tcl"
+  puts $channel [format "mean %.4f min %.4f max %.4f pins %d" $mean [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  close $channel
+  puts [format "abstract: clock arrival mean %.3f ns over %d pins" $mean [llength $arrivals]]
+}
 set view $::env(ABSTRACT_OUT)/stx_site_$corner.lib
 write_timing_model -library_name stx_site_$corner $view
 

@@ -69,3 +69,42 @@ dict for {tap mean} $means {
   puts [format "clock match: %s mean arrival %.3f ns" $tap $mean]
 }
 puts "clock match: $added buffers, target [format %.3f $target] ns"
+
+# Delay each SRAM clock to the registers' mean arrival. The tree builder gives the macros a tree of
+# their own with two levels, so they saw the clock up to 0.8 ns before the registers (run r12), which
+# took most of the partition's skew. Their read paths had 1.5 ns or more to spare there, and their
+# address paths gain what the read paths give up.
+proc register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock match: no register clock arrivals"
+  }
+  return [expr {$total / $count}]
+}
+set register_target [register_mean]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+  set count 0
+  while {[get_property [get_pins $name/A_CLK] arrival_max_rise] < $register_target - 0.03 && $count < 16} {
+    set input [[$inst findITerm A_CLK] getNet]
+    insert_buffer -net [get_nets [$input getName]] -load_pins [get_pins $name/A_CLK] -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {$x / 1000.0}] [expr {($y - 6000 - $count * 4000) / 1000.0}]] \
+      -buffer_name ${name}_clock_delay_$count -net_name ${name}_clock_delay_net_$count
+    estimate_parasitics -placement
+    incr count
+    incr sram_buffers
+  }
+  puts [format "clock match: %s/A_CLK at %.3f ns after %d buffers" $name \
+    [get_property [get_pins $name/A_CLK] arrival_max_rise] $count]
+}
+puts [format "clock match: %d SRAM clock buffers, register mean %.3f ns" $sram_buffers $register_target]

@@ -10,7 +10,18 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set root_master [[ord::get_db] findMaster sg13g2_buf_8]
-set trunk_y [expr {[$core yMax] - round(8.0 * $dbu)}]
+
+# Run the trunk along a row whose Metal5 lies clear of the grid's stacks. The TopMetal2 pairs repeat
+# every 45.36 um, centred 0.3 um above the core's edge, and span 8.2 um; their stacks from Metal4 put
+# Metal5 pads under them, and a trunk beside them took Metal4 jogs of up to 27 um in run r12.
+set row_height [expr {round(3.78 * $dbu)}]
+set strap_pitch [expr {round(45.36 * $dbu)}]
+set trunk_y [expr {[$core yMin] + (([$core yMax] - round(8.0 * $dbu) - [$core yMin]) / $row_height) * $row_height}]
+while {1} {
+  set phase [expr {($trunk_y + $row_height / 2 - [$core yMin] - round(0.3 * $dbu)) % $strap_pitch}]
+  if {$phase > round(14.0 * $dbu) && $phase < round(28.0 * $dbu)} break
+  set trunk_y [expr {$trunk_y - $row_height}]
+}
 set clock_net [[$block findBTerm core_clk] getNet]
 
 proc add_buffer {name master x y input} {
@@ -57,6 +68,25 @@ $register_root setLocation [expr {$pin_x + round(20.0 * $dbu)}] $trunk_y
 $register_root setPlacementStatus PLACED
 [$register_root findITerm A] connect $root_net
 [$register_root findITerm X] connect $register_net
+
+# Give the clock gates a tree of their own. Each gate's own tree adds 0.5 to 0.8 ns, so on the
+# registers' tree the gated registers came 0.6 ns after the others (run r12); top_clock_match.tcl
+# then delays each gate to its registers' share.
+set gate_net [odb::dbNet_create $block core_clk_gates]
+$gate_net setSigType CLOCK
+set gates 0
+foreach iterm [$register_net getITerms] {
+  if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $gate_net
+    incr gates
+  }
+}
+set gate_root [odb::dbInst_create $block $root_master core_clk_gate_root]
+$gate_root setLocation [expr {$pin_x + round(40.0 * $dbu)}] $trunk_y
+$gate_root setPlacementStatus PLACED
+[$gate_root findITerm A] connect $root_net
+[$gate_root findITerm X] connect $gate_net
 
 # Run the trunk east with a repeater every 0.5 mm or so to the middle of the four pins
 set left [lindex $site_pins 0 0]
@@ -107,7 +137,7 @@ $regport_root setPlacementStatus PLACED
 [$regport_root findITerm X] connect $regport_registers
 
 # Build trees on the register nets and on every gated clock behind them only
-set tree_nets [list core_clk_registers regport_clk_registers]
+set tree_nets [list core_clk_registers core_clk_gates regport_clk_registers]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -115,4 +145,4 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -clk_nets [join $tree_nets " "]]
-puts "top clock: trunk of [expr {$steps + 9}] buffers, trees on [llength $tree_nets] nets"
+puts "top clock: trunk of [expr {$steps + 9}] buffers at y [expr {$trunk_y / double($dbu)}], $gates clock gates on their own tree, trees on [llength $tree_nets] nets"
