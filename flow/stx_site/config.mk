@@ -64,6 +64,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(PROJECT_ROOT)/constraints/stx_site.flow.sdc
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
+export REPAIR_SETUP_MARGIN = 0.25
 export SKIP_REPORT_METRICS = 1
 
 # Routing, with the clock trunk on Metal4 and Metal5
@@ -74,6 +75,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/site_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Abstract for the top, from the placed partition
