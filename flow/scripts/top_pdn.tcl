@@ -12,9 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer Metal4 -width 1.8 -spacing 1.8 -pitch 45.36 -offset 10.0
-add_pdn_stripe -grid top -layer TopMetal2 -width 3.0 -spacing 2.2 -pitch 45.36 -offset 0.3 -extend_to_boundary
+
+# The chip feeds the TopMetal2 straps at their west and east ends only, so each carries its share
+# 2 mm to the middle of the die. At 3.0 um they dropped 1.13% there (run r12, fed at the ends), over
+# the top's 1.0%. At 4.8 um, with 2.08 um between the pair, the second strap's centre stays 0.88 um
+# above a reserved Metal5 track, as the first one's does.
+add_pdn_stripe -grid top -layer TopMetal2 -width 4.8 -spacing 2.08 -pitch 45.36 -offset 0.3 -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 Metal4}
-add_pdn_connect -grid top -layers {Metal4 TopMetal2}
+
+# Keep the stacks from Metal4 up to TopMetal2 to one row of cuts. A full array under the 3.0 um strap
+# puts 2.6 um of Metal5 across a reserved track, while one row leaves 0.62 um of Metal5 in the gap
+# between two tracks, since every TopMetal2 strap centre lies 0.72 or 0.88 um above a reserved track.
+add_pdn_connect -grid top -layers {Metal4 TopMetal2} -max_rows 1
 
 # Partitions, joined from TopMetal2 to their TopMetal1 supply pins
 define_pdn_grid -name partitions -macro -cells stx_site -grid_over_boundary
