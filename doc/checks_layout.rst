@@ -148,9 +148,9 @@ standard cells, fill and decap cells left out, and of the macros (the SRAMs in
 the site, the partitions at the top). It prints both sums, the core area and
 cells with macros over the core.
 
-The floorplan gives the site a starting utilization of 51% (the plan asked for
-52%), and the script prints how many points the routed site has grown beyond
-it. The specification gives no bar for the routed design, so the script uses
+The floorplan gives the site a starting utilization of 52.0% (run r13, as the
+specification defines it), and the script prints how many points the routed
+site has grown beyond it. The specification gives no bar for the routed design, so the script uses
 the bar of the floorplan check in *Alanya-STX floorplan*, section Checks: at
 most 70% of the core in the site, and at most 70% of the strips that the
 keep-out around the partitions leaves free at the top. At the top it prints

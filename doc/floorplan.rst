@@ -34,7 +34,7 @@ Outline
    * - Routing layers
      - Metal2 to Metal5
    * - Starting utilization
-     - 49%
+     - 52.0% (run r13)
 
 The core follows from the first synthesis of the site. With the buffers of
 the synthesis script removed and the tie cells added, the floorplan holds
@@ -46,8 +46,10 @@ controls). Counting each synthesized net once, through the buffers that the
 flow adds, the site placed in run r8 had 439 nets crossing the mid-line of
 ``u_rob_hi``. To use no more than half of its upright tracks on Metal2 and
 Metal4, the spine needs 439 tracks of 0.48 um on each, 210.7 um. The spine is
-211.04 um wide, the core 995.52 um (2,074 sites), and the starting
-utilization is 49%. A first spine of 163.52 um, sized for 340 nets, routed
+211.04 um wide and the core 995.52 um (2,074 sites). The synthesized netlist
+fills 48.6% of that core, and the floorplan, with scan flip-flops, tie and
+tap cells, 52.0% (run r13), which is the starting utilization as the
+specification defines it. A first spine of 163.52 um, sized for 340 nets, routed
 globally without overflow but left 4,723 violations in detailed routing (run
 r9).
 

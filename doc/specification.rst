@@ -261,16 +261,22 @@ review or a failing test, named in its commit.
    * - Die
      - 4,173.12 um x 1,738.80 um, 2.4:1
    * - Partition
-     - 1,010.88 um x 1,527.12 um, 49% starting utilization
+     - 1,010.88 um x 1,527.12 um, 52.0% starting utilization
    * - Channels
      - 32.40 um
 
-The partition is 3% below the planned 52% starting utilization, because its
-width follows the spine. The site placed in run r8, with a partition of
-963.36 um, showed 439 nets crossing the row of ``u_rob_hi`` for the 340 that
-its spine could take by the spine rule of the floorplan, and its detailed
-routing did not converge (run r9). The partition is therefore 47.52 um wider,
-with a spine of 211.04 um. The die stays as frozen, with channels of 32.40 um.
+Starting utilization is the area of the standard cells and SRAMs in the
+floorplanned partition over its core area. It counts the scan flip-flops, tie
+cells and tap cells that the floorplan holds, and no buffer that placement
+adds. For the frozen outline it is 52.0% (``check-utilization`` on the
+floorplan database of run r13). The plan's 52% was meant for the synthesized
+netlist without scan, which fills only 48.6% of this core (731,516 um2),
+because the partition's width follows the spine and not that target. The site
+placed in run r8, with a partition of 963.36 um, showed 439 nets crossing the
+row of ``u_rob_hi`` for the 340 that its spine could take by the spine rule of
+the floorplan, and its detailed routing did not converge (run r9). The
+partition is therefore 47.52 um wider, with a spine of 211.04 um. The die
+stays as frozen, with channels of 32.40 um.
 
 Timing budgets
 --------------

@@ -39,6 +39,10 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   read_spef $scaled
   file delete $scaled
 } else {
+  # Estimate the tree's wires on its own layer, as the flow did when it built them. With the
+  # platform's clock wire, four times as resistive, the partition's mean clock arrival read 1.69 ns
+  # instead of 1.51 ns (run r13).
+  set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
 }
 if {$tree_built} {

@@ -73,7 +73,9 @@ puts [format "utilization: %-28s %12.1f %%" "cells and macros over core" $utiliz
 set limit 70.0
 if {$level eq "stx_site"} {
   set judged $utilization
-  set start 51.0
+
+  # Starting utilization of the specification: this same sum on the floorplan database (run r13)
+  set start 52.0
   puts [format "utilization: %-28s %12.1f %% (floorplan), %.1f points grown" "starting utilization" $start [expr {$judged - $start}]]
 } else {
   set free [expr {[$core dx] / $dbu * [$core dy] / $dbu}]

@@ -88,7 +88,7 @@ runs/route-r12.rst, earlier runs in the other records of runs/.
 | DC current density | the kit's limits | worst 28.7% (Metal1, VDD), both levels | r12, check-current | d99b05c |
 | Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r12, check-scan | d99b05c |
 | Control outputs after reset, gate level | none unknown | none unknown | r12, check-reset | d99b05c |
-| Site starting utilization | 52% | 49% (core 995.52 x 1,512 um, width set by the spine) | r10 | 33e88b4 |
+| Site starting utilization | 52% | 52.0% (floorplan with scan, tie and tap cells; 48.6% at synthesis) | r13 | f4cb93d |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
 | Cells of the block | about 80,000 | 97,697 (synthesis, frozen RTL) | r8 | 1b162fc |
