@@ -32,8 +32,8 @@ failure targets make go to ``build/checks_phys/cases``.
      - at most 70% at each level
    * - ``check-rules``
      - ``scripts/checks/rules_report.tcl``
-     - clock trunks on their layers, no padding violation, no signal shape on
-       a reserved Metal5 track
+     - clock trunks on their layers, no padding violation, no signal or supply
+       shape on a reserved Metal5 track
    * - ``check-current``
      - ``scripts/checks/current_density.tcl``
      - the technology LEF's ``DCCURRENTDENSITY AVERAGE`` of each layer
@@ -202,9 +202,12 @@ Every fourth Metal5 track, counted from the die origin at a pitch of 0.42 um,
 lies at y = 0, 1.68, 3.36 um and so on. No shape of a signal or clock net may
 overlap such a track's wire, 0.2 um wide: wire segments, via enclosures on
 Metal5, patches, special wires of signal nets and block pins are all checked.
-Supply shapes are allowed. The script prints the number of Metal5 shapes and
-lists each one on a reserved track with its net and place. A database with no
-routed signal net fails.
+Supply shapes are held to the same rule, since the test-head bus cannot pass
+them either. The script counts signal and supply shapes on reserved tracks
+apart, the supply ones by their origin (via stack, strap or fill), lists the
+first few of each with net and place, and fails when either count is above 0.
+A database with no routed signal net, or with no Metal5 shape on any supply
+net, fails.
 
 Current density
 ---------------
@@ -279,10 +282,11 @@ Failure cases
      - a copy of the site with 4,000 more scan flip-flops
    * - ``check-rules-fails``
      - ``tests/cases/bad_rules_padding.tcl``, ``bad_rules_track.tcl``,
-       ``bad_rules_trunk.tcl``
-     - three copies of the site: a flip-flop moved to abut its east
+       ``bad_rules_trunk.tcl``, ``bad_rules_supply.tcl``
+     - four copies of the site: a flip-flop moved to abut its east
        neighbour, 20 um of Metal5 on a reserved track added to a signal net,
-       and 300 um of Metal2 added to the net of the ``core_clk`` pin
+       300 um of Metal2 added to the net of the ``core_clk`` pin, and a 20 um
+       VDD strap on Metal5 on a reserved track
    * - ``check-current-fails``
      - ``tests/cases/bad_current_rail.tcl``
      - three small current files on the site's grid: one within the limits,

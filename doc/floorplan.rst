@@ -241,14 +241,35 @@ Metal5 at the top), since the platform's clock wire is about four times as
 resistive. Repeaters stand 200 um apart in the site and 600 um apart at the
 top. The global router keeps every clock net that drives no register, the
 trunk, on Metal4 and Metal5 in the site and on Metal5 and TopMetal1 at the
-top (``fastroute.tcl``). The tree builder balances the top's register tree
-against the partitions' clock pins plus the insertion delay that the
-partition's timing view gives, so the top's registers come out about as late
-as the sites' registers.
+top (``fastroute.tcl``). After the tree, ``clock_fanout.tcl`` splits any clock
+net that still drives more than eight cells.
+
+The skew limit covers every ``core_clk`` register and SRAM clock pin of both
+levels together, so each level aims at one arrival:
+
+* In the site, ``site_clock.tcl`` gives each band between the SRAM rows a tap
+  of its own on the spine, and ``site_clock_match.tcl`` delays the taps to a
+  common mean arrival and then each SRAM clock to the registers' mean. The
+  tree builder gives the SRAMs a tree of two levels, so they would otherwise
+  see the clock up to 0.8 ns before the registers (run r12). Their read paths
+  had 1.5 ns or more to spare, and their address paths gain what the read
+  paths give up.
+* The partition's abstract writes the mean clock arrival at its registers
+  and SRAMs (``stx_site_clock.txt``, slow corner) beside its timing views.
+* At the top, ``top_clock.tcl`` builds the trunk from fixed buffers on a row
+  whose Metal5 lies clear of the TopMetal2 stacks, and gives the ungated
+  registers and the clock gates a root each. ``top_clock_match.tcl`` then
+  delays the ungated root until those registers' mean arrival equals the
+  partitions' clock pins plus the partition's mean, and delays the gates'
+  root and each gate until its own registers reach the same mean. Each gate's
+  tree adds 0.5 to 0.8 ns, so on one tree with the ungated registers the
+  gated ones came 0.6 ns later (run r12).
 
 After the tree, ``post_cts.tcl`` reads the constraints again, so every port
 budget counts from the mean arrival at the registers, and repairs setup and
-hold against the built tree.
+hold against the built tree. ``rebuffer_chains.tcl`` then takes out every
+chain of rebuffer cells that the repair strung along one net (22 on the path
+into ``u_retire/fail_last`` in run r13), and the repair runs once more.
 
 Power grid
 ----------
@@ -276,7 +297,7 @@ Power grid
      - 1.8 um, 1.8 um apart, 45.36 um pitch, over both strips
    * - top
      - TopMetal2
-     - 4.0 um, 4.0 um apart, 45.36 um pitch, over the whole die to its west
+     - 4.8 um, 2.08 um apart, 45.36 um pitch, over the whole die to its west
        and east edges
 
 In the site the rails join TopMetal1 through stacked vias. The SRAMs' supply
@@ -289,8 +310,12 @@ between two reserved ones.
 At the top the rails run east to west like TopMetal2, so upright Metal4 straps
 over both strips join them, stacked up to TopMetal2. A macro grid joins
 TopMetal2 to each partition's TopMetal1 pins. The chip feeds the block at the
-ends of its TopMetal2 straps. The static IR drop is shared as 1.0% to the top
-and 2.0% to the site. It has not been measured yet.
+ends of its TopMetal2 straps, so each strap carries its share 2 mm to the
+middle of the die. At 3.0 um the straps dropped 1.13% there (run r12, with
+sign-off's sources at the strap ends), over the top's share of 1.0%, so they
+are 4.8 um wide. The top's sign-off configuration feeds the grid at those
+ends only (``scripts/power_sources.tcl`` writes the points). The static IR
+drop is shared as 1.0% to the top and 2.0% to the site.
 
 Manufacturability rules
 -----------------------
@@ -301,10 +326,11 @@ Manufacturability rules
    * - Rule
      - As built
    * - Every fourth Metal5 track, from the die origin at 0.42 um pitch, free of
-       signal shapes
+       signal and supply shapes
      - ``tracks.tcl`` gives Metal5 three track patterns of pitch 1.68 um at
        0.42, 0.84 and 1.26 um, so no router puts a wire on a reserved track.
-       The site's Metal5 straps lie between reserved tracks
+       The site's Metal5 straps lie between reserved tracks, and so do the
+       Metal5 parts of both levels' via stacks
    * - One site of padding on each side of every cell with five or more
        signal pins
      - ``padding.tcl`` finds these masters by their signal pins (19 of the
@@ -312,10 +338,19 @@ Manufacturability rules
        legalization
    * - Clock trunks on Metal5 or TopMetal1 at the top and Metal4 or Metal5 in a
        partition
-     - not built yet
+     - fixed trunk buffers, with the trunk's nets kept on those layers by the
+       global router
 
-The grid's own via stacks from Metal1 to TopMetal1 land on Metal5 in every
-fourth row on a reserved track. They are supply shapes, not signal shapes.
+In the site the rails of every fourth row lie on a reserved track, and the
+rails of the other net within 0.01 um of one, so their via stacks up to
+TopMetal1 put Metal5 on or next to the track (873 and 1,757 stacks in run
+r12). ``pdn_reserved_tracks.tcl`` moves the upper part of each such stack,
+Via4, TopVia1 and its Metal5, to the middle of its gap between two tracks and
+joins it to the stack's Metal4 pad with a short Metal4 bridge, so every rail
+keeps its own stack. At the top every stack from Metal4 up to TopMetal2 put
+2.6 um of Metal5 across a track (1,632 in run r12). These stacks keep one row
+of cuts, and each TopMetal2 strap's centre lies 0.72 or 0.88 um above a
+reserved track, which leaves their Metal5 in the gap.
 
 Checks
 ------
