@@ -25,6 +25,7 @@ model:
 # Own sign-off scripts of both levels
 include scripts/checks/sim.mk
 include scripts/checks/phys.mk
+include scripts/budgets/budgets.mk
 include scripts/handoff/handoff.mk
 
 # Whole sign-off: both levels to GDS, the command on the partition and then the top, then the own
