@@ -109,9 +109,11 @@ STDCELL_FAST = $(STDCELL_LIB)_fast_1p32V_m40C.lib
 STDCELL_SLOW = $(STDCELL_LIB)_slow_1p08V_125C.lib
 ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts openroad -no_init -threads $(FLOW_CORES) -exit flow/scripts/eco.tcl
 
-# Repair rounds of the partition's ECO (0: port net names only). Run r12 took none: the repair
-# round's 113 changed nets left 6,801 router violations and 1,333 after six passes of 7 minutes,
-# so the partition keeps its routed wires and its misses stand in the pending list.
+# Repair rounds of the partition's ECO (0: port net names only). A round sizes in place first, keeps
+# new buffers within 5 um of their place, reroutes only the nets it changed and stops when the router
+# leaves a violation. On run r11's routed partition one round took 24 minutes, routed its 63 nets to 0
+# violations and took setup from -0.061 to +0.061 ns at its own extraction, but left 9 slew pins and
+# in one trial did not write its database; no round has yet passed sign-off, so none runs here.
 SITE_ECO_ROUNDS ?= 0
 
 site-eco: site-final
@@ -126,9 +128,7 @@ site-eco: site-final
 # free, so that shift paths get hold repair in the flow, and on the partition's final views they time
 # scan_en into each partition at the functional clock: -1.48 ns in run r12, a path that neither
 # sign-off mode has, and the repair spent its round there.
-# Repair rounds of the top's ECO. Run r12 took none: the round's 195 changed nets started detailed
-# routing at 18,628 violations and stood at 1,767 after four passes of 2 to 7 minutes, too slow for
-# the run; the top keeps its routed wires and takes the partition's final abstract.
+# Repair rounds of the top's ECO, none until a partition round has passed sign-off.
 TOP_ECO_ROUNDS ?= 0
 
 top-eco: top-final site-abstract

@@ -27,6 +27,16 @@ source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Settings of the repair rounds. A second round on the partition routed in run r11 gained 2
+# capacitance pins and lost 0.32 ns of setup on one rerouted net, so one round is the default.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set max_move [expr {[info exists ::env(ECO_MAX_MOVE)] ? $::env(ECO_MAX_MOVE) : 5.0}]
+set router_passes [expr {[info exists ::env(ECO_ROUTER_PASSES)] ? $::env(ECO_ROUTER_PASSES) : 10}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set held {}
+puts "eco: up to $rounds repair rounds, cells move at most $max_move um, $router_passes router passes"
 
 # Extract the routed wires as sign-off does. Its via cuts take the ir analysis's resistances, and its
 # slow and fast corners take the extracted capacitance times 1.12 and 0.88, which the SPEF's
@@ -50,6 +60,7 @@ proc extract_routed {name} {
   puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
   puts $script "write_spef $out_root.$name.spef"
   close $script
+  puts "eco: extracting $name"
   exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $out_root.$name.extract.tcl \
     > $out_root.$name.extract.log 2>@1
   file delete $out_root.$name.odb
@@ -66,10 +77,90 @@ proc extract_routed {name} {
     close $spef
     read_spef -corner $corner $out_root.$name.$corner.spef
   }
-  puts "eco: $name extraction"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  file delete $out_root.$name.spef
+}
+
+# Put the extracted wires of the nets that did not change over the global-route estimates. The
+# estimates go into the same parasitics as the extraction, so the new and changed nets keep theirs.
+proc read_unchanged {name changed} {
+  global out_root
+  foreach corner {slow fast} {
+    set in [open $out_root.$name.$corner.spef]
+    set out [open $out_root.$name.$corner.kept.spef w]
+    set names [dict create]
+    set keep 1
+    set section ""
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*(CONN|CAP|RES|END)} $line -> found]} {
+        set section $found
+      } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key net]} {
+        dict set names $key [string map {\\ {}} $net]
+      } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
+        set net [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+        set keep [expr {![dict exists $changed $net]}]
+      } elseif {$section eq "CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> index node other value]} {
+        # Ground each coupling capacitance at this net's node, as the timer does with it anyway,
+        # since the node at the other end can belong to a net or a cell that the round removed
+        if {[string match $key:* $other]} {
+          set node $other
+        }
+        set line "$index $node $value"
+      }
+      if {$keep} {
+        puts $out $line
+      } elseif {[string match {\*END*} $line]} {
+        set keep 1
+      }
+    }
+    close $in
+    close $out
+    read_spef -name $corner $out_root.$name.$corner.kept.spef
+    file delete $out_root.$name.$corner.kept.spef
+  }
+}
+
+# Count the nets over the Liberty fanout limit of 8, antenna diodes aside. The timer's own count
+# crashes in this session (CheckFanouts::check, signal 11).
+proc fanout_violations {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Note the figures that a round must move
+proc figures {label} {
+  set result [dict create \
+    setup [sta::worst_slack -max] tns [sta::total_negative_slack -max] hold [sta::worst_slack -min] \
+    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count] \
+    fanout [fanout_violations]]
+  dict with result {
+    puts [format "eco: %-28s setup %7.3f ns  TNS %8.3f ns  hold %7.3f ns  slew %d  cap %d  fanout %d" \
+      $label $setup $tns $hold $slew $cap $fanout]
+  }
+  report_checks -path_delay max -format end -group_path_count 3
+  return $result
+}
+
+proc needs_repair {figures} {
+  dict with figures {
+    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0}]
+  }
 }
 
 # Note each net's pins and the place and master of their cells, to find the nets that a repair touches
@@ -91,77 +182,120 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Take the wires off every net whose pins or cells changed, and route those nets again. The reserved
-# Metal5 obstructions are in the database already.
-proc reroute_changed {before} {
-  set changed 0
+proc changed_nets {before} {
+  set changed [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-  global_route -end_incremental
-  puts "eco: $changed nets to route again"
-  if {$changed > 0} {
-    global out_root
-    detailed_route -verbose 1 -output_drc $out_root.drc.rpt
-    set report [open $out_root.drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-    puts "eco: $violations router violations after routing again"
+    dict set changed [string map {\\ {}} $name] $net
   }
   return $changed
 }
 
-# Repair the antenna ratio of the new wires. The repair puts its diodes against padded cells, so
-# legalize them with the padding in force and route the nets of every cell that moved again.
-proc repair_routed_antennas {} {
-  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    puts "eco: antenna round $round"
-    set before [net_signatures]
-    set places [cell_places]
-    repair_antennas
-    global_route -start_incremental
-    legalize_changed $places
-    reroute_changed $before
-  }
-  check_placement -verbose
-  check_antennas
-}
-
-# Note each placed cell's master and place, so that the legalizer moves only new and resized cells.
-# Moving unchanged cells shifted some by up to 110 um in run r11 and left the router short-circuited.
+# Note each placed cell's master and place
 proc cell_places {} {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation]"
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   return $places
 }
 
-# Legalize with every unchanged cell locked, then release them again. Antenna diodes stay free: the
-# flow's repair puts some against padded cells, and the legalizer moves them away.
-proc legalize_changed {before} {
+proc is_diode {inst} {
+  return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
+# Take the flow's antenna diodes off the changed nets, so that the legalizer has none of them to move.
+# The antenna repair after routing puts back what the new wires need. The diodes beside the
+# partitions' pins stay, since that repair cannot see the gates behind them.
+proc remove_diodes {changed} {
+  set removed 0
+  dict for {name net} $changed {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![is_diode $inst] || [string match partition_diode_* [$inst getName]]} continue
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "eco: $removed antenna diodes taken off the changed nets"
+  return $removed
+}
+
+# Find the nets that the flow's antenna diodes take over the fanout limit of 8. The repair counts a
+# diode as a load, and sign-off does not, so the diodes come off these nets before the repair.
+proc diode_fanout_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_diode [$iterm getInst]] && ![string match partition_diode_* [[$iterm getInst] getName]]} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$diodes > 0 && $loads + $diodes > 8} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# Legalize with every unchanged cell locked, then release them again. Only new and resized cells move.
+proc legalize_changed {places} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
-    if {[dict get $before $name] ne "[[$inst getMaster] getName] [$inst getLocation]"} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
+    if {[dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
   puts "eco: [llength $locked] unchanged cells locked for legalization"
+  global_route -start_incremental
   detailed_placement
+  global_route -end_incremental
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Measure how far legalization took each new or resized cell from where the repair put it
+proc cell_moves {unplaced} {
+  global dbu
+  set moves {}
+  dict for {name place} $unplaced {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lassign $place x0 y0
+    lappend moves [list $name [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]]
+  }
+  return [lsort -real -decreasing -index 1 $moves]
+}
+
+# Note where the repair left every new or resized cell, before legalization
+proc repaired_places {places} {
+  set unplaced [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [is_diode $inst]} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq $master} continue
+    dict set unplaced $name [$inst getLocation]
+  }
+  return $unplaced
 }
 
 # Split every clock buffer's net that drives more cells than the Liberty fanout limit of 8. The tree
@@ -179,9 +313,7 @@ proc split_clock_fanout {limit} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$iterm isInputSignal]
-                && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-        # An antenna diode is a load of capacitance, not of fanout
+      } elseif {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} {
         lappend loads $iterm
       }
     }
@@ -222,23 +354,270 @@ proc split_clock_fanout {limit} {
   return $split
 }
 
-# Repair slew, capacitance, setup and hold on the given parasitics, legalize with the padding in force,
-# and route what changed. The global router must follow the repair from its start, or the nets that
-# the repair adds get no guides and stay open.
-proc repair_round {name} {
-  set before [net_signatures]
-  set places [cell_places]
-  global_route -start_incremental
-  split_clock_fanout 8
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
-  legalize_changed $places
-  check_placement -verbose
-  if {[reroute_changed $before] > 0} {
-    repair_routed_antennas
+# Take back every repair that found no legal site within max_move of its place: a new buffer is
+# removed, and a resized cell gets its old master and place again. Each is then kept out of the next
+# repair (dont_touch on the cell, or on the net that the buffer split), so that the repair looks for
+# another fix. The clock splits stay, since their loads need them.
+proc undo_far {moves places} {
+  global max_move held
+  set buffers {}
+  set nets {}
+  set resized {}
+  set reverted 0
+  foreach move $moves {
+    lassign $move name distance
+    if {$distance <= $max_move || [string match *_split* $name]} continue
+    puts "eco: $name found its nearest legal site [format %.1f $distance] um away"
+    set inst [[ord::get_db_block] findInst $name]
+    if {[dict exists $places $name]} {
+      lappend resized $inst [dict get $places $name]
+    } else {
+      lappend buffers $name
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend nets $iterm
+        }
+      }
+    }
   }
-  extract_routed $name
+  # Resize back within an incremental global route, so that the router follows the old places
+  global_route -start_incremental
+  foreach {inst place} $resized {
+    lassign $place master x y
+    replace_cell [$inst getName] $master
+    $inst setLocation $x $y
+    set_dont_touch [get_cells [$inst getName]]
+    lappend held cell [$inst getName]
+    incr reverted
+  }
+  global_route -end_incremental
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  foreach iterm $nets {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set_dont_touch [get_nets [$net getName]]
+    lappend held net [$net getName]
+  }
+  puts "eco: [llength $buffers] buffers removed and $reverted cells resized back"
+  return [expr {[llength $buffers] + $reverted}]
+}
+
+# Release the cells and nets that undo_far held
+proc release_held {} {
+  global held
+  foreach {kind name} $held {
+    if {$kind eq "cell"} {
+      unset_dont_touch [get_cells $name]
+    } else {
+      unset_dont_touch [get_nets $name]
+    }
+  }
+  set held {}
+}
+
+# Repair setup by sizing in place first, then slew, capacitance and fanout, then what setup and hold
+# still need
+proc run_repairs {before} {
+  global setup_margin
+  if {[dict get $before setup] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 0.02
+  }
+}
+
+# Route the changed nets again within the bound on passes, and stop on any violation that is left
+proc route_changed {changed label} {
+  global out_root router_passes
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $label routes [dict size $changed] nets again"
+  set report $out_root.$label.drc.rpt
+  detailed_route -droute_end_iter $router_passes -verbose 1 -output_drc $report
+  set file [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  puts "eco: $label leaves $violations router violations"
+  if {$violations > 0} {
+    error "eco: $label left $violations router violations after $router_passes passes ($report)"
+  }
+}
+
+# Repair the antenna ratio of the rerouted nets. Each gate on a net over the ratio gets a diode at its
+# own place, and legalization with every other cell locked moves only the diodes. The nets keep their
+# wires, and the router joins the diodes. The kit's repair_antennas crashed here (signal 11 in
+# RepairAntennas::setDiodeLoc) once the round had removed cells, so the diodes are placed by script.
+proc repair_routed_antennas {label changed} {
+  global router_passes out_root
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set first 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set violating {}
+    foreach net [dict values $changed] {
+      if {[check_antennas -net [$net getName]] > 0} {
+        lappend violating $net
+      }
+    }
+    if {$pass == 1} {
+      set first [llength $violating]
+    }
+    puts "eco: $label antenna pass $pass finds [llength $violating] nets over the ratio"
+    if {[llength $violating] == 0} break
+
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    global_route -start_incremental
+    set added 0
+    foreach net $violating {
+      foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![$iterm isInputSignal] || [is_diode $gate] || [[$gate getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x
+        set inst [odb::dbInst_create $block $diode "${label}_diode_${pass}_$added"]
+        $inst setLocation $x [lindex [$gate getLocation] 1]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        incr added
+      }
+    }
+    detailed_placement
+    global_route -end_incremental
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    puts "eco: $label antenna pass $pass puts $added diodes on [llength $violating] nets"
+
+    set report $out_root.$label.antenna$pass.drc.rpt
+    detailed_route -droute_end_iter $router_passes -verbose 1 -output_drc $report
+    set file [open $report]
+    set left [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {$left > 0} {
+      error "eco: $label antenna pass $pass left $left router violations ($report)"
+    }
+  }
+  set left [check_antennas]
+  return [list $first $left]
+}
+
+# One repair round on the extraction of the routed level. The repairs see the extracted wires of
+# every unchanged net and global-route estimates of each net that they make or change, since the
+# repairs' own incremental global route follows every edit. Sizing in place goes first, and a new
+# buffer stays only where legalization finds it a site within max_move.
+proc repair_round {round record} {
+  global out_root setup_margin max_move
+  set start [clock seconds]
+  set extraction [expr {$round == 1 ? "routed" : "round[expr {$round - 1}]"}]
+  set before [figures "round $round, extracted"]
+  set antennas_before [check_antennas]
+  if {![needs_repair $before]} {
+    puts "eco: round $round has nothing to repair"
+    return 0
+  }
+
+  remove_fillers
+  set ::refill 1
+  set signatures [net_signatures]
+  set places [cell_places]
+  remove_diodes [diode_fanout_nets]
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -name $corner $out_root.$extraction.$corner.spef
+  }
+  figures "round $round, as read"
+
+  split_clock_fanout 8
+  run_repairs $before
+  set changed [changed_nets $signatures]
+  if {[dict size $changed] == 0} {
+    puts "eco: round $round changed no net"
+    return 0
+  }
+  remove_diodes $changed
+
+  # Legalize, and repair again where a new or resized cell found no site near its place
+  set moved [dict create]
+  set unplaced [repaired_places $places]
+  legalize_changed $places
+  set moves [cell_moves $unplaced]
+  for {set pass 1} {$pass <= 3 && [undo_far $moves $places] > 0} {incr pass} {
+    foreach move $moves {
+      dict set moved {*}$move
+    }
+    run_repairs [figures "round $round, repair pass [expr {$pass + 1}]"]
+    remove_diodes [changed_nets $signatures]
+    set unplaced [repaired_places $places]
+    legalize_changed $places
+    set moves [cell_moves $unplaced]
+  }
+  release_held
+  foreach move $moves {
+    lassign $move name distance
+    if {![dict exists $moved $name] || [dict get $moved $name] < $distance} {
+      dict set moved $name $distance
+    }
+  }
+  set moves {}
+  foreach name [dict keys [repaired_places $places]] {
+    if {[dict exists $moved $name]} {
+      lappend moves [list $name [dict get $moved $name]]
+    }
+  }
+  set moves [lsort -real -decreasing -index 1 $moves]
+  set largest [expr {[llength $moves] > 0 ? [lindex $moves 0] : {none 0.0}}]
+  catch {check_placement -verbose} placement
+  puts "eco: placement check: $placement"
+  set changed [changed_nets $signatures]
+
+  estimate_parasitics -global_routing
+  read_unchanged $extraction $changed
+  set estimated [figures "round $round, estimated"]
+
+  route_changed $changed round$round
+  lassign [repair_routed_antennas round$round $changed] antenna_nets antennas_after
+  extract_routed round$round
+  set after [figures "round $round, extracted after"]
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+
+  set line [format "%d %.1f %d %d %s %.1f %d %d %d" $round $minutes [dict size $changed] [llength $moves] \
+    [lindex $largest 0] [lindex $largest 1] $antennas_before $antenna_nets $antennas_after]
+  foreach figure {before estimated after} {
+    dict with $figure {
+      append line [format " %.3f %.3f %.3f %d %d %d" $setup $tns $hold $slew $cap $fanout]
+    }
+  }
+  puts $record $line
+  flush $record
+  puts "eco: round $round took [format %.1f $minutes] minutes"
+
+  # Go on only while the rounds gain
+  set misses_before [expr {[dict get $before slew] + [dict get $before cap] + [dict get $before fanout]}]
+  set misses_after [expr {[dict get $after slew] + [dict get $after cap] + [dict get $after fanout]}]
+  set gained [expr {$misses_after < $misses_before
+    || ([dict get $before setup] < 0 && [dict get $after setup] > [dict get $before setup])
+    || ([dict get $before hold] < 0 && [dict get $after hold] > [dict get $before hold])}]
+  if {!$gained} {
+    puts "eco: round $round gained nothing, so no further round runs"
+  }
+  return $gained
 }
 
 # Route with the level's own settings
@@ -248,29 +627,25 @@ set ::env(MAX_ROUTING_LAYER) $::env(ECO_MAX_LAYER)
 set ::env(CLOCK_ROUTING_LAYERS) [expr {$::env(ECO_MAX_LAYER) eq "TopMetal1" ? "Metal5-TopMetal1" : "Metal4-Metal5"}]
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 
-# Repair rounds: ECO_ROUNDS, 2 unless set. With 0, the stage only names the port nets and writes the
-# routed database unchanged otherwise.
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
-puts "eco: up to $rounds repair rounds"
-
-# First round on the routed level's own extraction
+# Repair rounds. With none, the stage only names the port nets and writes the routed database.
+set refill 0
 if {$rounds > 0} {
+  set record [open $out_root.rounds.txt w]
+  puts $record "# Written by flow/scripts/eco.tcl: one line per repair round of $::env(ECO_IN_DB)"
+  puts $record "# round minutes nets cells largest_move_cell largest_move_um antenna_before antenna_repaired antenna_after"
+  puts $record "#   then setup_ns tns_ns hold_ns slew cap fanout: extracted before, estimated, extracted after"
   extract_routed routed
-  remove_fillers
-  repair_round first
-}
-
-# Second round when setup or hold still fail on the first round's route, whose rerouted nets can come
-# out longer than their estimates
-if {$rounds > 1 && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
-  repair_round second
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {![repair_round $round $record]} break
+  }
+  close $record
 }
 
 # Name every port's net after its port
 source $::env(FLOW_SCRIPTS)/port_nets.tcl
 
 # Fill the rows again and join every new cell to the supply
-if {$rounds > 0} {
+if {$refill} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 }
 global_connect
