@@ -187,6 +187,21 @@ from them.
 In shift mode every port of both levels gets 10 ns each way, a fifth of the
 shift period.
 
+These budgets do not yet add up with the top's. ``make site-budgets`` times the
+partition alone and both levels flat at the slow corner, and for each port
+finds the budget at which the partition's own slack equals the flat slack
+through the same pin, at the worst of the four partitions. It writes
+``doc/site_budgets.csv`` and ``doc/site_budgets_ports.csv``. On the routed
+levels of run r12 the response inputs needed 4.9 ns against the 3.5 ns above,
+and the fail stream's outputs 4.25 ns against 3.8 ns. Into
+``u_site3/u_matcher/port_data[76]`` the top took 0.71 ns from the die pin to the
+partition pin, 0.58 ns of it in one hold cell, because both levels repaired
+hold on the same path, and the top's clock reference stood 0.36 ns after the
+partition's. Every other interface had room to spare. Run r13 aligns the top's
+registers with the partitions' and cut the top's hold buffers after the tree
+from 941 to 129, so the budgets are derived again from its routed levels
+before they change.
+
 Modes
 -----
 
@@ -302,30 +317,42 @@ fits of each net's extracted capacitance against its routed length by layer.
      - 0.180
      - 0.086
 
-The repairs after the tree and after global routing keep 0.1 ns of setup and
-10% of slew and capacitance in hand (``repair_margins.tcl``), for the detours
-that detailed routing adds. The timing ECO extracts the routed level itself
-with sign-off's settings and writes the corner factors into the SPEF's
-capacitance unit, and the partition's timing views are written the same way,
-so that the ECO and the top see the slack that sign-off will.
+The repairs after the tree and after global routing keep a setup margin of
+0.25 ns in the site and 0.4 ns at the top, and 30% of slew and 25% of
+capacitance in hand (``repair_margins.tcl``). Runs r11 and r12 set these
+margins: between the flow's estimate at global route and sign-off, the worst
+path lost 0.15 ns in the site and 0.39 ns at the top, and sign-off read flop
+outputs at up to 368 fF against 300 fF and a slew of 2.95 ns against 2.51 ns
+on nets that the repair had passed at 10%. After the timing repair at global
+route, ``post_grt.tcl`` repairs slew and capacitance once more, since the
+timing repair removes and resizes buffers without looking at the loads that
+it leaves. The timing ECO extracts the routed level itself with sign-off's
+settings and writes the corner factors into the SPEF's capacitance unit, and
+the partition's timing views are written the same way, so that the ECO and
+the top see the slack that sign-off will.
 
 The ECO (``eco.tcl``) works on the routed database of each level. A round
-repairs slew, capacitance, setup and hold on the extracted parasitics, then
-legalizes with every unchanged cell locked, so that only new and resized cells
-and the flow's antenna diodes move, and routes again only the nets whose pins
-or cells changed. In run r11 the legalizer was free to move every cell; it
-moved some by up to 110 um, and detailed routing of the 134 changed nets stopped
-at 43 violations. Before the first round the ECO splits every clock buffer's
-net with more than 8 loads (antenna diodes not counted), the Liberty fanout
-limit, into branches of at most 8 loads that each get a buffer of the
-driver's master at their centre; the tree builder gave the ``regport_clk``
-root 16 cluster buffers in run r11, and every one of them stays one level
-deeper, so the tree stays balanced. At the top, the ECO first puts the four
+starts from the level's own extraction, and after each edit times the nets
+that changed on their global routes, with the extraction of every other net
+kept. It sizes cells in place first, then repairs slew, capacitance, setup and
+hold. It legalizes with every unchanged cell locked and takes back any new
+buffer whose nearest legal site lies more than 5 um away, takes the flow's
+antenna diodes off the nets that it changed, destroys the wires of only those
+nets, and routes them with a bounded number of router passes (10), stopping
+with an error if any violation is left. It then puts a diode beside each gate
+of a net over the antenna ratio and routes again, and writes one line for each
+round with its time, its changed nets and cells, its largest move and its
+figures before and after. On the routed partition of run r11 one round took
+24 minutes, routed its 63 nets to 0 violations and moved no cell more than
+3.8 um (110 um in run r12); its own extraction read setup at +0.061 ns against
+-0.061 ns before, with 4 capacitance and 9 slew pins left. No round has passed
+sign-off yet, so the flow runs the ECO with no round (``ECO_ROUNDS`` 0): it
+names every port's net after its port, and at the top it puts the four
 partition instances on the routed partition's final abstract, which has the
 same outline and pins as the abstract of the clock-tree stage that the top was
-placed with (``swap_abstract.tcl``), and at its end writes the top through DEF
-and reads it again with the kit's LEFs and the final abstract alone, so that
-the database holds one abstract of the partition.
+placed with (``swap_abstract.tcl``), and writes the top through DEF and reads
+it again with the kit's LEFs and the final abstract alone, so that the
+database holds one abstract of the partition.
 
 Both abstracts of the partition carry the same obstructions
 (``site_abstract.tcl``): on every layer the core and 2 um west and east of it
