@@ -78,7 +78,12 @@ CTS_ABSTRACT = ABSTRACT_DB=$(SITE_RESULTS)/4_cts.odb ABSTRACT_SPEF= ABSTRACT_TRE
 	ABSTRACT_SDC=$(CURDIR)/constraints/stx_site.flow.sdc ABSTRACT_OUT=$(SITE_CTS_VIEWS) FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_init -threads $(FLOW_CORES) -exit flow/scripts/site_abstract.tcl
 
+# Write the views only when the partition's tree is newer, since the top's flow takes their dates as its
+# own inputs' and would otherwise run again from synthesis
 site-cts-abstract: site-cts
+	$(MAKE) --no-print-directory $(SITE_CTS_VIEWS)/stx_site_fast.lib
+
+$(SITE_CTS_VIEWS)/stx_site_fast.lib: $(SITE_RESULTS)/4_cts.odb
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(STDCELL_LIB)_slow_1p08V_125C.lib $(SRAM_SLOW)" $(CTS_ABSTRACT)
 	ABSTRACT_CORNER=typ ABSTRACT_LIBS="$(STDCELL_LIB)_typ_1p20V_25C.lib $(SRAM_TYP)" $(CTS_ABSTRACT)
 	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(STDCELL_LIB)_fast_1p32V_m40C.lib $(SRAM_FAST)" $(CTS_ABSTRACT)
