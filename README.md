@@ -118,6 +118,21 @@ utilization, the manufacturability report and current density
 is judged by `signoff` itself, as a goal on `bench_read_mbps`. `make signoff`
 takes hours and runs outside CI.
 
+## Hand-off views
+
+`make handoff HANDOFF_RUN=rNN` writes the views that chip integration takes
+into `build/handoff/`, from the routed databases of both levels and the
+outputs of their sign-off runs: GDS (the top with the four partitions
+merged), abstracts with the reserved Metal5 tracks left open as the layout
+leaves them, Liberty at slow, typical and fast (one corner a session; the
+top's is a timing model that rests on the partition's views, so an estimate),
+the final netlists, SPEF at slow and fast, self-contained SDC of each mode,
+the scan chains, the rules report and a manifest of every file with its size,
+commit and run. It fails when a view is missing or empty, and
+`make handoff-fails` shows that. `make integration-pins INTEGRATION_RUN=rNN`
+writes the pin table of doc/integration_pins.rst. The notes for the chip team
+are in doc/integration.rst.
+
 ## Required tools
 
 - `signoff`, the project's sign-off command. Only its verdict SIGNOFF PASS
@@ -131,6 +146,8 @@ takes hours and runs outside CI.
 - doc/specification.rst: the design
 - doc/interface.rst: ports, registers and behaviour at the ports
 - doc/floorplan.rst and doc/constraints.rst: floorplan, clocks, power grid and timing constraints
+- doc/integration.rst and doc/integration_pins.rst: notes and pin table for chip integration
+- doc/site_budgets.csv: the partition's port budgets derived from flat timing (`make site-budgets`)
 - doc/design_review.rst: the review findings and the tests that cover them
 - doc/verification.rst: the testbench runs and coverage
 - doc/checks_simulation.rst and doc/checks_layout.rst: the own sign-off scripts
