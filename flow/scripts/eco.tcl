@@ -6,7 +6,11 @@ foreach name {FLOW_HOME ECO_IN_DB ECO_SDC ECO_OUT_DB ECO_MAX_LAYER ECO_SLOW_LIBS
   }
 }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set eco_script [file normalize [info script]]
 set out_root [file rootname $::env(ECO_OUT_DB)]
+
+# Remove the output of an earlier run, so that a run that stops leaves no database behind
+file delete -force $::env(ECO_OUT_DB) $out_root.sdc
 
 # Load both corners and the routed database
 define_corners slow fast
@@ -17,7 +21,7 @@ foreach lib $::env(ECO_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(ECO_IN_DB)
-if {[info exists ::env(ECO_ABSTRACT_LEF)]} {
+if {[info exists ::env(ECO_ABSTRACT_LEF)] && ![info exists ::env(ECO_ABSTRACT_SWAPPED)]} {
   source $::env(FLOW_SCRIPTS)/swap_abstract.tcl
 }
 set ::clock_tree_built 1
@@ -42,7 +46,8 @@ puts "eco: up to $rounds repair rounds, cells move at most $max_move um, $router
 # slow and fast corners take the extracted capacitance times 1.12 and 0.88, which the SPEF's
 # capacitance unit carries here. The extraction runs in a session of its own on a copy of the
 # database, since it reorders the wires of the database that it reads, and the detailed router then
-# reads some of them back as diagonal segments and stops (DRT-1010).
+# reads some of them back as diagonal segments and stops (DRT-1010). The copy of a round's database
+# stays as the point that a later round can fall back to.
 set via_ohms [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
 dict for {layer ohms} $via_ohms {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
@@ -63,7 +68,9 @@ proc extract_routed {name} {
   puts "eco: extracting $name"
   exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $out_root.$name.extract.tcl \
     > $out_root.$name.extract.log 2>@1
-  file delete $out_root.$name.odb
+  if {$name eq "routed"} {
+    file delete $out_root.$name.odb
+  }
   foreach {corner factor} {slow 1.12 fast 0.88} {
     set in [open $out_root.$name.spef]
     set spef [open $out_root.$name.$corner.spef w]
@@ -154,6 +161,9 @@ proc figures {label} {
       $label $setup $tns $hold $slew $cap $fanout]
   }
   report_checks -path_delay max -format end -group_path_count 3
+  if {[dict get $result slew] > 0} {
+    report_check_types -max_slew -violators
+  }
   return $result
 }
 
@@ -530,7 +540,7 @@ proc repair_round {round record} {
   set antennas_before [check_antennas]
   if {![needs_repair $before]} {
     puts "eco: round $round has nothing to repair"
-    return 0
+    return clean
   }
 
   remove_fillers
@@ -549,7 +559,7 @@ proc repair_round {round record} {
   set changed [changed_nets $signatures]
   if {[dict size $changed] == 0} {
     puts "eco: round $round changed no net"
-    return 0
+    return unchanged
   }
   remove_diodes $changed
 
@@ -608,16 +618,31 @@ proc repair_round {round record} {
   flush $record
   puts "eco: round $round took [format %.1f $minutes] minutes"
 
-  # Go on only while the rounds gain
+  return [round_outcome $before $after]
+}
+
+# Judge a round by its extracted figures. A round that makes any figure worse is taken back, since a
+# second round on the partition of run r11 traded 2 capacitance pins for -0.26 ns of setup. Another
+# round runs only after one that gained and lost nothing.
+proc round_outcome {before after} {
   set misses_before [expr {[dict get $before slew] + [dict get $before cap] + [dict get $before fanout]}]
   set misses_after [expr {[dict get $after slew] + [dict get $after cap] + [dict get $after fanout]}]
-  set gained [expr {$misses_after < $misses_before
-    || ([dict get $before setup] < 0 && [dict get $after setup] > [dict get $before setup])
-    || ([dict get $before hold] < 0 && [dict get $after hold] > [dict get $before hold])}]
-  if {!$gained} {
-    puts "eco: round $round gained nothing, so no further round runs"
+  set lost [expr {$misses_after > $misses_before}]
+  set gained [expr {$misses_after < $misses_before}]
+  foreach figure {setup hold} {
+    set old [dict get $before $figure]
+    set new [dict get $after $figure]
+    if {$new < min($old, 0.0) - 0.001} {
+      set lost 1
+    }
+    if {$old < 0 && $new > $old + 0.001} {
+      set gained 1
+    }
   }
-  return $gained
+  if {$lost} {
+    return lost
+  }
+  return [expr {$gained ? "gained" : "kept"}]
 }
 
 # Route with the level's own settings
@@ -627,25 +652,111 @@ set ::env(MAX_ROUTING_LAYER) $::env(ECO_MAX_LAYER)
 set ::env(CLOCK_ROUTING_LAYERS) [expr {$::env(ECO_MAX_LAYER) eq "TopMetal1" ? "Metal5-TopMetal1" : "Metal4-Metal5"}]
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 
-# Repair rounds. With none, the stage only names the port nets and writes the routed database.
+# Route again every signal net that the flow's router left with a violation, named in its report.
+# The partition of run r13 kept 4 shorts between cmd_addr[0] and a reserved Metal5 track's
+# obstruction after the router's last passes.
+if {[info exists ::env(ECO_ROUTE_REPORT)] && $::env(ECO_ROUTE_REPORT) ne ""} {
+  if {![file readable $::env(ECO_ROUTE_REPORT)]} {
+    error "eco: cannot read the router's report $::env(ECO_ROUTE_REPORT)"
+  }
+  set channel [open $::env(ECO_ROUTE_REPORT)]
+  set text [read $channel]
+  close $channel
+  set marked [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the router's report names $name, which the database does not hold"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set marked $name $net
+  }
+  set reported [regexp -all -line {^\s*violation type:} $text]
+  puts "eco: the router's report holds $reported violations on [dict size $marked] signal nets"
+  if {[dict size $marked] > 0} {
+    global_route -start_incremental
+    foreach net [dict values $marked] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set report $out_root.reroute.drc.rpt
+    detailed_route -droute_end_iter $router_passes -verbose 1 -output_drc $report
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "eco: [dict size $marked] nets routed again, $violations router violations left"
+    if {$violations > 0} {
+      error "eco: $violations router violations left after routing [join [dict keys $marked] { }] again ($report)"
+    }
+  } elseif {$reported > 0} {
+    error "eco: the router's report holds $reported violations but names no signal net"
+  }
+}
+
+# Repair rounds. With none, the stage only names the port nets and writes the routed database. A
+# round that fails after the first, or makes a figure worse, leaves the database of the round before
+# it, which a session of its own then finishes as a run without rounds.
 set refill 0
+set fallback ""
 if {$rounds > 0} {
   set record [open $out_root.rounds.txt w]
   puts $record "# Written by flow/scripts/eco.tcl: one line per repair round of $::env(ECO_IN_DB)"
   puts $record "# round minutes nets cells largest_move_cell largest_move_um antenna_before antenna_repaired antenna_after"
   puts $record "#   then setup_ns tns_ns hold_ns slew cap fanout: extracted before, estimated, extracted after"
+  flush $record
   extract_routed routed
+  set kept $::env(ECO_IN_DB)
   for {set round 1} {$round <= $rounds} {incr round} {
-    if {![repair_round $round $record]} break
+    if {$round == 1} {
+      if {[catch {repair_round $round $record} outcome options]} {
+        puts $record "# round 1 stopped: [lindex [split $outcome \n] 0]"
+        close $record
+        return -options $options $outcome
+      }
+    } elseif {[catch {repair_round $round $record} outcome]} {
+      puts "eco: round $round stopped: $outcome"
+      puts $record "# round $round stopped: [lindex [split $outcome \n] 0]"
+      set outcome failed
+    }
+    puts "eco: round $round $outcome"
+    if {$outcome in {unchanged lost failed}} {
+      puts $record "# round $round $outcome, so the output is the database of [expr {$round == 1 ? "the input" : "round [expr {$round - 1}]"}]"
+      set fallback $kept
+      break
+    }
+    set kept $out_root.round$round.odb
+    if {$outcome ne "gained"} break
   }
   close $record
+}
+
+if {$fallback ne ""} {
+  if {$fallback ne $::env(ECO_IN_DB)} {
+    set ::env(ECO_ABSTRACT_SWAPPED) 1
+  }
+  set ::env(ECO_IN_DB) $fallback
+  set ::env(ECO_ROUNDS) 0
+  puts "eco: finishing $fallback in a session of its own"
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $eco_script \
+    > $out_root.finish.log 2>@1
+  puts "eco: wrote $::env(ECO_OUT_DB) from $fallback"
+  exit 0
 }
 
 # Name every port's net after its port
 source $::env(FLOW_SCRIPTS)/port_nets.tcl
 
-# Fill the rows again and join every new cell to the supply
-if {$refill} {
+# Fill the rows again and join every new cell to the supply. A round's database has no fillers.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    incr fillers
+  }
+}
+if {$refill || $fillers == 0} {
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 }
 global_connect
@@ -665,12 +776,15 @@ if {[info exists ::env(ECO_ABSTRACT_LEF)]} {
   puts $script "if {\$libs ne {sg13g2_stdcell [file rootname [file tail $::env(ECO_ABSTRACT_LEF)]]}} {"
   puts $script "  error \"eco: the reloaded database holds the libraries \$libs\""
   puts $script "}"
-  puts $script "write_db $::env(ECO_OUT_DB)"
+  puts $script "write_db $out_root.partial.odb"
   close $script
   exec openroad -no_init -no_splash -exit $out_root.reload.tcl > $out_root.reload.log 2>@1
   file delete $out_root.def
   puts "eco: reloaded through DEF with the abstract $::env(ECO_ABSTRACT_LEF)"
 } else {
-  write_db $::env(ECO_OUT_DB)
+  write_db $out_root.partial.odb
 }
+
+# Write the database under its own name only once it is complete
+file rename -force $out_root.partial.odb $::env(ECO_OUT_DB)
 puts "eco: wrote $::env(ECO_OUT_DB)"

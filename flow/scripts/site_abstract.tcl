@@ -117,8 +117,12 @@ if {$corner eq "slow"} {
   set bottom [expr {[$core yMin] - round(0.5 * $dbu)}]
   set top [expr {[$core yMax] + round(0.5 * $dbu)}]
 
-  # A routed partition's wires must lie inside that span: read every routed and special wire's points
-  # from its DEF. A wire outside fails the view.
+  # Cover every wire of a routed partition that leaves that span with an obstruction of its own on its
+  # layer, over the wires' height only, read from its DEF with a via counted on both its layers. Run
+  # r13's partition routed Metal2 to Metal5 wires around the SRAM column's west side, from x = 2.4 um
+  # and y = 742 to 1,129 um, while the top's supply stands in the same strip at the partition's corners.
+  set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+  set extra {}
   if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
     set def [file rootname $::env(ABSTRACT_DB)].def
     if {![file exists $def]} {
@@ -127,7 +131,6 @@ if {$corner eq "slow"} {
     set channel [open $def]
     set in_nets 0
     set points 0
-    set outside {}
     while {[gets $channel line] >= 0} {
       if {[regexp {^(SPECIAL)?NETS } $line]} {
         set in_nets 1
@@ -137,14 +140,35 @@ if {$corner eq "slow"} {
         set in_nets 0
         continue
       }
-      if {!$in_nets} continue
+      if {!$in_nets || ![regexp {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line match layer]} continue
+      set index [lsearch -exact $layer_order $layer]
+      if {$index < 0} continue
+      set layers [list $layer]
+      if {[regexp {\)\s+(?:Via|TopVia|via)\S*\s*$} $line] && $index + 1 < [llength $layer_order]} {
+        lappend layers [lindex $layer_order [expr {$index + 1}]]
+      }
       # A patch RECT ( dx1 dy1 dx2 dy2 ) counts from the point before it, within that wire's width
       regsub -all {RECT\s*\([^)]*\)} $line {} line
-      foreach {match x} [regexp -all -inline {\(\s*(-?\d+)\s+(?:-?\d+|\*)} $line] {
+      set last_y 0
+      foreach {match x y} [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+|\*)} $line] {
         incr points
-        # A wire of 0.3 um or a via pad stands up to 0.3 um beyond its centre line
-        if {$x - 300 < $west || $x + 300 > $east} {
-          lappend outside $x
+        if {$y eq "*"} {
+          set y $last_y
+        }
+        set last_y $y
+        # A wire or via pad stands up to 0.3 um beyond its centre line; keep 0.3 um of spacing beyond it
+        foreach side {west east} {
+          if {($side eq "west" && $x - 600 < $west) || ($side eq "east" && $x + 600 > $east)} {
+            foreach layer $layers {
+              set key $layer,$side
+              if {![dict exists $extra $key]} {
+                dict set extra $key [list $x $x $y $y]
+              }
+              lassign [dict get $extra $key] x_low x_high y_low y_high
+              dict set extra $key [list [expr {min($x_low, $x)}] [expr {max($x_high, $x)}] \
+                [expr {min($y_low, $y)}] [expr {max($y_high, $y)}]]
+            }
+          }
         }
       }
     }
@@ -152,10 +176,7 @@ if {$corner eq "slow"} {
     if {$points == 0} {
       error "abstract: read no wire points from $def"
     }
-    if {[llength $outside] > 0} {
-      error "abstract: [llength $outside] of $points wire points lie within 0.3 um of the obstruction's west or east side or beyond ([expr {$west / double($dbu)}] and [expr {$east / double($dbu)}] um), first at x = [expr {[lindex $outside 0] / double($dbu)}] um"
-    }
-    puts "abstract: $points wire points inside [expr {$west / double($dbu)}] to [expr {$east / double($dbu)}] um"
+    puts "abstract: $points wire points read, [dict size $extra] obstructions added beside the core's"
   }
 
   set channel [open $lef]
@@ -174,6 +195,16 @@ if {$corner eq "slow"} {
       append obs "    LAYER Metal1 ;\n     RECT  [expr {$west / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$east / double($dbu)}] [expr {$top / double($dbu)}] ;\n"
     } else {
       append obs "    LAYER $layer ;\n     RECT  [expr {$west / double($dbu)}] 0 [expr {$east / double($dbu)}] $height ;\n"
+    }
+    foreach side {west east} {
+      if {![dict exists $extra $layer,$side]} continue
+      lassign [dict get $extra $layer,$side] x_low x_high y_low y_high
+      set x_low [expr {$side eq "west" ? max([$die xMin], $x_low - 600) : $east}]
+      set x_high [expr {$side eq "west" ? $west : min([$die xMax], $x_high + 600)}]
+      set y_low [expr {max([$die yMin], $y_low - 600)}]
+      set y_high [expr {min([$die yMax], $y_high + 600)}]
+      append obs "     RECT  [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$x_high / double($dbu)}] [expr {$y_high / double($dbu)}] ;\n"
+      puts "abstract: $layer obstruction added at x [expr {$x_low / double($dbu)}] to [expr {$x_high / double($dbu)}] um, y [expr {$y_low / double($dbu)}] to [expr {$y_high / double($dbu)}] um"
     }
     incr layers
   }

@@ -73,7 +73,8 @@ puts "clock match: $added buffers, target [format %.3f $target] ns"
 # Delay each SRAM clock to the registers' mean arrival. The tree builder gives the macros a tree of
 # their own with two levels, so they saw the clock up to 0.8 ns before the registers (run r12), which
 # took most of the partition's skew. Their read paths had 1.5 ns or more to spare there, and their
-# address paths gain what the read paths give up.
+# address paths gain what the read paths give up. The buffers' names take no hierarchy separator,
+# which left their nets without parasitics in the partition's views (run r13).
 proc register_mean {} {
   set total 0.0
   set count 0
@@ -93,13 +94,14 @@ set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
+  set base [regsub -all {[][/.\\]} $name _]
   lassign [[$inst findITerm A_CLK] getAvgXY] found x y
   set count 0
   while {[get_property [get_pins $name/A_CLK] arrival_max_rise] < $register_target - 0.03 && $count < 16} {
     set input [[$inst findITerm A_CLK] getNet]
     insert_buffer -net [get_nets [$input getName]] -load_pins [get_pins $name/A_CLK] -buffer_cell sg13g2_buf_2 \
       -location [list [expr {$x / 1000.0}] [expr {($y - 6000 - $count * 4000) / 1000.0}]] \
-      -buffer_name ${name}_clock_delay_$count -net_name ${name}_clock_delay_net_$count
+      -buffer_name ${base}_clock_delay_$count -net_name ${base}_clock_delay_net_$count
     estimate_parasitics -placement
     incr count
     incr sram_buffers
