@@ -23,3 +23,7 @@ r11,2026-12-24,1aede8f,stx_site,6_final (before ECO; sign-off extraction),-0.061
 r11,2026-12-24,1aede8f,alanya_stx,6_final (before ECO; sign-off on clock-tree-stage views),-0.280,-0.280,,0,0,,,
 r12,2026-12-24,2eef89e,stx_site,6_final eco (port net names; no repair round; recorded sign-off),-0.061,-0.061,0.063,0,0,432410,58.2,
 r12,2026-12-24,d99b05c,alanya_stx,6_final eco (final abstract; no repair round; recorded sign-off),-0.280,-0.280,0.033,0,0,515781,62.4,
+r13,2026-12-25,a9a41ba,stx_site,5_1_grt (flow estimate),-0.15,,0.08,0,,,,
+r13,2026-12-25,a9a41ba,alanya_stx,5_1_grt (flow estimate),-0.11,,0.08,0,,,,
+r13,2026-12-25,37b2656,stx_site,6_final eco (no repair round; recorded sign-off),-0.202,-0.654,0.066,0,1,439713,58.7,26078
+r13,2026-12-25,37b2656,alanya_stx,6_final eco (partition's final views; partial sign-off without drc and lvs),0.146,0.000,0.041,0,0,504840,61.1,27032

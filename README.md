@@ -10,54 +10,61 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
-<img src="runs/r11/alanya_stx_routed.png" alt="Routed top level" width="480">
+<img src="runs/r13/alanya_stx_routed.png" alt="Routed top level" width="480">
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (see the specification,
-section RTL freeze) at `TABLE_DEPTH` 8. Both levels are routed to 0 router
-violations, written to GDS and judged by complete, recorded `signoff` runs in
-run r12 (runs/signoff.csv; record runs/route-r12.rst):
+section RTL freeze) at `TABLE_DEPTH` 8. Run r13 (record runs/route-r13.rst)
+rebuilt both levels from synthesis with the clock trees of both levels
+aligned to one arrival, repair margins taken from runs r11 and r12, the
+supply grid's stacks moved off the reserved Metal5 tracks, and the top's
+TopMetal2 straps widened for a supply fed at their ends only:
 
-- `stx_site`: SIGNOFF OPEN, 26 checks pass; open are setup (-0.061 ns on one
-  endpoint) and capacitance (8 pins over 300 fF).
-- `alanya_stx`: SIGNOFF OPEN, 26 checks pass; open are setup (-0.280 ns on
-  one endpoint), electrical (13 slew, 13 capacitance, one clock root at
-  fanout 16), antenna (2 nets) and levels (the partition is OPEN).
+- `stx_site`, recorded `signoff` run: 25 checks pass, among them DRC, LVS,
+  IR, clocks and electrical. Open are setup (-0.202 ns on 8 endpoints of the
+  matcher), one router short of `cmd_addr[0]` with a reserved track's
+  obstruction, and one antenna net. The run was repeated with the pending
+  list brought up to date; runs/signoff.csv holds its figures.
+- `alanya_stx`: the recorded run is still run r12's (SIGNOFF OPEN). Run r13's
+  top was judged by a partial `signoff` run without DRC and LVS: setup
+  +0.146 ns, hold +0.041 ns, electrical, routing, macros, clocks and IR
+  (0.76% with the supply fed at the strap ends) pass; 3 antenna nets are
+  open, and levels stays open while the partition is.
+- Own scripts on run r13: the core clock's skew across both levels is 0.444
+  ns (1.393 ns in run r12) and passes with an insertion delay of 3.521 ns;
+  scan shift, reset simulation, utilization and current density pass; flat
+  timing misses by the partition's own -0.202 ns, and no path between the
+  levels misses any more; the rules report finds the top's west clock trunks
+  off their layers (332 and 333 um against 125 um), cells against the
+  router's antenna diodes at both levels (18 and 47), and the partition's
+  `cmd_addr[0]` short on a reserved track. No supply shape lies on a
+  reserved track.
 
-Neither level took a repair round in its ECO. The site's round left 1,333
-router violations after six passes over its 113 changed nets; a trial of the
-top's round routed its 195 nets to 0 violations in 27 passes (1 hour 45
-minutes) but then read -1.22 ns at its own extraction. The ECO stage ran with
-`ECO_ROUNDS` 0 (port net names, and at the top the partition's final
-abstract). The own scripts ran on the final netlists
-of run r12: scan shift, reset simulation, utilization and current density
-pass at both levels; flat timing misses setup by 0.280 ns, the core clock's
-skew across both levels is 1.393 ns against 0.8 ns, and the manufacturability
-report finds the top's clock trunks off their layers and cells against the
-flow's antenna diodes. Every open item is in `signoff/pending` with its
-figure; the own scripts' items stand there under keys without a colon. The
-figures of run r12 come from commits 2eef89e to d99b05c.
+Every open item is in `signoff/pending` with its figure; the own scripts'
+items stand there under keys without a colon. The figures of run r13 come
+from commits a9a41ba (the flow to global route) to 37b2656 (the ECO stage
+and the partition's views).
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
-mutants and coverage at both levels, placement and clock trees within 5% of
-the period, global and detailed routing of both levels, GDS of both levels,
-the partition's abstracts (one corner a session), the reserved Metal5 tracks
-(0 signal shapes at both levels), the east site's clock pin, and at sign-off:
-DRC, LVS, IR, power, gate-level simulation, routing and macros at both
-levels, and antenna at the site.
+mutants and coverage at both levels, placement and clock trees, global and
+detailed routing, GDS of both levels, the partition's abstracts (one corner a
+session), the core clock's skew and insertion delay across both levels, the
+top's setup and electrical items, the partition's capacitance, the reserved
+Metal5 tracks' supply shapes, the top's IR drop with the supply fed where the
+chip feeds it, the hand-off views target, and at sign-off of the partition:
+DRC, LVS, IR, power, gate-level simulation, clocks and electrical.
 
-Open: setup, slew, capacitance and the `regport_clk` root's fanout at the
-top, setup and capacitance in the site, the top's 2 antenna nets, an ECO
-repair round that routes to 0 violations and times the nets it makes with
-their wires, the clock skew across both levels, the clock trunks' Metal4
-drops at the top (up to 326 um against 125 um), padding beside the flow's
-antenna diodes, and the block size, about 22% above the planned 80,000
-cells.
+Open: the partition's setup (8 endpoints), its router short and antenna net,
+the top's 3 antenna nets, the top's recorded sign-off run with DRC and LVS, a
+repair round of the ECO stage that passes sign-off, the west clock trunks'
+Metal4 drops, padding beside the diodes of the router's antenna repair, and
+the block size, about 22% above the planned 80,000 cells. Release 1.0 has not
+been made, since closure has not ended.
 
-Figures name their run; runs r8 to r12 are recorded in runs/route-r8.rst to
-runs/route-r12.rst, earlier runs in the other records of runs/.
+Figures name their run; runs r8 to r13 are recorded in runs/route-r8.rst to
+runs/route-r13.rst, earlier runs in the other records of runs/.
 
 ## Targets and results
 
@@ -69,33 +76,35 @@ runs/route-r12.rst, earlier runs in the other records of runs/.
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; site 30 of 30 and 20 of 20 | signoff mutants | 654e21b |
 | Setup slack after the clock tree, slow, func | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
-| Global-route overflow | 0 | site 0, top 0 | r11 | 1aede8f |
-| Router violations | 0 | site 0, top 0 | r11 | 1aede8f |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | -0.061 ns, 1 endpoint (ECO without a repair round; -1.09 ns in r10) | r12 | 2eef89e |
-| Hold slack at sign-off, site | 0 ns or better | +0.063 ns | r12 | 2eef89e |
-| Setup slack at sign-off, top, slow, func | 0 ns or better | -0.280 ns, 1 endpoint, on the partition's final views (ECO without a repair round) | r12 | d99b05c |
-| Hold slack at sign-off, top | 0 ns or better | +0.033 ns | r12 | d99b05c |
-| Sign-off checks passed, site | every check | 26 of 28 judged; open: slack, electrical (SIGNOFF OPEN, recorded) | r12 | 2eef89e |
-| Sign-off checks passed, top | every check | 26; open: slack, electrical, antenna, levels (SIGNOFF OPEN, recorded) | r12 | d99b05c |
-| Partition clock pins, east no later | east site no later | 1.822, 1.821, 1.720, 1.713 ns west to east (7.4 ps before `u_site2`) | r11, flow extraction | 1aede8f |
-| Core insertion delay | 5.1 ns at most | 3.856 ns, flat across both levels | r12, check-clocks | d99b05c |
-| Skew | 0.8 ns at most | 1.393 ns flat (SRAM clocks 2.463 ns to top registers 3.856 ns), a miss | r12, check-clocks | d99b05c |
-| Padding violations | 0 | site 26, top 53, beside the flow's antenna diodes (misses) | r12, check-rules | d99b05c |
-| Signal shapes on reserved Metal5 tracks | 0 | site 0, top 0 | r12, check-rules | d99b05c |
-| Static IR drop | 1.0% top, 2.0% site | both pass at sign-off | r12 | d99b05c |
-| Flat setup slack, both levels, slow | 0 ns or better | -0.280 ns, TNS -3.166 ns (a miss); hold +0.146 ns slow, +0.033 ns fast | r12, check-flat-timing | d99b05c |
-| Final utilization | 70% at most | site 58.2%, top 62.4% of the strips between partitions | r12, check-utilization | d99b05c |
-| DC current density | the kit's limits | worst 28.7% (Metal1, VDD), both levels | r12, check-current | d99b05c |
-| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r12, check-scan | d99b05c |
-| Control outputs after reset, gate level | none unknown | none unknown | r12, check-reset | d99b05c |
-| Site starting utilization | 52% | 52.0% (floorplan with scan, tie and tap cells; 48.6% at synthesis) | r13 | f4cb93d |
+| Global-route overflow | 0 | site 0, top 0 | r13 | a9a41ba |
+| Router violations | 0 | site 1 at sign-off (4 shorts of `cmd_addr[0]` with a reserved track in the router's report), top 0 | r13 | 37b2656 |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | -0.202 ns, 8 endpoints, TNS -0.654 ns (no ECO repair round) | r13 | 37b2656 |
+| Hold slack at sign-off, site | 0 ns or better | +0.066 ns | r13 | 37b2656 |
+| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.146 ns on the partition's final views (partial run; recorded run r12: -0.280 ns) | r13 | 37b2656 |
+| Hold slack at sign-off, top | 0 ns or better | +0.041 ns (partial run) | r13 | 37b2656 |
+| Sign-off checks passed, site | every check | 25 passed; failed routing and antenna, open slack (recorded; the repeat with the pending list brought up to date is in runs/route-r13.rst) | r13 | 37b2656 |
+| Sign-off checks passed, top | every check | recorded run r12: 26, open slack, electrical, antenna, levels; run r13 partial: 12 of 13 judged pass, antenna open, drc and lvs not run | r12, r13 | d99b05c, 37b2656 |
+| Partition clock pins, east no later | east site no later | 1.809, 1.815, 1.715, 1.702 ns west to east (flow extraction) | r13 | a9a41ba |
+| Core insertion delay | 5.1 ns at most | 3.521 ns, flat across both levels | r13, check-clocks | 37b2656 |
+| Skew | 0.8 ns at most | 0.444 ns flat (3.077 to 3.521 ns; 1.393 ns in run r12) | r13, check-clocks | 37b2656 |
+| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 332, 333, 142 and 146 um (misses), site 1.0 um | r13, check-rules | 37b2656 |
+| Padding violations | 0 | site 18, top 47, beside the diodes of the router's antenna repair (misses) | r13, check-rules | 37b2656 |
+| Signal and supply shapes on reserved Metal5 tracks | 0 | site 1 signal (`cmd_addr[0]`) and 0 supply, top 0 and 0 (supply shapes 2,619 and 3,264 in run r12) | r13, check-rules | 37b2656 |
+| Static IR drop | 1.0% top, 2.0% site | top 0.76% fed at the TopMetal2 strap ends (partial run), site passes at sign-off | r13 | 37b2656 |
+| Flat setup slack, both levels, slow | 0 ns or better | -0.202 ns, TNS -2.615 ns, the partition's own path in each site (a miss); hold +0.203 ns slow, +0.041 ns fast | r13, check-flat-timing | 37b2656 |
+| Final utilization | 70% at most | site 58.7%, top 61.1% of the strips between partitions | r13, check-utilization | 37b2656 |
+| DC current density | the kit's limits | worst 42.7% (Metal1, VDD, top) | r13, check-current | 37b2656 |
+| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r13, check-scan | 37b2656 |
+| Control outputs after reset, gate level | none unknown | none unknown | r13, check-reset | 37b2656 |
+| Site starting utilization | 52% | 52.0% (floorplan with scan, tie and tap cells; 48.6% at synthesis) | r13 | a9a41ba |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
 | Cells of the block | about 80,000 | 97,697 (synthesis, frozen RTL) | r8 | 1b162fc |
 
 The slacks after the clock tree come from OpenSTA with placement parasitics.
-The top's figures rest on the site's views from its clock-tree stage and are
-estimates.
+The top's figures rest on the partition's abstract and timing views and are
+estimates of the flat design; flat timing and the clock check read both
+levels' netlists and extraction.
 
 ## Test command
 
