@@ -148,9 +148,10 @@ Findings
        bridge, so every rail keeps its own stack. At the top, the stacks up to
        TopMetal2 have one row of cuts, which leaves 0.62 um of Metal5 between
        two tracks.
-     - rules report of both levels in run r13 (0 supply and 0 signal shapes on
-       reserved tracks), ``make check-rules-fails`` (a supply strap on a
-       track), and ``signoff`` grid, ir and drc of both levels in run r13
+     - rules report of both levels in run r13 (0 supply shapes on reserved
+       tracks at both levels), ``make check-rules-fails`` (a supply strap on
+       a track), ``signoff`` grid, ir and drc of the partition and grid and ir
+       of the top in run r13 (the top's drc did not run)
 
 Budgets that held
 -----------------
