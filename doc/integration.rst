@@ -9,7 +9,7 @@ GDS, so you place a single cell. The block runs on ``core_clk`` (133 MHz) and
 at the west and east edges, and leaves every fourth Metal5 track free for the
 test-head bus that you route across it.
 
-The design is not signed off. The figures below come from run r12 and will be
+The design is not signed off. The figures below come from runs r12 and r13, as each names, and will be
 replaced by those of the final run. Figures marked as estimates rest on the
 abstract views of the partition or on a hand calculation.
 
@@ -94,40 +94,35 @@ The insertion delay is measured at the slow corner from the block's
 ``core_clk`` pin. Align the formatter's clock with the arrival at the port
 registers.
 
-.. list-table:: Insertion delay of ``core_clk``, slow corner (run r12)
+.. list-table:: Insertion delay of ``core_clk``, slow corner (run r13)
    :header-rows: 1
 
    * - Registers
      - Arrival (ns)
      - Source
    * - ``u_site0``, all clock pins
-     - 2.587 to 3.511
+     - 3.198 to 3.468
      - flat timing of both levels, ``make check-clocks``
    * - ``u_site1``, all clock pins
-     - 2.585 to 3.510
+     - 3.206 to 3.476
      - flat timing of both levels
    * - ``u_site2``, all clock pins
-     - 2.471 to 3.396
+     - 3.092 to 3.362
      - flat timing of both levels
    * - ``u_site3``, all clock pins
-     - 2.463 to 3.387
+     - 3.077 to 3.347
      - flat timing of both levels
    * - top registers, all clock pins
-     - 3.054 to 3.856
+     - 3.299 to 3.521
      - flat timing of both levels
-   * - site port registers, from the partition's clock pin
-     - mean 1.470, all within 0.126 of it
-     - sign-off of ``stx_site``
-   * - top port registers (fail stream)
-     - mean 3.132, all within 0.126 of it
-     - sign-off of ``alanya_stx``
 
-The latest arrival is 3.856 ns, within the specification's 5.1 ns. The skew
-over both levels is 1.393 ns against the specification's 0.8 ns, from the
-SRAM clocks of ``u_site3`` at 2.463 ns to the top's gated register clocks, and
-is an open item. The earliest clock pins are SRAM clocks, which may run early
-because the SRAM inputs have slack. The east sites see the clock about 0.12 ns
-before the west sites.
+The latest arrival is 3.521 ns, within the specification's 5.1 ns, and the
+skew over both levels is 0.444 ns against the specification's 0.8 ns (run
+r13; 1.393 ns in run r12). The SRAM clocks are delayed to the partition's
+register arrival, and the top's registers, gated or not, are aligned to the
+partitions' mean. The east sites see the clock about 0.12 ns before the west
+sites. The top's figures rest on a partial sign-off run of the top and are
+estimates until its recorded run.
 
 Port budgets
 ------------
@@ -257,9 +252,10 @@ Power
 -----
 
 The block's grid ends in 39 TopMetal2 straps for each of ``VDD`` and ``VSS``,
-3.0 um wide on a 45.36 um pitch, which run from the west edge to the east
-edge. The lower edges of the ``VDD`` straps lie at y = 7.78 + n * 45.36 um and
-those of ``VSS`` at y = 2.58 + n * 45.36 um. Each strap is a pin, with a
+4.8 um wide on a 45.36 um pitch, which run from the west edge to the east
+edge. The centres of the ``VDD`` straps lie at y = 10.96 + n * 45.36 um and
+those of ``VSS`` at y = 4.08 + n * 45.36 um (run r13; the straps of run r12
+were 3.0 um wide). Each strap is a pin, with a
 2 um stub at each end. Feed every strap at both ends.
 
 The specification holds the static drop to 3% of the supply on each rail,
@@ -288,12 +284,12 @@ shared as 1.0% to the top and 2.0% to the site. The two shares use the whole
 
 Each rail carries 202.4 mA for the whole block and 44.1 mA for each site, the
 sum of the current through the top's TopMetal2 cuts and through the site's
-TopMetal1 cuts in the sign-off run's current files. Note that sign-off feeds
-the top over its pins, which are the whole straps, so the top's figure leaves
-out the straps' own drop from their ends. Fed at both ends, a strap of 20.2
-ohm (0.0145 ohm per square) that carries 5.2 mA spread along its length drops
-about 13 mV, 1.1%, at the middle of the die. This estimate would put the top
-above its 1.0% share, and it is an open item.
+TopMetal1 cuts in the sign-off run's current files (run r12). The table above
+fed the top over its whole straps. From run r13 on, the top's sign-off
+configuration feeds each strap at its two ends only, where you feed it. At
+3.0 um that read 1.13% on run r12's database, over the top's share, so the
+straps are 4.8 um wide, and the top's drop was 0.76% (9.13 mV) in run r13, a
+partial sign-off run on the top's final database.
 
 The current density check (``make check-current``) finds every segment and
 cut of both grids within the kit's DC limits. The worst is Metal1 in the site
@@ -305,19 +301,15 @@ Reserved Metal5 tracks
 ----------------------
 
 Every fourth Metal5 track from the die origin is reserved for the test-head
-bus, at y = n * 1.68 um, 1,036 tracks over the block. No signal shape of the
-block lies on them. Supply via stacks do, and they block 423 of these tracks
-at 13,784 places (run r12):
+bus, at y = n * 1.68 um, 1,036 tracks over the block. In run r12 supply via
+stacks of both levels blocked 423 of them. From run r13 on, the stacks keep
+their Metal5 between reserved tracks, and the rules report of run r13 found 0
+supply shapes on them at both levels. One signal shape of the partition,
+``cmd_addr[0]`` in each site, still touches the track at y = 1,004.64 um of
+the partition, an open item.
 
-* the partitions' stacks from their rails to TopMetal1, 1.93 um long, on the
-  same 300 tracks in each partition, under each TopMetal1 strap;
-* the top's stacks from its Metal4 straps to TopMetal2, 1.73 um long, at the
-  die's west and east edges, in the channels between partitions and over the
-  north and south strips.
-
-The other 613 tracks are free from the west edge to the east edge.
-``tracks/alanya_stx_blocked.txt`` lists each blocked place as its track and
-x range. A shape blocks a track when it comes within the minimum spacing
+``tracks/alanya_stx_blocked.txt`` of ``make handoff`` lists each blocked place
+as its track and x range; ``make handoff`` has not yet been run on run r13. A shape blocks a track when it comes within the minimum spacing
 (0.21 um) of a 0.2 um wire on it.
 
 The abstract leaves each free track open between the wires of its neighbour
@@ -351,43 +343,36 @@ What the views leave out
   top's netlist and the partition's, link ``alanya_stx``, and read the
   partition's SPEF once for each instance (``-path u_sitek``).
 * The GDS holds no metal fill.
-* The top's IR drop leaves out the straps' drop from the feed points, and the
-  strap-end current is a hand estimate.
+* The current for each rail is a sum over run r12's current files.
 
 Open items
 ----------
 
-These items stand open in run r12.
+These items stand open in run r13. The top's figures come from a partial
+sign-off run without DRC and LVS, and rest on the partition's views.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run r12
+     - State in run r13
    * - Setup in ``stx_site``
-     - -0.061 ns at slow in ``func`` on one of 6,665 endpoints
-   * - Capacitance in ``stx_site``
-     - 8 pins over the 300 fF limit at slow, worst 368 fF
-   * - Setup in ``alanya_stx``
-     - -0.280 ns at slow in ``func`` on one of 10,636 endpoints, an estimate
-       on the partition's final views
-   * - Slew, capacitance and fanout in ``alanya_stx``
-     - 13 pins over the slew limit, 13 over the capacitance limit, and the
-       ``regport_clk`` root at fanout 16 against 8
-   * - Antenna in ``alanya_stx``
-     - 2 nets over the Metal3 ratio, 358 and 330 against 200
+     - -0.202 ns at slow in ``func`` on 8 of 6,665 endpoints, and -0.024 ns
+       at the output ``fail_data[1]``
+   * - Routing in ``stx_site``
+     - one short of ``cmd_addr[0]`` with a reserved Metal5 track
+   * - Antenna
+     - 1 net in ``stx_site`` and 3 in ``alanya_stx`` over the ratio
    * - Levels
      - the partition's sign-off is open, which leaves the top open
+   * - The top's recorded sign-off run, DRC and LVS
+     - not run on run r13
    * - Flat setup over both levels
-     - -0.280 ns at slow, TNS -3.166 ns. Hold passes at slow (+0.146 ns) and
-       fast (+0.033 ns)
-   * - Clock skew over both levels
-     - 1.393 ns against 0.8 ns
+     - -0.202 ns at slow, the partition's own path in each site. Hold passes
+       at slow (+0.203 ns) and fast (+0.041 ns)
    * - Clock trunks at the top
-     - 253 to 326 um of each trunk off Metal5 and TopMetal1, against 125 um
+     - 332 and 333 um of the west trunks and 142 and 146 um of the east ones
+       off Metal5 and TopMetal1, against 125 um
    * - Padding
-     - 26 cells in the site and 53 at the top beside the flow's antenna diodes
-   * - Reserved tracks
-     - 423 of 1,036 blocked by supply via stacks
-   * - Top IR drop with the straps fed at their ends
-     - not measured, estimated at about 1.1% more than sign-off's figure
+     - 18 cells in the site and 47 at the top beside the router's antenna
+       diodes
