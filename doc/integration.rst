@@ -9,9 +9,10 @@ GDS, so you place a single cell. The block runs on ``core_clk`` (133 MHz) and
 at the west and east edges, and leaves every fourth Metal5 track free for the
 test-head bus that you route across it.
 
-The design is not signed off. The figures below come from runs r12 and r13, as each names, and will be
-replaced by those of the final run. Figures marked as estimates rest on the
-abstract views of the partition or on a hand calculation.
+The design is not signed off. The figures below come from runs r12 and r13,
+as each names, and will be replaced by those of the final run. Figures marked
+as estimates rest on the abstract views of the partition or on a hand
+calculation.
 
 Views
 -----
