@@ -216,7 +216,8 @@ short of ``cmd_addr[0]`` with the reserved track's obstruction at 193.16,
 ratio 402.9 against 200) and ``electrical``, whose only failing item was the
 pending row of run r12: nothing fails under it any more. Open: ``slack``.
 The pending rows were brought up to date and the partition's recorded run
-repeated (below).
+repeated: SIGNOFF OPEN, 26 checks passed (drc in 1,483 s), open: routing,
+antenna and slack, with the same figures. runs/signoff.csv holds that run.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +348,8 @@ levels failing flat, the partition's budgets stay as they are.
 What was not run
 ----------------
 
-* The top's recorded sign-off run, and drc and lvs of the top.
+* The top's recorded sign-off run, and drc and lvs of the top. A drc-only run
+  of the top was started beside the partition's repeat and had not finished
+  when this record was written.
 * A repair round of the ECO stage in the flow (``ECO_ROUNDS`` stays 0).
 * The hand-off views of run r13 (``make handoff``).

@@ -21,11 +21,10 @@ aligned to one arrival, repair margins taken from runs r11 and r12, the
 supply grid's stacks moved off the reserved Metal5 tracks, and the top's
 TopMetal2 straps widened for a supply fed at their ends only:
 
-- `stx_site`, recorded `signoff` run: 25 checks pass, among them DRC, LVS,
-  IR, clocks and electrical. Open are setup (-0.202 ns on 8 endpoints of the
-  matcher), one router short of `cmd_addr[0]` with a reserved track's
-  obstruction, and one antenna net. The run was repeated with the pending
-  list brought up to date; runs/signoff.csv holds its figures.
+- `stx_site`, recorded `signoff` run: SIGNOFF OPEN, 26 checks pass, among
+  them DRC, LVS, IR, clocks and electrical. Open are setup (-0.202 ns on 8
+  endpoints of the matcher), one router short of `cmd_addr[0]` with a
+  reserved track's obstruction, and one antenna net (runs/signoff.csv).
 - `alanya_stx`: the recorded run is still run r12's (SIGNOFF OPEN). Run r13's
   top was judged by a partial `signoff` run without DRC and LVS: setup
   +0.146 ns, hold +0.041 ns, electrical, routing, macros, clocks and IR
@@ -82,7 +81,7 @@ runs/route-r13.rst, earlier runs in the other records of runs/.
 | Hold slack at sign-off, site | 0 ns or better | +0.066 ns | r13 | 37b2656 |
 | Setup slack at sign-off, top, slow, func | 0 ns or better | +0.146 ns on the partition's final views (partial run; recorded run r12: -0.280 ns) | r13 | 37b2656 |
 | Hold slack at sign-off, top | 0 ns or better | +0.041 ns (partial run) | r13 | 37b2656 |
-| Sign-off checks passed, site | every check | 25 passed; failed routing and antenna, open slack (recorded; the repeat with the pending list brought up to date is in runs/route-r13.rst) | r13 | 37b2656 |
+| Sign-off checks passed, site | every check | 26 passed; open routing, antenna, slack (SIGNOFF OPEN, recorded) | r13 | 37b2656 |
 | Sign-off checks passed, top | every check | recorded run r12: 26, open slack, electrical, antenna, levels; run r13 partial: 12 of 13 judged pass, antenna open, drc and lvs not run | r12, r13 | d99b05c, 37b2656 |
 | Partition clock pins, east no later | east site no later | 1.809, 1.815, 1.715, 1.702 ns west to east (flow extraction) | r13 | a9a41ba |
 | Core insertion delay | 5.1 ns at most | 3.521 ns, flat across both levels | r13, check-clocks | 37b2656 |
