@@ -5,6 +5,8 @@ FLOW_WORK ?= $(CURDIR)/build/orfs
 FLOW_CORES ?= 8
 SITE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/stx_site/base
 TOP_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/alanya_stx/base
+SITE_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/stx_site/base
+TOP_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/alanya_stx/base
 
 SRAM_VIEWS = $(FLOW_WORK)/views
 
@@ -112,20 +114,22 @@ SITE_ECO = $(FLOW_WORK)/results/ihp-sg13g2/stx_site/eco
 TOP_ECO = $(FLOW_WORK)/results/ihp-sg13g2/alanya_stx/eco
 STDCELL_FAST = $(STDCELL_LIB)_fast_1p32V_m40C.lib
 STDCELL_SLOW = $(STDCELL_LIB)_slow_1p08V_125C.lib
-ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts openroad -no_init -threads $(FLOW_CORES) -exit flow/scripts/eco.tcl
+# The router's result depends on its thread count, so the ECO runs at a fixed count
+ECO_CORES ?= 5
+ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts openroad -no_init -threads $(ECO_CORES) -exit flow/scripts/eco.tcl
 
-# Repair rounds of the partition's ECO (0: port net names only). A round sizes in place first, keeps
-# new buffers within 5 um of their place, reroutes only the nets it changed and stops when the router
-# leaves a violation. On run r11's routed partition one round took 24 minutes, routed its 63 nets to 0
-# violations and took setup from -0.061 to +0.061 ns at its own extraction, but left 9 slew pins and
-# in one trial did not write its database; no round has yet passed sign-off, so none runs here.
-SITE_ECO_ROUNDS ?= 0
+# Repair rounds of the partition's ECO. A round sizes in place first, lets the cells within 10 um of a
+# resized cell give way, keeps new buffers within 5 um of their place and reroutes only the nets that
+# it changed. On run r13's routed partition one round took 12 minutes, routed its 71 nets to 0
+# violations and took setup from -0.202 to +0.077 ns at its own extraction (run r14).
+SITE_ECO_ROUNDS ?= 1
 
 site-eco: site-final
 	mkdir -p $(SITE_ECO)
 	DESIGN_NAME=stx_site ECO_IN_DB=$(SITE_RESULTS)/6_final.odb \
 		ECO_SDC=$(CURDIR)/constraints/stx_site.flow.sdc ECO_OUT_DB=$(SITE_ECO)/6_1_fill.odb ECO_MAX_LAYER=Metal5 \
-		ECO_ROUNDS=$(SITE_ECO_ROUNDS) \
+		ECO_ROUTE_REPORT=$(SITE_REPORTS)/5_route_drc.rpt ECO_ROUNDS=$(SITE_ECO_ROUNDS) \
+		ECO_SETUP_MARGIN=0.1 ECO_RELEASE_RADIUS=10 \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST)" $(ECO)
 	$(ORFS_SITE) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -140,7 +144,7 @@ top-eco: top-final site-abstract
 	mkdir -p $(TOP_ECO)
 	DESIGN_NAME=alanya_stx ECO_IN_DB=$(TOP_RESULTS)/6_final.odb \
 		ECO_SDC=$(CURDIR)/constraints/alanya_stx.func.sdc ECO_OUT_DB=$(TOP_ECO)/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 \
-		ECO_ABSTRACT_LEF=$(SITE_VIEWS)/stx_site.lef ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+		ECO_ROUTE_REPORT=$(TOP_REPORTS)/5_route_drc.rpt ECO_ABSTRACT_LEF=$(SITE_VIEWS)/stx_site.lef ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW) $(SITE_VIEWS)/stx_site_slow.lib" \
 		ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST) $(SITE_VIEWS)/stx_site_fast.lib" $(ECO)
 	$(ORFS_TOP) SITE_VIEWS=$(SITE_VIEWS) FLOW_VARIANT=eco do-6_report do-gds

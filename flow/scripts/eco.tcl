@@ -38,7 +38,9 @@ set dbu [$block getDbUnitsPerMicron]
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set max_move [expr {[info exists ::env(ECO_MAX_MOVE)] ? $::env(ECO_MAX_MOVE) : 5.0}]
 set router_passes [expr {[info exists ::env(ECO_ROUTER_PASSES)] ? $::env(ECO_ROUTER_PASSES) : 10}]
+set router_retries [expr {[info exists ::env(ECO_ROUTER_RETRIES)] ? $::env(ECO_ROUTER_RETRIES) : 2}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set release_radius [expr {[info exists ::env(ECO_RELEASE_RADIUS)] ? $::env(ECO_RELEASE_RADIUS) : 0.0}]
 set held {}
 puts "eco: up to $rounds repair rounds, cells move at most $max_move um, $router_passes router passes"
 
@@ -262,17 +264,56 @@ proc diode_fanout_nets {} {
   return $nets
 }
 
-# Legalize with every unchanged cell locked, then release them again. Only new and resized cells move.
+# Legalize with every unchanged cell locked, then release them again. Only new and resized cells move,
+# and the unchanged cells within release_radius of them that no clock reaches, so that an upsized cell
+# in a full row can push its neighbours aside by a site or two. With every neighbour locked, the round
+# on run r13's partition found no site within 5 um for 4 of its resized cells, up to 41.5 um away.
 proc legalize_changed {places} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  global dbu release_radius
+  set block [ord::get_db_block]
+  set radius [expr {round($release_radius * $dbu)}]
+  set windows {}
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places $name]} continue
-    if {[dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend unchanged $inst
+      continue
+    }
+    set box [$inst getBBox]
+    lappend windows [list [expr {[$box xMin] - $radius}] [expr {[$box yMin] - $radius}] \
+      [expr {[$box xMax] + $radius}] [expr {[$box yMax] + $radius}]]
+  }
+  set locked {}
+  set released 0
+  foreach inst $unchanged {
+    set box [$inst getBBox]
+    set near 0
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set near 0
+          break
+        }
+      }
+    }
+    if {$near} {
+      incr released
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  puts "eco: [llength $locked] unchanged cells locked for legalization"
+  puts "eco: [llength $locked] unchanged cells locked for legalization, $released beside changed cells left free"
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -444,9 +485,110 @@ proc run_repairs {before} {
   }
 }
 
-# Route the changed nets again within the bound on passes, and stop on any violation that is left
+# Name the signal nets in a router report, with the count of its violations
+proc report_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the router's report $report names $name, which the database does not hold"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets $name $net
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] $nets]
+}
+
+# Lift each Metal5 guide of the nets out of a gcell row that holds a macro's top or bottom edge, into
+# the next row away from the macro, and stretch the Metal4 guides that meet it. Over the top edge of
+# u_addr_mask the Metal5 tracks that pass the rail stacks east of the SRAM lie under a reserved track,
+# and no via reaches them from Metal4 over the SRAM. In run r13 the router crossed the reserved track
+# there, and routed again it shorted a via to the SRAM's VSS! pin.
+proc lift_edge_guides {marked} {
+  global dbu
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set metal4 [$tech findLayer Metal4]
+  set metal5 [$tech findLayer Metal5]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend edges [list [$box xMin] [$box xMax] [$box yMax] 1] [list [$box xMin] [$box xMax] [$box yMin] -1]
+  }
+  foreach net [dict values $marked] {
+    set guides [$net getGuides]
+    foreach guide $guides {
+      if {[$guide getLayer] ne $metal5 || [$guide getViaLayer] ne $metal5} continue
+      set box [$guide getBox]
+      set shift 0
+      foreach edge $edges {
+        lassign $edge x0 x1 y side
+        if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          set shift [expr {$side * [$box dy]}]
+        }
+      }
+      if {$shift == 0} continue
+      set low [expr {[$box yMin] + $shift}]
+      set high [expr {[$box yMax] + $shift}]
+      odb::dbGuide_create $net $metal5 $metal5 [odb::new_Rect [$box xMin] $low [$box xMax] $high] 0
+      foreach end $guides {
+        set end_box [$end getBox]
+        if {[$end getLayer] ne $metal4 || [$end getViaLayer] ne $metal5} continue
+        if {[$end_box xMax] <= [$box xMin] || [$end_box xMin] >= [$box xMax]
+            || [$end_box yMax] <= [$box yMin] || [$end_box yMin] >= [$box yMax]} continue
+        set x0 [$end_box xMin]
+        set x1 [$end_box xMax]
+        odb::dbGuide_create $net $metal4 $metal4 \
+          [odb::new_Rect $x0 [expr {min($low, [$box yMin])}] $x1 [expr {max($high, [$box yMax])}]] 0
+        odb::dbGuide_create $net $metal4 $metal5 [odb::new_Rect $x0 $low $x1 $high] 0
+        odb::dbGuide_destroy $end
+      }
+      odb::dbGuide_destroy $guide
+      puts [format "eco: %s takes its Metal5 guide from x %.1f to %.1f um at y %.1f um, not %.1f um" \
+        [$net getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+        [expr {$low / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+  }
+}
+
+# Route within the bound on passes. When violations are left, the nets that the report names lose
+# their wires and are routed again with new guides, up to router_retries times. On run r13's partition
+# the first passes of a round left 12 violations in three spots among 26,000 routed nets.
+proc route_bounded {label} {
+  global out_root router_passes router_retries
+  for {set attempt 0} {1} {incr attempt} {
+    set report $out_root.$label.drc.rpt
+    if {$attempt > 0} {
+      set report $out_root.$label.retry$attempt.drc.rpt
+    }
+    detailed_route -droute_end_iter $router_passes -verbose 1 -output_drc $report
+    lassign [report_nets $report] violations nets
+    puts "eco: $label routing attempt [expr {$attempt + 1}] leaves $violations router violations on [dict size $nets] signal nets"
+    if {$violations == 0} {
+      return
+    }
+    if {$attempt >= $router_retries || [dict size $nets] == 0} {
+      error "eco: $label left $violations router violations after [expr {$attempt + 1}] routing attempts ($report)"
+    }
+
+    # Rip up the named nets and route them again on their guides
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    lift_edge_guides $nets
+    puts "eco: $label routes [join [dict keys $nets] { }] again"
+  }
+}
+
+# Route the changed nets again
 proc route_changed {changed label} {
-  global out_root router_passes
   foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -454,15 +596,7 @@ proc route_changed {changed label} {
     }
   }
   puts "eco: $label routes [dict size $changed] nets again"
-  set report $out_root.$label.drc.rpt
-  detailed_route -droute_end_iter $router_passes -verbose 1 -output_drc $report
-  set file [open $report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  puts "eco: $label leaves $violations router violations"
-  if {$violations > 0} {
-    error "eco: $label left $violations router violations after $router_passes passes ($report)"
-  }
+  route_bounded $label
 }
 
 # Repair the antenna ratio of the rerouted nets. Each gate on a net over the ratio gets a diode at its
@@ -515,14 +649,7 @@ proc repair_routed_antennas {label changed} {
     global_connect
     puts "eco: $label antenna pass $pass puts $added diodes on [llength $violating] nets"
 
-    set report $out_root.$label.antenna$pass.drc.rpt
-    detailed_route -droute_end_iter $router_passes -verbose 1 -output_drc $report
-    set file [open $report]
-    set left [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
-    if {$left > 0} {
-      error "eco: $label antenna pass $pass left $left router violations ($report)"
-    }
+    route_bounded $label.antenna$pass
   }
   set left [check_antennas]
   return [list $first $left]
@@ -653,44 +780,24 @@ set ::env(CLOCK_ROUTING_LAYERS) [expr {$::env(ECO_MAX_LAYER) eq "TopMetal1" ? "M
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 
 # Route again every signal net that the flow's router left with a violation, named in its report.
-# The partition of run r13 kept 4 shorts between cmd_addr[0] and a reserved Metal5 track's
-# obstruction after the router's last passes.
+# The partition of run r13 kept a short between cmd_addr[0] and a reserved Metal5 track's obstruction
+# after the router's last passes.
 if {[info exists ::env(ECO_ROUTE_REPORT)] && $::env(ECO_ROUTE_REPORT) ne ""} {
   if {![file readable $::env(ECO_ROUTE_REPORT)]} {
     error "eco: cannot read the router's report $::env(ECO_ROUTE_REPORT)"
   }
-  set channel [open $::env(ECO_ROUTE_REPORT)]
-  set text [read $channel]
-  close $channel
-  set marked [dict create]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: the router's report names $name, which the database does not hold"
-    }
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set marked $name $net
-  }
-  set reported [regexp -all -line {^\s*violation type:} $text]
+  lassign [report_nets $::env(ECO_ROUTE_REPORT)] reported marked
   puts "eco: the router's report holds $reported violations on [dict size $marked] signal nets"
   if {[dict size $marked] > 0} {
-    global_route -start_incremental
     foreach net [dict values $marked] {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental
-    set report $out_root.reroute.drc.rpt
-    detailed_route -droute_end_iter $router_passes -verbose 1 -output_drc $report
-    set channel [open $report]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    puts "eco: [dict size $marked] nets routed again, $violations router violations left"
-    if {$violations > 0} {
-      error "eco: $violations router violations left after routing [join [dict keys $marked] { }] again ($report)"
-    }
+    lift_edge_guides $marked
+    puts "eco: routes [join [dict keys $marked] { }] again"
+    route_bounded reroute
   } elseif {$reported > 0} {
     error "eco: the router's report holds $reported violations but names no signal net"
   }
@@ -744,6 +851,15 @@ if {$fallback ne ""} {
     > $out_root.finish.log 2>@1
   puts "eco: wrote $::env(ECO_OUT_DB) from $fallback"
   exit 0
+}
+
+# Move the antenna diodes off padded cells and put diodes on every net over the antenna ratio
+source $::env(FLOW_SCRIPTS)/antenna_diodes.tcl
+remove_fillers
+set refill 1
+lassign [repair_diodes diodes] antennas_left padding_left
+if {$antennas_left > 0 || $padding_left > 0} {
+  error "eco: $antennas_left antenna rules broken and $padding_left padded cells without a free site left"
 }
 
 # Name every port's net after its port

@@ -1,6 +1,6 @@
 # Placement padding
 
-# Pad every cell master with five or more signal pins by one site on each side
+# Pad every cell master with five or more signal pins, and every flip-flop, by one site on each side
 set padded {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -11,7 +11,8 @@ foreach lib [[ord::get_db] getLibs] {
         incr signals
       }
     }
-    if {$signals >= 5} {
+    set flop [expr {[$master isSequential] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
+    if {$signals >= 5 || $flop} {
       lappend padded [$master getName]
     }
   }
