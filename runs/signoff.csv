@@ -16,15 +16,15 @@ alanya_stx,timed_endpoints,31540
 alanya_stx,wire_length_um,2.31124e+06
 stx_site,bench_cycles,13110
 stx_site,bench_read_mbps,8512
-stx_site,cell_area_um2,439713
+stx_site,cell_area_um2,439493
 stx_site,core_area_um2,1.50523e+06
 stx_site,die_area_um2,1.54374e+06
 stx_site,excepted_endpoints,0
 stx_site,exceptions,4
-stx_site,hold_slack_ns,0.066474
+stx_site,hold_slack_ns,0.069338
 stx_site,period_ns,7.518
-stx_site,power_mw,53.4791
-stx_site,setup_slack_ns,-0.202125
+stx_site,power_mw,53.482
+stx_site,setup_slack_ns,0.064572
 stx_site,synth_cells,19661
 stx_site,timed_endpoints,20386
-stx_site,wire_length_um,2.502e+06
+stx_site,wire_length_um,2.50194e+06
