@@ -190,8 +190,8 @@ Padding
 
 Every standard cell with five or more signal pins, and every flip-flop, needs
 one free placement site (0.48 um) on each side. These are the masters that
-``padding.tcl`` pads, and the two plain flip-flops with four signal pins
-(``sg13g2_dfrbpq_1`` and ``_2``) besides. Fill and decap cells count as free
+``padding.tcl`` pads: 19 with five or more signal pins, and the two plain
+flip-flops with four (``sg13g2_dfrbpq_1`` and ``_2``). Fill and decap cells count as free
 space, and macros as occupied. The script prints the number of padded cells
 and lists every cell that touches a neighbour.
 

@@ -331,28 +331,49 @@ settings and writes the corner factors into the SPEF's capacitance unit, and
 the partition's timing views are written the same way, so that the ECO and
 the top see the slack that sign-off will.
 
-The ECO (``eco.tcl``) works on the routed database of each level. A round
-starts from the level's own extraction, and after each edit times the nets
-that changed on their global routes, with the extraction of every other net
-kept. It sizes cells in place first, then repairs slew, capacitance, setup and
-hold. It legalizes with every unchanged cell locked and takes back any new
-buffer whose nearest legal site lies more than 5 um away, takes the flow's
-antenna diodes off the nets that it changed, destroys the wires of only those
-nets, and routes them with a bounded number of router passes (10), stopping
-with an error if any violation is left. It then puts a diode beside each gate
-of a net over the antenna ratio and routes again, and writes one line for each
-round with its time, its changed nets and cells, its largest move and its
-figures before and after. On the routed partition of run r11 one round took
-24 minutes, routed its 63 nets to 0 violations and moved no cell more than
-3.8 um (110 um in run r12); its own extraction read setup at +0.061 ns against
--0.061 ns before, with 4 capacitance and 9 slew pins left. No round has passed
-sign-off yet, so the flow runs the ECO with no round (``ECO_ROUNDS`` 0): it
-names every port's net after its port, and at the top it puts the four
-partition instances on the routed partition's final abstract, which has the
-same outline and pins as the abstract of the clock-tree stage that the top was
-placed with (``swap_abstract.tcl``), and writes the top through DEF and reads
-it again with the kit's LEFs and the final abstract alone, so that the
-database holds one abstract of the partition.
+The ECO (``eco.tcl``) works on the routed database of each level. It first
+routes again every net that the flow's router left with a violation. A Metal5
+guide of such a net that lies in a gcell row holding an SRAM's top or bottom
+edge is moved one row away from the SRAM, because over that edge no via from
+Metal4 reaches the Metal5 tracks below the nearest reserved track (run r13's
+short of ``cmd_addr[0]``).
+
+A repair round starts from the level's own extraction, and after each edit
+times the nets that changed on their global routes, with the extraction of
+every other net kept. It sizes cells in place first, then repairs slew,
+capacitance, setup (to a margin of 0.1 ns in the partition) and hold. It
+legalizes with every unchanged cell locked except those within 10 um of a new
+or resized cell that no clock reaches, which may give way by a site or two,
+and takes back any new or resized cell whose nearest legal site lies more than
+5 um away. It takes the flow's antenna diodes off the nets that it changed,
+destroys the wires of only those nets, and routes them with a bounded number
+of router passes (10). When violations are left, the nets that the router
+names are routed again, twice at most, and any violation left after that stops
+the stage with an error. It then puts a diode beside each gate of a changed
+net over the antenna ratio, and writes one line for each round with its time,
+its changed nets and cells, its largest move and its figures before and after.
+A round that makes any figure worse is taken back. The partition runs one
+round, the top none.
+
+Last, on both levels, the stage moves every antenna diode that stands in a
+padded cell's free site (the router's own antenna repair places them without
+the padding) and adds a diode on every net that ``check_antennas`` still finds
+over the ratio. A gate reached by a long Metal2 wire gets its diode under that
+wire, since the router joins a diode beside the gate through Metal3, which
+leaves the Metal2 ratio as it was (``net3502`` in run r13, 402.9). The stage
+fails if an antenna net or a padding violation is left.
+
+On run r13's routed partition the stage took 23 minutes at 5 threads
+(run r14). The round changed 71 nets, routed them to 0 violations and took
+setup from -0.202 ns to +0.077 ns at its own extraction, with hold at
++0.084 ns and no slew, capacitance or fanout pin. The diode step moved 15
+diodes by 7.6 um at most, added 2, and left 0 antenna nets and 0 padding
+violations. At the top the stage puts the four partition instances on the
+routed partition's final abstract, which has the same outline and pins as the
+abstract of the clock-tree stage that the top was placed with
+(``swap_abstract.tcl``), and writes the top through DEF and reads it again
+with the kit's LEFs and the final abstract alone, so that the database holds
+one abstract of the partition. Every port's net is named after its port.
 
 Both abstracts of the partition carry the same obstructions
 (``site_abstract.tcl``): on every layer the core and 2 um west and east of it

@@ -332,14 +332,18 @@ Manufacturability rules
        The site's Metal5 straps lie between reserved tracks, and so do the
        Metal5 parts of both levels' via stacks
    * - One site of padding on each side of every cell with five or more
-       signal pins
+       signal pins and of every flip-flop
      - ``padding.tcl`` finds these masters by their signal pins (19 of the
-       kit's cells, every flip-flop among them) and pads them before every
-       legalization
+       kit's cells) and adds every flip-flop, and pads them before every
+       legalization. The router's own antenna repair places its diodes
+       without the padding, so the ECO stage moves those diodes into free
+       sites (``antenna_diodes.tcl``)
    * - Clock trunks on Metal5 or TopMetal1 at the top and Metal4 or Metal5 in a
        partition
      - fixed trunk buffers, with the trunk's nets kept on those layers by the
-       global router
+       global router. At the top the ECO stage draws the trunk's nets again on
+       Metal5 runs and TopMetal1 lines (``top_trunk_layers.tcl``), since the
+       detailed router took Metal2 to Metal4 for the drops
 
 In the site the rails of every fourth row lie on a reserved track, and the
 rails of the other net within 0.01 um of one, so their via stacks up to

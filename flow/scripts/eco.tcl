@@ -803,6 +803,14 @@ if {[info exists ::env(ECO_ROUTE_REPORT)] && $::env(ECO_ROUTE_REPORT) ne ""} {
   }
 }
 
+# Draw the top's core_clk trunk on Metal5 and TopMetal1, which the manufacturability rules hold it
+# to. Global routing gave the west branch's drop a Metal4 guide where the register trees' clock nets
+# filled TopMetal1, and the detailed router took short Metal2 to Metal4 pieces to the buffers' pins.
+if {$::env(ECO_MAX_LAYER) eq "TopMetal1"} {
+  source $::env(FLOW_SCRIPTS)/top_trunk_layers.tcl
+  trunk_redraw core_clk $router_passes $out_root.trunk.drc.rpt
+}
+
 # Repair rounds. With none, the stage only names the port nets and writes the routed database. A
 # round that fails after the first, or makes a figure worse, leaves the database of the round before
 # it, which a session of its own then finishes as a run without rounds.
