@@ -304,6 +304,11 @@ Limits
   allowance covers it.
 * The padding check compares cells in the same row by their outlines. A cell
   placed off the rows is checked against its row neighbours only.
+* The reserved-track rule counts shapes that overlap a track's wire. A shape
+  that stands within the Metal5 spacing of the wire without touching it
+  passes here, though it blocks the track for the chip's bus. The hand-off's
+  list of blocked tracks (``make handoff``) counts those too, and named 6
+  such places at the top in run r14.
 * The sign-off documentation describes the current files only as one row for
   each segment and pin, in amperes. The script knows the columns that
   OpenROAD's grid analyzer writes (``Node0 Layer`` to ``Node1 Y location``

@@ -148,10 +148,12 @@ Findings
        bridge, so every rail keeps its own stack. At the top, the stacks up to
        TopMetal2 have one row of cuts, which leaves 0.62 um of Metal5 between
        two tracks.
-     - rules report of both levels in run r13 (0 supply shapes on reserved
-       tracks at both levels), ``make check-rules-fails`` (a supply strap on
-       a track), ``signoff`` grid, ir and drc of the partition and grid and ir
-       of the top in run r13 (the top's drc did not run)
+     - rules report of both levels in runs r13 and r14 (0 supply shapes on
+       reserved tracks at both levels), ``make check-rules-fails`` (a supply
+       strap on a track), ``signoff`` grid, ir and drc of both levels in run
+       r14. The hand-off's list of blocked tracks in run r14 still names 6
+       places at the top where a stack's Metal5 stands 0.07 or 0.11 um from a
+       track's wire, which the rules report does not count (open)
 
 Budgets that held
 -----------------

@@ -9,10 +9,11 @@ GDS, so you place a single cell. The block runs on ``core_clk`` (133 MHz) and
 at the west and east edges, and leaves every fourth Metal5 track free for the
 test-head bus that you route across it.
 
-The design is not signed off. The figures below come from runs r12 and r13,
-as each names, and will be replaced by those of the final run. Figures marked
-as estimates rest on the abstract views of the partition or on a hand
-calculation.
+Both levels pass sign-off in run r14, an ECO on the routed databases of run
+r13, but the block is not released: the release run from a clean checkout has
+not been made. The figures below come from runs r12 to r14, as each names, and
+will be replaced by those of the release run. Figures marked as estimates rest
+on the abstract views of the partition or on a hand calculation.
 
 Views
 -----
@@ -95,35 +96,36 @@ The insertion delay is measured at the slow corner from the block's
 ``core_clk`` pin. Align the formatter's clock with the arrival at the port
 registers.
 
-.. list-table:: Insertion delay of ``core_clk``, slow corner (run r13)
+.. list-table:: Insertion delay of ``core_clk``, slow corner (run r14)
    :header-rows: 1
 
    * - Registers
      - Arrival (ns)
      - Source
    * - ``u_site0``, all clock pins
-     - 3.198 to 3.468
+     - 2.937 to 3.207
      - flat timing of both levels, ``make check-clocks``
    * - ``u_site1``, all clock pins
-     - 3.206 to 3.476
+     - 2.938 to 3.208
      - flat timing of both levels
    * - ``u_site2``, all clock pins
-     - 3.092 to 3.362
+     - 2.927 to 3.197
      - flat timing of both levels
    * - ``u_site3``, all clock pins
-     - 3.077 to 3.347
+     - 2.924 to 3.194
      - flat timing of both levels
    * - top registers, all clock pins
-     - 3.299 to 3.521
+     - 3.272 to 3.504
      - flat timing of both levels
 
-The latest arrival is 3.521 ns, within the specification's 5.1 ns, and the
-skew over both levels is 0.444 ns against the specification's 0.8 ns (run
-r13; 1.393 ns in run r12). The SRAM clocks are delayed to the partition's
-register arrival, and the top's registers, gated or not, are aligned to the
-partitions' mean. The east sites see the clock about 0.12 ns before the west
-sites. The top's figures rest on a partial sign-off run of the top and are
-estimates until its recorded run.
+The latest arrival is 3.504 ns, within the specification's 5.1 ns, and the
+skew over both levels is 0.580 ns against the specification's 0.8 ns (run
+r14, on both levels' sign-off netlists and extraction). The four sites see
+the clock within 13 ps of each other. The SRAM clocks are delayed to the
+partition's register arrival. The top's registers, gated or not, were aligned
+to the partitions' arrival of run r13, and the trunk drawn again in run r14
+brought the partitions' clock 0.15 to 0.26 ns earlier, so the top's registers
+now see it about 0.3 ns after the sites' registers.
 
 Port budgets
 ------------
@@ -225,7 +227,7 @@ shift, set ``scan_en`` and ``test_mode`` to 1 and clock both clocks at 20 MHz.
 synchronizers, so the reset ports drive the flip-flops directly. Hold the
 resets high while you shift. Both controls are 0 in functional use.
 
-.. list-table:: Scan chains (run r12)
+.. list-table:: Scan chains (run r14, ``make check-scan``)
    :header-rows: 1
 
    * - Chain
@@ -263,7 +265,7 @@ The specification holds the static drop to 3% of the supply on each rail,
 shared as 1.0% to the top and 2.0% to the site. The two shares use the whole
 3%, so the drop of your own grid up to the strap ends is not part of them.
 
-.. list-table:: Static IR drop at typical, 1.20 V, bench workload (run r12)
+.. list-table:: Static IR drop at typical, 1.20 V, bench workload (run r14)
    :header-rows: 1
 
    * - Level
@@ -272,31 +274,30 @@ shared as 1.0% to the top and 2.0% to the site. The two shares use the whole
      - ``VSS``
    * - ``stx_site``
      - 2.0%
-     - 0.253% (3.04 mV)
-     - 0.215% (2.58 mV)
-   * - ``alanya_stx``
+     - 0.217% (2.60 mV)
+     - 0.239% (2.87 mV)
+   * - ``alanya_stx``, fed at the strap ends
      - 1.0%
-     - 0.481% (5.77 mV)
-     - 0.135% (1.62 mV)
+     - 0.809% (9.70 mV)
+     - 0.810% (9.72 mV)
    * - both added
      - 3.0%
-     - 0.734%
-     - 0.350%
+     - 1.026%
+     - 1.049%
 
 Each rail carries 202.4 mA for the whole block and 44.1 mA for each site, the
 sum of the current through the top's TopMetal2 cuts and through the site's
-TopMetal1 cuts in the sign-off run's current files (run r12). The table above
-fed the top over its whole straps. From run r13 on, the top's sign-off
-configuration feeds each strap at its two ends only, where you feed it. At
-3.0 um that read 1.13% on run r12's database, over the top's share, so the
-straps are 4.8 um wide, and the top's drop was 0.76% (9.13 mV) in run r13, a
-partial sign-off run on the top's final database.
+TopMetal1 cuts in the sign-off run's current files (run r12). The top's
+sign-off configuration feeds each strap at its two ends only, where you feed
+it. At 3.0 um that read 1.13% on run r12's database, over the top's share, so
+the straps are 4.8 um wide. The top's worst drop in run r14 lies over
+``u_site2``, in the middle of the die.
 
 The current density check (``make check-current``) finds every segment and
-cut of both grids within the kit's DC limits. The worst is Metal1 in the site
-at 28.7% of its limit, and the worst at the top is Metal1 at 17.7%. Fed at
-both ends, each strap end carries about 2.6 mA, 5% of the 48 mA that a 3.0 um
-TopMetal2 strap allows (an estimate).
+cut of both grids within the kit's DC limits (run r14). The worst is Metal1
+at the top at 45.7% of its limit, and the worst in the site is Metal1 at
+31.3%. Fed at both ends, each strap end carries about 2.6 mA, 5% of the 48 mA
+that a 3.0 um TopMetal2 strap allows (an estimate).
 
 Reserved Metal5 tracks
 ----------------------
@@ -304,14 +305,26 @@ Reserved Metal5 tracks
 Every fourth Metal5 track from the die origin is reserved for the test-head
 bus, at y = n * 1.68 um, 1,036 tracks over the block. In run r12 supply via
 stacks of both levels blocked 423 of them. From run r13 on, the stacks keep
-their Metal5 between reserved tracks, and the rules report of run r13 found 0
-supply shapes on them at both levels. One signal shape of the partition,
-``cmd_addr[0]`` in each site, still touches the track at y = 1,004.64 um of
-the partition, an open item.
+their Metal5 between reserved tracks, and in run r14 the rules report found 0
+signal and 0 supply shapes on them at both levels.
+
+Six places at the top still block a track, where a via stack from Metal4 to
+TopMetal2 at the end of a Metal4 strap stands 0.07 um (``VDD``, south strip)
+or 0.11 um (``VSS``, north strip) from the track's wire (run r14):
+
+.. list-table:: Blocked places of the reserved Metal5 tracks (run r14)
+   :header-rows: 1
+
+   * - Track, y (um)
+     - x (um)
+   * - 11.76
+     - 1,043.24 to 1,044.76; 3,129.80 to 3,131.32; 4,165.16 to 4,166.68
+   * - 1,545.60
+     - 1,039.40 to 1,040.92; 3,125.96 to 3,127.48; 4,161.32 to 4,162.84
 
 ``tracks/alanya_stx_blocked.txt`` of ``make handoff`` lists each blocked place
-as its track and x range; ``make handoff`` has not yet been run on run r13. A shape blocks a track when it comes within the minimum spacing
-(0.21 um) of a 0.2 um wire on it.
+as its track and x range. A shape blocks a track when it comes within the
+minimum spacing (0.21 um) of a 0.2 um wire on it.
 
 The abstract leaves each free track open between the wires of its neighbour
 tracks, 0.32 um either side of its centre line, and covers it again at every
@@ -349,31 +362,20 @@ What the views leave out
 Open items
 ----------
 
-These items stand open in run r13. The top's figures come from a partial
-sign-off run without DRC and LVS, and rest on the partition's views.
+No sign-off item stands open in run r14, and ``signoff/pending`` is empty.
+These remain:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run r13
-   * - Setup in ``stx_site``
-     - -0.202 ns at slow in ``func`` on 8 of 6,665 endpoints, and -0.024 ns
-       at the output ``fail_data[1]``
-   * - Routing in ``stx_site``
-     - one short of ``cmd_addr[0]`` with a reserved Metal5 track
-   * - Antenna
-     - 1 net in ``stx_site`` and 3 in ``alanya_stx`` over the ratio
-   * - Levels
-     - the partition's sign-off is open, which leaves the top open
-   * - The top's recorded sign-off run, DRC and LVS
-     - not run on run r13
-   * - Flat setup over both levels
-     - -0.202 ns at slow, the partition's own path in each site. Hold passes
-       at slow (+0.203 ns) and fast (+0.041 ns)
-   * - Clock trunks at the top
-     - 332 and 333 um of the west trunks and 142 and 146 um of the east ones
-       off Metal5 and TopMetal1, against 125 um
-   * - Padding
-     - 18 cells in the site and 47 at the top beside the router's antenna
-       diodes
+     - State in run r14
+   * - Release run
+     - ``make signoff`` and ``make handoff`` from a clean checkout have not
+       been run; run r14 rests on run r13's routed databases
+   * - Reserved Metal5 tracks
+     - 6 places at the top where a supply via stack stands within the Metal5
+       spacing of a track (section Reserved Metal5 tracks)
+   * - Partition inputs, antenna
+     - sign-off's antenna check cannot see the gates behind the partition's
+       pins; each input has a diode beside its pin

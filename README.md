@@ -10,60 +10,56 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
-<img src="runs/r13/alanya_stx_routed.png" alt="Routed top level" width="480">
+<img src="runs/r14/alanya_stx_routed.png" alt="Routed top level" width="480">
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see the specification,
-section RTL freeze) at `TABLE_DEPTH` 8. Run r13 (record runs/route-r13.rst)
-rebuilt both levels from synthesis with the clock trees of both levels
-aligned to one arrival, repair margins taken from runs r11 and r12, the
-supply grid's stacks moved off the reserved Metal5 tracks, and the top's
-TopMetal2 straps widened for a supply fed at their ends only:
+Both levels read **SIGNOFF PASS** in run r14, but the design is **not
+released**: run r14 is an ECO on run r13's routed databases, and the release
+run, `make signoff` from a clean checkout with build/ empty, has not been made.
+The RTL is frozen (see the specification, section RTL freeze) at
+`TABLE_DEPTH` 8. Run r14 (record runs/route-r14.rst) ran the rebuilt ECO stage
+on both routed levels of run r13: one repair round on the partition, the
+router's leftover short routed again, the antenna diodes moved off padded
+cells and added where the ratio was broken, and the top's clock trunk drawn
+again on Metal5 and TopMetal1:
 
-- `stx_site`, recorded `signoff` run: SIGNOFF OPEN, 26 checks pass, among
-  them DRC, LVS, IR, clocks and electrical. Open are setup (-0.202 ns on 8
-  endpoints of the matcher), one router short of `cmd_addr[0]` with a
-  reserved track's obstruction, and one antenna net (runs/signoff.csv).
-- `alanya_stx`: the recorded run is still run r12's (SIGNOFF OPEN). Run r13's
-  top was judged by a partial `signoff` run without DRC and LVS: setup
-  +0.146 ns, hold +0.041 ns, electrical, routing, macros, clocks and IR
-  (0.76% with the supply fed at the strap ends) pass; 3 antenna nets are
-  open, and levels stays open while the partition is.
-- Own scripts on run r13: the core clock's skew across both levels is 0.444
-  ns (1.393 ns in run r12) and passes with an insertion delay of 3.521 ns;
-  scan shift, reset simulation, utilization and current density pass; flat
-  timing misses by the partition's own -0.202 ns, and no path between the
-  levels misses any more; the rules report finds the top's west clock trunks
-  off their layers (332 and 333 um against 125 um), cells against the
-  router's antenna diodes at both levels (18 and 47), and the partition's
-  `cmd_addr[0]` short on a reserved track. No supply shape lies on a
-  reserved track.
+- `stx_site`, recorded `signoff` run: SIGNOFF PASS, 29 checks, setup
+  +0.065 ns and hold +0.069 ns (runs/signoff.csv).
+- `alanya_stx`, recorded `signoff` run: SIGNOFF PASS, 30 checks, setup
+  +0.146 ns, hold +0.045 ns, static IR drop 0.81% fed at the TopMetal2 strap
+  ends, DRC and LVS with the partitions merged in (runs/signoff.csv).
+- Own scripts on run r14, all PASS: skew across both levels 0.580 ns with an
+  insertion delay of 3.504 ns, flat timing +0.121 ns setup and +0.030 ns hold
+  (fast), the rules report at both levels (trunks 80 to 84 um against 125 um,
+  0 padding violations, 0 signal and 0 supply shapes on reserved tracks),
+  scan shift, reset simulation, utilization (58.7% and 61.1%) and current
+  density (worst 45.7%).
 
-Every open item is in `signoff/pending` with its figure; the own scripts'
-items stand there under keys without a colon. The figures of run r13 come
-from commits a9a41ba (the flow to global route) to 37b2656 (the ECO stage
-and the partition's views).
+`signoff/pending` is empty. The figures of run r14 come from commits 01e52af
+(the partition's ECO stage) and ea81b32 (the top's), on run r13's databases
+from commits a9a41ba to 37b2656. The hand-off views of run r14 were written
+by `make handoff HANDOFF_RUN=r14`; they list 6 places at the top where a
+supply via stack stands within the Metal5 spacing of a reserved track
+(doc/integration.rst, section Reserved Metal5 tracks).
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
 mutants and coverage at both levels, placement and clock trees, global and
 detailed routing, GDS of both levels, the partition's abstracts (one corner a
-session), the core clock's skew and insertion delay across both levels, the
-top's setup and electrical items, the partition's capacitance, the reserved
-Metal5 tracks' supply shapes, the top's IR drop with the supply fed where the
-chip feeds it, the hand-off views target, and at sign-off of the partition:
-DRC, LVS, IR, power, gate-level simulation, clocks and electrical.
+session), the core clock's skew and insertion delay across both levels,
+setup, hold and electrical items at both levels, antenna and padding at both
+levels, the top's clock trunk on its layers, the reserved tracks' signal and
+supply shapes, the top's IR drop with the supply fed where the chip feeds it,
+an ECO stage that converges, the hand-off views target, and the sign-off of
+both levels on run r14.
 
-Open: the partition's setup (8 endpoints), its router short and antenna net,
-the top's 3 antenna nets, the top's recorded sign-off run with DRC and LVS, a
-repair round of the ECO stage that passes sign-off, the west clock trunks'
-Metal4 drops, padding beside the diodes of the router's antenna repair, and
-the block size, about 22% above the planned 80,000 cells. Release 1.0 has not
-been made, since closure has not ended.
+Open: the release run from a clean checkout (release 1.0), the six blocked
+places of the reserved tracks at the top, and the block size, about 22%
+above the planned 80,000 cells.
 
-Figures name their run; runs r8 to r13 are recorded in runs/route-r8.rst to
-runs/route-r13.rst, earlier runs in the other records of runs/.
+Figures name their run; runs r8 to r14 are recorded in runs/route-r8.rst to
+runs/route-r14.rst, earlier runs in the other records of runs/.
 
 ## Targets and results
 
@@ -76,25 +72,25 @@ runs/route-r13.rst, earlier runs in the other records of runs/.
 | Setup slack after the clock tree, slow, func | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
 | Global-route overflow | 0 | site 0, top 0 | r13 | a9a41ba |
-| Router violations | 0 | site 1 at sign-off (4 shorts of `cmd_addr[0]` with a reserved track in the router's report), top 0 | r13 | 37b2656 |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | -0.202 ns, 8 endpoints, TNS -0.654 ns (no ECO repair round) | r13 | 37b2656 |
-| Hold slack at sign-off, site | 0 ns or better | +0.066 ns | r13 | 37b2656 |
-| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.146 ns on the partition's final views (partial run; recorded run r12: -0.280 ns) | r13 | 37b2656 |
-| Hold slack at sign-off, top | 0 ns or better | +0.041 ns (partial run) | r13 | 37b2656 |
-| Sign-off checks passed, site | every check | 26 passed; open routing, antenna, slack (SIGNOFF OPEN, recorded) | r13 | 37b2656 |
-| Sign-off checks passed, top | every check | recorded run r12: 26, open slack, electrical, antenna, levels; run r13 partial: 12 of 13 judged pass, antenna open, drc and lvs not run | r12, r13 | d99b05c, 37b2656 |
-| Partition clock pins, east no later | east site no later | 1.809, 1.815, 1.715, 1.702 ns west to east (flow extraction) | r13 | a9a41ba |
-| Core insertion delay | 5.1 ns at most | 3.521 ns, flat across both levels | r13, check-clocks | 37b2656 |
-| Skew | 0.8 ns at most | 0.444 ns flat (3.077 to 3.521 ns; 1.393 ns in run r12) | r13, check-clocks | 37b2656 |
-| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 332, 333, 142 and 146 um (misses), site 1.0 um | r13, check-rules | 37b2656 |
-| Padding violations | 0 | site 18, top 47, beside the diodes of the router's antenna repair (misses) | r13, check-rules | 37b2656 |
-| Signal and supply shapes on reserved Metal5 tracks | 0 | site 1 signal (`cmd_addr[0]`) and 0 supply, top 0 and 0 (supply shapes 2,619 and 3,264 in run r12) | r13, check-rules | 37b2656 |
-| Static IR drop | 1.0% top, 2.0% site | top 0.76% fed at the TopMetal2 strap ends (partial run), site passes at sign-off | r13 | 37b2656 |
-| Flat setup slack, both levels, slow | 0 ns or better | -0.202 ns, TNS -2.615 ns, the partition's own path in each site (a miss); hold +0.203 ns slow, +0.041 ns fast | r13, check-flat-timing | 37b2656 |
-| Final utilization | 70% at most | site 58.7%, top 61.1% of the strips between partitions | r13, check-utilization | 37b2656 |
-| DC current density | the kit's limits | worst 42.7% (Metal1, VDD, top) | r13, check-current | 37b2656 |
-| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r13, check-scan | 37b2656 |
-| Control outputs after reset, gate level | none unknown | none unknown | r13, check-reset | 37b2656 |
+| Router violations | 0 | site 0, top 0 (after the ECO stage) | r14 | 01e52af, ea81b32 |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns in run r13 before the ECO round) | r14 | 01e52af |
+| Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r14 | 01e52af |
+| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.146 ns on the partition's final views | r14 | ea81b32 |
+| Hold slack at sign-off, top | 0 ns or better | +0.045 ns | r14 | ea81b32 |
+| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded) | r14 | 01e52af |
+| Sign-off checks passed, top | every check | 30 passed, SIGNOFF PASS (recorded) | r14 | ea81b32 |
+| Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
+| Core insertion delay | 5.1 ns at most | 3.504 ns, flat across both levels | r14, check-clocks | ea81b32 |
+| Skew | 0.8 ns at most | 0.580 ns flat (2.924 to 3.504 ns) | r14, check-clocks | ea81b32 |
+| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 82.7, 83.4, 80.3 and 83.8 um, site 1.0 um | r14, check-rules | ea81b32 |
+| Padding violations | 0 | site 0, top 0 | r14, check-rules | ea81b32 |
+| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 6 supply stacks at the top stand within the Metal5 spacing of a track (hand-off list) | r14, check-rules, handoff | ea81b32 |
+| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r14 | 01e52af, ea81b32 |
+| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.203 ns slow, +0.030 ns fast | r14, check-flat-timing | ea81b32 |
+| Final utilization | 70% at most | site 58.7%, top 61.1% of the strips between partitions | r14, check-utilization | ea81b32 |
+| DC current density | the kit's limits | worst 45.7% (Metal1, VDD, top) | r14, check-current | ea81b32 |
+| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r14, check-scan | ea81b32 |
+| Control outputs after reset, gate level | none unknown | none unknown | r14, check-reset | ea81b32 |
 | Site starting utilization | 52% | 52.0% (floorplan with scan, tie and tap cells; 48.6% at synthesis) | r13 | a9a41ba |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
