@@ -363,17 +363,21 @@ wire, since the router joins a diode beside the gate through Metal3, which
 leaves the Metal2 ratio as it was (``net3502`` in run r13, 402.9). The stage
 fails if an antenna net or a padding violation is left.
 
-On run r13's routed partition the stage took 23 minutes at 5 threads
-(run r14). The round changed 71 nets, routed them to 0 violations and took
-setup from -0.202 ns to +0.077 ns at its own extraction, with hold at
-+0.084 ns and no slew, capacitance or fanout pin. The diode step moved 15
-diodes by 7.6 um at most, added 2, and left 0 antenna nets and 0 padding
-violations. At the top the stage puts the four partition instances on the
-routed partition's final abstract, which has the same outline and pins as the
-abstract of the clock-tree stage that the top was placed with
-(``swap_abstract.tcl``), and writes the top through DEF and reads it again
-with the kit's LEFs and the final abstract alone, so that the database holds
-one abstract of the partition. Every port's net is named after its port.
+On run r13's routed partition the stage took 23 minutes at 5 threads (run
+r14). The round changed 71 nets, routed them to 0 violations and took setup
+from -0.202 ns to +0.077 ns at its own extraction, with hold at +0.084 ns and
+no slew, capacitance or fanout pin. The diode step moved 15 diodes by 7.6 um
+at most, added 2, and left 0 antenna nets and 0 padding violations. On run
+r13's routed top the stage took 18 minutes (run r14): the trunk step (see the
+floorplan document, section Clock plan) routed the 65 nets that it disturbed
+to 0 violations in 14 minutes, and the diode step moved 45 diodes, added 5 and
+left 0 antenna nets and 0 padding violations. At the top the stage also puts
+the four partition instances on the routed partition's final abstract, which
+has the same outline and pins as the abstract of the clock-tree stage that the
+top was placed with (``swap_abstract.tcl``), and writes the top through DEF
+and reads it again with the kit's LEFs and the final abstract alone, so that
+the database holds one abstract of the partition. Every port's net is named
+after its port.
 
 Both abstracts of the partition carry the same obstructions
 (``site_abstract.tcl``): on every layer the core and 2 um west and east of it

@@ -271,6 +271,19 @@ hold against the built tree. ``rebuffer_chains.tcl`` then takes out every
 chain of rebuffer cells that the repair strung along one net (22 on the path
 into ``u_retire/fail_last`` in run r13), and the repair runs once more.
 
+The router does not keep the top's trunk on Metal5 and TopMetal1: in run
+r13 it took a 147 um drop of the west branch on Metal4, where the register
+trees' upper clock nets filled TopMetal1, and Metal4 steps to buffer pins on
+neighbouring rows. The ECO stage therefore draws the 12 trunk nets again as
+fixed wires (``top_trunk_layers.tcl``), each on one Metal5 run in the middle
+of a gap between reserved tracks, with via stacks to its pins and TopMetal1
+for the drops, and puts an obstruction on the Metal5 track on each side of
+every run. Without those obstructions, signal wires on the neighbouring
+tracks added up to 0.11 pF to a 1 mm run and 0.14 to 0.19 ns to the
+partitions' clock. In run r14 the trunks ran 80 to 84 um off their layers
+(125 um allowed), and the partition pins saw the clock at 1.613 to
+1.628 ns at the slow corner, 0.15 to 0.26 ns earlier than before.
+
 Power grid
 ----------
 

@@ -41,7 +41,7 @@ again on Metal5 and TopMetal1:
 from commits a9a41ba to 37b2656. The hand-off views of run r14 were written
 by `make handoff HANDOFF_RUN=r14`; they list 6 places at the top where a
 supply via stack stands within the Metal5 spacing of a reserved track
-(doc/integration.rst, section Reserved Metal5 tracks).
+(integration notes, section Reserved Metal5 tracks).
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
