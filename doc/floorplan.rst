@@ -367,7 +367,14 @@ joins it to the stack's Metal4 pad with a short Metal4 bridge, so every rail
 keeps its own stack. At the top every stack from Metal4 up to TopMetal2 put
 2.6 um of Metal5 across a track (1,632 in run r12). These stacks keep one row
 of cuts, and each TopMetal2 strap's centre lies 0.72 or 0.88 um above a
-reserved track, which leaves their Metal5 in the gap.
+reserved track, which leaves their Metal5 in the gap. Where a channel's
+Metal4 strap ends inside a TopMetal2 strap, the row sits in the middle of the
+shorter overlap instead, and six such stacks stood 0.07 or 0.11 um from a
+track in run r14. ``top_pdn.tcl`` therefore runs ``pdn_reserved_tracks.tcl``
+as the site does. On run r14's floorplan it moved exactly those six stacks,
+left no stack within spacing of a track, and the grid analyzer's connectivity
+check found every shape of both nets connected. No routed run has used this
+yet.
 
 Checks
 ------

@@ -322,8 +322,9 @@ or 0.11 um (``VSS``, north strip) from the track's wire (run r14):
    * - 1,545.60
      - 1,039.40 to 1,040.92; 3,125.96 to 3,127.48; 4,161.32 to 4,162.84
 
-``tracks/alanya_stx_blocked.txt`` of ``make handoff`` lists each blocked place
-as its track and x range. A shape blocks a track when it comes within the
+The flow now moves these six stacks into the gap when it builds the top's
+grid, which the next routed run will show. ``tracks/alanya_stx_blocked.txt``
+of ``make handoff`` lists each blocked place as its track and x range. A shape blocks a track when it comes within the
 minimum spacing (0.21 um) of a 0.2 um wire on it.
 
 The abstract leaves each free track open between the wires of its neighbour

@@ -28,3 +28,12 @@ add_pdn_connect -grid top -layers {Metal4 TopMetal2} -max_rows 1
 # Partitions, joined from TopMetal2 to their TopMetal1 supply pins
 define_pdn_grid -name partitions -macro -cells stx_site -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# Build the grid here, so that the stacks that come within spacing of a reserved Metal5 track can be
+# moved into the gap before the flow writes it. Where a channel's Metal4 strap ends inside a TopMetal2
+# strap, the single row of cuts sits in the middle of the overlap, and its Metal5 stood 0.07 um (VDD,
+# south) and 0.11 um (VSS, north) from a track in run r14. The definitions are then cleared, which
+# leaves nothing for the flow's own pdngen to add.
+pdngen
+source $::env(FLOW_SCRIPTS)/pdn_reserved_tracks.tcl
+pdngen -reset
