@@ -347,10 +347,13 @@ Not run or left open
   one partition round at a 0.1 ns margin and a 10 um release radius, the
   trunk and diode steps). A rebuild from synthesis routes both levels anew,
   so its ECO stage meets other leftovers.
-* The six blocked places of the reserved tracks at the top, named above, are
-  left as they are. The top's grid puts its single row of cuts under each
-  Metal4 strap's end in the north and south strips; moving those six stacks
-  into the gap is a grid change for the next full run.
+* The six blocked places of the reserved tracks at the top, named above, stay
+  in run r14's layout. Where a channel's Metal4 strap ends inside a TopMetal2
+  strap, the grid's single row of cuts sits in the middle of the shorter
+  overlap. Commit 754150a moves those stacks into the gap when the top's grid
+  is built; on run r14's floorplan it moved exactly these six, left no stack
+  within spacing and kept every grid shape connected. No routed run has used
+  it yet.
 * The kit's antenna deck in the stricter form of the tool's notes ran on the
   top's GDS (21 minutes). It flagged 1,084 places, up to 250 a layer, with
   ratios up to 1,226 on TopMetal2, where the supply nets count without their
