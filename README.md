@@ -55,8 +55,9 @@ an ECO stage that converges, the hand-off views target, and the sign-off of
 both levels on run r14.
 
 Open: the release run from a clean checkout (release 1.0), the six blocked
-places of the reserved tracks at the top, and the block size, about 22%
-above the planned 80,000 cells.
+places of the reserved tracks in run r14's top (the flow moves those stacks
+since commit 754150a, which no routed run has used yet), and the block size,
+about 22% above the planned 80,000 cells.
 
 Figures name their run; runs r8 to r14 are recorded in runs/route-r8.rst to
 runs/route-r14.rst, earlier runs in the other records of runs/.
