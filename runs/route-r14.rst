@@ -338,6 +338,31 @@ the rules report counts only shapes on it, names 6 places at the top: the
 3,125.96 and 4,161.32 um on the track at y 1,545.60 um, whose Metal5 pads
 stand 0.07 and 0.11 um from the track's wire. The partition has none.
 
+Trial t15: the top rebuilt with the committed flow
+-------------------------------------------------
+
+To try the flow that the release run will use, the top was rebuilt from its
+floorplan in the work folder ``build/orfs_t15`` (commit 6ac1208, 8 threads,
+the partition's views of run r14), not recorded at sign-off:
+
+* The grid step moved the 6 supply stacks beside reserved tracks into their
+  gaps (``reserved tracks: moved 6 supply via stacks ... 0 left in place``).
+* Placement, tree and global routing ran as in run r13 (global route
+  estimate -0.11 ns setup, +0.08 ns hold, as before). Detailed routing took
+  49 minutes (27,057 violations after the first pass, 0 at the end) and left
+  3 antenna nets.
+* The ECO stage's trunk step planned all 12 nets on the new layout, put 34
+  obstructions beside the runs and routed the 65 disturbed nets to 0
+  violations in 12.4 minutes.
+* The diode step found 47 padded cells beside the router's diodes and 5 nets
+  over the ratio, moved 47 diodes and added 6. Its router then fell from 1,692 to
+  147 and 96 violations, and its next pass sat at 30% with one busy thread
+  for more than 10 minutes. The trial was stopped there (12:24) to end the
+  session between runs, so the trial's rules report and timing were not
+  measured. In run r14 the trunk step's third router pass stalled the same
+  way for several minutes and then finished. The ECO stage bounds the number
+  of router passes but not their time, which is a risk for the release run.
+
 Not run or left open
 --------------------
 
