@@ -29,3 +29,4 @@ r13,2026-12-25,37b2656,stx_site,6_final eco (no repair round; recorded sign-off)
 r13,2026-12-25,37b2656,alanya_stx,6_final eco (partition's final views; partial sign-off without drc and lvs),0.146,0.000,0.041,0,0,504840,61.1,27032
 r14,2026-12-25,01e52af,stx_site,6_final eco (one repair round and diode step on run r13's routed partition; recorded sign-off),0.065,0.000,0.069,0,0,439493,58.7,26040
 r14,2026-12-25,ea81b32,alanya_stx,6_final eco (trunk and diode steps on run r13's routed top; recorded sign-off),0.146,0.000,0.045,0,0,504868,61.1,27041
+t15,2026-12-25,6ac1208,alanya_stx,5_route (top rebuilt from its floorplan with the committed flow; global-route estimate; ECO stage stopped in the diode step),-0.11,,0.08,0,0,,,
