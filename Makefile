@@ -29,15 +29,39 @@ include scripts/budgets/budgets.mk
 include scripts/handoff/handoff.mk
 
 # Whole sign-off: both levels to GDS, the command on the partition and then the top, then the own
-# scripts. Every step runs, and the target fails at the end if any of them failed.
+# scripts. Every step runs, and the target fails at the end if any of them failed. With make -j2 the
+# top's flow runs beside the partition's routing, the partition's sign-off beside the top's ECO, and
+# the simulations beside the top's sign-off. The top's levels check reads the partition's sign-off
+# run, so the top's sign-off waits for it.
 SIGNOFF_ARGS ?= --record
-OWN_CHECKS = check-scan check-reset check-flat-timing check-clocks check-utilization check-rules check-current
+SIGNOFF_STATUS = build/signoff_status
+SIM_CHECKS = check-scan check-reset
+PHYS_CHECKS = check-flat-timing check-clocks check-utilization check-rules check-current
+OWN_CHECKS = $(SIM_CHECKS) $(PHYS_CHECKS)
 
-signoff: site-abstract top-eco
+.PHONY: signoff-site signoff-top signoff-sims
+
+signoff-site: site-abstract
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/stx_site; status=0; signoff run signoff/stx_site.toml $(SIGNOFF_ARGS) || status=1; echo $$status > $(SIGNOFF_STATUS)/stx_site
+
+signoff-top: signoff-site top-eco
+	mkdir -p $(SIGNOFF_STATUS)
+	rm -f $(SIGNOFF_STATUS)/alanya_stx; status=0; signoff run signoff/alanya_stx.toml $(SIGNOFF_ARGS) || status=1; echo $$status > $(SIGNOFF_STATUS)/alanya_stx
+
+signoff-sims: site-abstract top-eco
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
-	signoff run signoff/stx_site.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/alanya_stx.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	for check in $(SIM_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	echo $$status > $(SIGNOFF_STATUS)/sims
+
+signoff: signoff-top signoff-sims
+	status=0; \
+	for check in $(PHYS_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	for part in stx_site alanya_stx sims; do \
+		result=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo missing); \
+		if [ "$$result" != 0 ]; then echo "signoff: $$part failed ($$result)"; status=1; fi; \
+	done; \
 	exit $$status
 
 # Everything that CI runs

@@ -106,7 +106,8 @@ top-cts: top-place
 top-route: top-cts
 	$(ORFS_TOP) route
 
-top-final: top-route
+# The top's GDS merges the partition's ECO layout, so with make -j the finish waits for it
+top-final: top-route site-eco
 	$(ORFS_TOP) finish
 
 # Timing ECO on each routed level, written as the flow variant eco and finished there
@@ -116,7 +117,10 @@ STDCELL_FAST = $(STDCELL_LIB)_fast_1p32V_m40C.lib
 STDCELL_SLOW = $(STDCELL_LIB)_slow_1p08V_125C.lib
 # The router's result depends on its thread count, so the ECO runs at a fixed count
 ECO_CORES ?= 5
-ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts openroad -no_init -threads $(ECO_CORES) -exit flow/scripts/eco.tcl
+# The stage runs under a time limit, with one slower attempt after a time-out (flow/scripts/eco_run.sh)
+ECO_TIME_LIMIT ?= 45m
+ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) \
+	bash flow/scripts/eco_run.sh openroad -no_init -threads $(ECO_CORES) -exit flow/scripts/eco.tcl
 
 # Repair rounds of the partition's ECO. A round sizes in place first, lets the cells within 10 um of a
 # resized cell give way, keeps new buffers within 5 um of their place and reroutes only the nets that

@@ -39,10 +39,11 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set max_move [expr {[info exists ::env(ECO_MAX_MOVE)] ? $::env(ECO_MAX_MOVE) : 5.0}]
 set router_passes [expr {[info exists ::env(ECO_ROUTER_PASSES)] ? $::env(ECO_ROUTER_PASSES) : 10}]
 set router_retries [expr {[info exists ::env(ECO_ROUTER_RETRIES)] ? $::env(ECO_ROUTER_RETRIES) : 2}]
+set trunk_passes [expr {[info exists ::env(ECO_TRUNK_PASSES)] ? $::env(ECO_TRUNK_PASSES) : $router_passes}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 set release_radius [expr {[info exists ::env(ECO_RELEASE_RADIUS)] ? $::env(ECO_RELEASE_RADIUS) : 0.0}]
 set held {}
-puts "eco: up to $rounds repair rounds, cells move at most $max_move um, $router_passes router passes"
+puts "eco: up to $rounds repair rounds, cells move at most $max_move um, $router_passes router passes and $router_retries retries, $trunk_passes for the trunk"
 
 # Extract the routed wires as sign-off does. Its via cuts take the ir analysis's resistances, and its
 # slow and fast corners take the extracted capacitance times 1.12 and 0.88, which the SPEF's
@@ -808,7 +809,7 @@ if {[info exists ::env(ECO_ROUTE_REPORT)] && $::env(ECO_ROUTE_REPORT) ne ""} {
 # filled TopMetal1, and the detailed router took short Metal2 to Metal4 pieces to the buffers' pins.
 if {$::env(ECO_MAX_LAYER) eq "TopMetal1"} {
   source $::env(FLOW_SCRIPTS)/top_trunk_layers.tcl
-  trunk_redraw core_clk $router_passes $out_root.trunk.drc.rpt
+  trunk_redraw core_clk $trunk_passes $out_root.trunk.drc.rpt
 }
 
 # Repair rounds. With none, the stage only names the port nets and writes the routed database. A
