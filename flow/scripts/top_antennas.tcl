@@ -10,8 +10,7 @@ source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 source $::env(FLOW_SCRIPTS)/repair_margins.tcl
 
 # Put an antenna diode beside each partition input. The partition's abstract carries no antenna
-# values, so the repair cannot see the gates on the far side of its edge. The gates that a partition
-# drives are the top's own, and the repair sees them.
+# values, so the repair cannot see the gates on the far side of its edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
@@ -40,7 +39,31 @@ foreach site [$block getInsts] {
   }
 }
 
+set inputs $count
+
+# Put one beside each of the top's gates that a partition drives. The repair sees only the top's
+# part of such a net, from the partition's pin to the gate, and takes the pin for a driver. In the
+# merged layout the driver sits inside the partition, so up to the layer that first joins the
+# driver, the gate holds the partition's wire alone. A stricter copy of the kit's antenna deck (the
+# driver counted only where a lower metal joins it) read ratios up to 1,132 against 200 at the
+# top's output buffers of run r14; the kit's deck and the flow's check passed them.
+foreach site [$block getInsts] {
+  if {![[$site getMaster] isBlock]} continue
+  foreach iterm [$site getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {![$iterm isOutputSignal]} continue
+    foreach sink [$net getITerms] {
+      set gate [$sink getInst]
+      if {![$sink isInputSignal] || [[$gate getMaster] isBlock]} continue
+      if {[[$gate getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lassign [$sink getAvgXY] found x y
+      add_diode $net $x [lindex [$gate getLocation] 1]
+    }
+  }
+}
+
 # Legalize the diodes and join them to the supply
 detailed_placement
 global_connect
-puts "antennas: $count diodes beside the partitions' pins"
+puts "antennas: $inputs diodes beside the partitions' inputs and [expr {$count - $inputs}] beside the gates that the partitions drive"
