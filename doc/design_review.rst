@@ -5,7 +5,7 @@ The plan was read against the requirements by people who had no part in
 writing it. They worked concrete cases through it and reported the faults they
 could show. The plan was fixed for each of them before the RTL was written.
 A second reading of the plan then found six more cases, entered here as S1 to
-S6, and the layout of both levels found case L1. Each row names the testbench
+S6, and the layout of both levels found cases L1 and L2. Each row names the testbench
 run, check or layout run that covers it.
 
 Findings
@@ -151,9 +151,28 @@ Findings
      - rules report of both levels in runs r13 and r14 (0 supply shapes on
        reserved tracks at both levels), ``make check-rules-fails`` (a supply
        strap on a track), ``signoff`` grid, ir and drc of both levels in run
-       r14. The hand-off's list of blocked tracks in run r14 still names 6
-       places at the top where a stack's Metal5 stands 0.07 or 0.11 um from a
-       track's wire, which the rules report does not count (open)
+       r14. The hand-off's list of blocked tracks in run r14 named 6 places at
+       the top where a stack's Metal5 stood 0.07 or 0.11 um from a track's
+       wire, which the rules report does not count; the top's grid now moves
+       those stacks too, and in run r15 the list reads 0 at both levels. The
+       three moved ``VDD`` stacks on the south edge break the TopMetal1
+       width rule (``signoff`` drc of the top in run r15, open)
+   * - L2
+     - high
+     - Gates at the top that a partition output drives broke the antenna
+       rule in the merged layout, unseen by the flow's check, the kit's deck
+       and ``signoff``: the partition's abstract carries no antenna values,
+       so the top takes the partition's pin for the driver, while inside the
+       partition the net reaches its driver only through higher metal. A
+       stricter copy of the kit's deck read 107 of the top's output buffers
+       at 252 to 1,132 against 200 in run r14.
+     - Before global routing the top places an antenna diode beside each of
+       its gates that a partition output drives, as it already did outside
+       each partition input (``top_antennas.tcl``).
+     - the stricter deck on the release top through the ECO stage (trial
+       t18): 2 signal gates left above 220, ``output1015`` at 720.8 and
+       ``output1380`` at 345.4 on Metal2, whose diodes the router joined
+       through Metal3 (open)
 
 Budgets that held
 -----------------

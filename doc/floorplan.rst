@@ -373,8 +373,45 @@ shorter overlap instead, and six such stacks stood 0.07 or 0.11 um from a
 track in run r14. ``top_pdn.tcl`` therefore runs ``pdn_reserved_tracks.tcl``
 as the site does. On run r14's floorplan it moved exactly those six stacks,
 left no stack within spacing of a track, and the grid analyzer's connectivity
-check found every shape of both nets connected. No routed run has used this
-yet.
+check found every shape of both nets connected. In the release run r15 the
+hand-off's list of blocked tracks reads 0 at the top, but ``signoff`` drc
+fails the top on TopMetal1 width (TM1.a) at the three ``VDD`` stacks on the
+south edge: the moved TopVia1, centred at y 12.60 um, brings a TopMetal1 pad
+1.26 um wide up to y 13.23 um, 0.04 um past the 1.90 um pad of the stack's
+TopVia2, and that step is TopMetal1 narrower than 1.64 um. Keeping the moved
+pad inside the TopVia2's, or covering both with one rectangle of the wider
+pad's width, is the fix; it is not made.
+
+Antenna diodes at the partition edges
+-------------------------------------
+
+The partition's abstract carries no antenna values, so the top's antenna
+check and repair see only the top's part of a net that crosses a partition
+edge. Before global routing ``top_antennas.tcl`` therefore places an
+``sg13g2_antennanp`` 6 um outside each partition input pin, since the gates
+behind that pin are out of the top's sight, and one beside each of the top's
+gates that a partition output drives, since the top's repair takes the
+partition's pin for the driver while the real driver sits inside the
+partition, and up to the layer that first joins it, the gate holds the
+partition's wire alone. The second kind came from a stricter copy of the
+kit's antenna deck, which counts a driver only where a lower metal joins it
+(``scripts/analysis/antenna_strict.sh``, an analysis that gives no verdict).
+On run r14's merged top it flagged 107 of the top's output buffers behind the
+partitions' outputs, at ratios of 252 to 1,132 against 200, where the kit's
+deck and the flow's check passed them; every other signal gate it named read
+219 or less (its report lists at most 250 places a layer, and four layers
+reached that). On trial t15's clock tree the hook placed 1,848 diodes of the
+first kind and 1,767 of the second, and legalization moved them 0.4 um on
+average and 20.6 um at most (trial t17, commit 3b8b2b0).
+
+On the top of the release run, routed and through the ECO stage with run
+r14's partition merged in (trial t18, run record runs/release-1.0.rst), the
+same deck flagged 5 signal gates in all: 2 above 220, the output buffers
+``output1015`` (720.8 on Metal2) and ``output1380`` (345.4 on Metal2), and 3
+at 191.6 or less. Each of the two has its diode in the next site, but the
+partition's wire reaches its pin on Metal2 and the router joined the diode
+above Metal2, so on that layer the gate still holds the partition's wire
+alone. Both stay open (integration notes, section Open items).
 
 Checks
 ------

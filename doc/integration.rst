@@ -9,11 +9,14 @@ GDS, so you place a single cell. The block runs on ``core_clk`` (133 MHz) and
 at the west and east edges, and leaves every fourth Metal5 track free for the
 test-head bus that you route across it.
 
-Both levels pass sign-off in run r14, an ECO on the routed databases of run
-r13, but the block is not released: the release run from a clean checkout has
-not been made. The figures below come from runs r12 to r14, as each names, and
-will be replaced by those of the release run. Figures marked as estimates rest
-on the abstract views of the partition or on a hand calculation.
+The block is not released. In the release run r15 (``make -j2 signoff`` and
+``make handoff`` from a fresh clone of commit 3b8b2b0), the partition passed
+sign-off and the top failed it on one drc rule, TopMetal1 width (TM1.a), at
+three via stacks on the south edge (section Open items). The hand-off views
+of run r15 carry that fault in the top's GDS. Figures below name their run:
+r15 where that run measured them, r12 to r14 where it did not. Figures
+marked as estimates rest on the abstract views of the partition or on a hand
+calculation.
 
 Views
 -----
@@ -96,32 +99,32 @@ The insertion delay is measured at the slow corner from the block's
 ``core_clk`` pin. Align the formatter's clock with the arrival at the port
 registers.
 
-.. list-table:: Insertion delay of ``core_clk``, slow corner (run r14)
+.. list-table:: Insertion delay of ``core_clk``, slow corner (run r15)
    :header-rows: 1
 
    * - Registers
      - Arrival (ns)
      - Source
    * - ``u_site0``, all clock pins
-     - 2.937 to 3.207
+     - 2.943 to 3.213
      - flat timing of both levels, ``make check-clocks``
    * - ``u_site1``, all clock pins
-     - 2.938 to 3.208
+     - 2.944 to 3.214
      - flat timing of both levels
    * - ``u_site2``, all clock pins
-     - 2.927 to 3.197
+     - 2.929 to 3.199
      - flat timing of both levels
    * - ``u_site3``, all clock pins
-     - 2.924 to 3.194
+     - 2.925 to 3.196
      - flat timing of both levels
    * - top registers, all clock pins
-     - 3.272 to 3.504
+     - 3.284 to 3.501
      - flat timing of both levels
 
-The latest arrival is 3.504 ns, within the specification's 5.1 ns, and the
-skew over both levels is 0.580 ns against the specification's 0.8 ns (run
-r14, on both levels' sign-off netlists and extraction). The four sites see
-the clock within 13 ps of each other. The SRAM clocks are delayed to the
+The latest arrival is 3.501 ns, within the specification's 5.1 ns, and the
+skew over both levels is 0.575 ns against the specification's 0.8 ns (run
+r15, on both levels' sign-off netlists and extraction). The four sites see
+the clock within 19 ps of each other. The SRAM clocks are delayed to the
 partition's register arrival. The top's registers, gated or not, were aligned
 to the partitions' arrival of run r13, and the trunk drawn again in run r14
 brought the partitions' clock 0.15 to 0.26 ns earlier, so the top's registers
@@ -227,7 +230,7 @@ shift, set ``scan_en`` and ``test_mode`` to 1 and clock both clocks at 20 MHz.
 synchronizers, so the reset ports drive the flip-flops directly. Hold the
 resets high while you shift. Both controls are 0 in functional use.
 
-.. list-table:: Scan chains (run r14, ``make check-scan``)
+.. list-table:: Scan chains (run r15, ``make check-scan``)
    :header-rows: 1
 
    * - Chain
@@ -265,7 +268,7 @@ The specification holds the static drop to 3% of the supply on each rail,
 shared as 1.0% to the top and 2.0% to the site. The two shares use the whole
 3%, so the drop of your own grid up to the strap ends is not part of them.
 
-.. list-table:: Static IR drop at typical, 1.20 V, bench workload (run r14)
+.. list-table:: Static IR drop at typical, 1.20 V, bench workload (run r15)
    :header-rows: 1
 
    * - Level
@@ -278,7 +281,7 @@ shared as 1.0% to the top and 2.0% to the site. The two shares use the whole
      - 0.239% (2.87 mV)
    * - ``alanya_stx``, fed at the strap ends
      - 1.0%
-     - 0.809% (9.70 mV)
+     - 0.809% (9.71 mV)
      - 0.810% (9.72 mV)
    * - both added
      - 3.0%
@@ -290,12 +293,13 @@ sum of the current through the top's TopMetal2 cuts and through the site's
 TopMetal1 cuts in the sign-off run's current files (run r12). The top's
 sign-off configuration feeds each strap at its two ends only, where you feed
 it. At 3.0 um that read 1.13% on run r12's database, over the top's share, so
-the straps are 4.8 um wide. The top's worst drop in run r14 lies over
-``u_site2``, in the middle of the die.
+the straps are 4.8 um wide. The top's worst ``VSS`` drop in run r15 lies
+over ``u_site2``, in the middle of the die, and its worst ``VDD`` drop over
+the top's register strip north of ``u_site1``.
 
 The current density check (``make check-current``) finds every segment and
-cut of both grids within the kit's DC limits (run r14). The worst is Metal1
-at the top at 45.7% of its limit, and the worst in the site is Metal1 at
+cut of both grids within the kit's DC limits (run r15). The worst is Metal1
+at the top at 45.6% of its limit, and the worst in the site is Metal1 at
 31.3%. Fed at both ends, each strap end carries about 2.6 mA, 5% of the 48 mA
 that a 3.0 um TopMetal2 strap allows (an estimate).
 
@@ -305,27 +309,21 @@ Reserved Metal5 tracks
 Every fourth Metal5 track from the die origin is reserved for the test-head
 bus, at y = n * 1.68 um, 1,036 tracks over the block. In run r12 supply via
 stacks of both levels blocked 423 of them. From run r13 on, the stacks keep
-their Metal5 between reserved tracks, and in run r14 the rules report found 0
+their Metal5 between reserved tracks, and in runs r14 and r15 the rules report found 0
 signal and 0 supply shapes on them at both levels.
 
-Six places at the top still block a track, where a via stack from Metal4 to
-TopMetal2 at the end of a Metal4 strap stands 0.07 um (``VDD``, south strip)
-or 0.11 um (``VSS``, north strip) from the track's wire (run r14):
-
-.. list-table:: Blocked places of the reserved Metal5 tracks (run r14)
-   :header-rows: 1
-
-   * - Track, y (um)
-     - x (um)
-   * - 11.76
-     - 1,043.24 to 1,044.76; 3,129.80 to 3,131.32; 4,165.16 to 4,166.68
-   * - 1,545.60
-     - 1,039.40 to 1,040.92; 3,125.96 to 3,127.48; 4,161.32 to 4,162.84
-
-The flow now moves these six stacks into the gap when it builds the top's
-grid, which the next routed run will show. ``tracks/alanya_stx_blocked.txt``
-of ``make handoff`` lists each blocked place as its track and x range. A shape blocks a track when it comes within the
-minimum spacing (0.21 um) of a 0.2 um wire on it.
+In run r14 six places at the top still blocked a track, where a via stack
+from Metal4 to TopMetal2 at the end of a channel's Metal4 strap stood
+0.07 um (``VDD``, south strip) or 0.11 um (``VSS``, north strip) from the
+track's wire: on the tracks at y = 11.76 um and 1,545.60 um, near x = 1,044,
+3,130 and 4,166 um (south) and 1,040, 3,127 and 4,162 um (north). The flow
+now moves these stacks into the gap when it builds the top's grid, and in
+run r15 ``tracks/alanya_stx_blocked.txt`` of ``make handoff`` lists 0
+blocked places at the top (1,036 tracks) and 0 in the site (910 tracks). A
+shape blocks a track when it comes within the minimum spacing (0.21 um) of a
+0.2 um wire on it. The three moved ``VDD`` stacks on the south edge break
+the TopMetal1 width rule in run r15 (section Open items); the fix keeps them
+off the tracks.
 
 The abstract leaves each free track open between the wires of its neighbour
 tracks, 0.32 um either side of its centre line, and covers it again at every
@@ -363,20 +361,31 @@ What the views leave out
 Open items
 ----------
 
-No sign-off item stands open in run r14, and ``signoff/pending`` is empty.
-These remain:
+``signoff/pending`` is empty. These remain after run r15:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run r14
-   * - Release run
-     - ``make signoff`` and ``make handoff`` from a clean checkout have not
-       been run; run r14 rests on run r13's routed databases
-   * - Reserved Metal5 tracks
-     - 6 places at the top where a supply via stack stands within the Metal5
-       spacing of a track (section Reserved Metal5 tracks)
+     - State in run r15
+   * - Top drc, TM1.a
+     - 9 edges of TopMetal1 narrower than 1.64 um at x = 1,044, 3,130 and
+       4,166 um, y = 12.75 to 13.23 um: the moved TopVia1 of each ``VDD``
+       stack brings a 1.26 um TopMetal1 pad 0.04 um past the TopVia2's
+       1.90 um pad. The top's ``signoff`` verdict is FAIL; the block is not
+       signed off and not released
+   * - Antenna at two of the top's output buffers
+     - a stricter copy of the kit's antenna deck reads ``output1015`` at
+       720.8 and ``output1380`` at 345.4 on Metal2 against 200 (release top
+       through the ECO stage, trial t18). Each has its diode in the next
+       site, joined through Metal3. ``signoff`` and the kit's deck pass both
    * - Partition inputs, antenna
      - sign-off's antenna check cannot see the gates behind the partition's
-       pins; each input has a diode beside its pin
+       pins; each input has a diode beside its pin, and each of the top's
+       gates that a partition output drives has one beside it
+
+When you place the block, put an antenna diode beside each of your gates
+that a block output drives, joined below the layer on which your wire meets
+the block's pin: the block's abstract carries no antenna values, so your
+check takes the pin for a driver, while inside the block that net reaches
+its driver only through higher metal.

@@ -30,3 +30,7 @@ r13,2026-12-25,37b2656,alanya_stx,6_final eco (partition's final views; partial 
 r14,2026-12-25,01e52af,stx_site,6_final eco (one repair round and diode step on run r13's routed partition; recorded sign-off),0.065,0.000,0.069,0,0,439493,58.7,26040
 r14,2026-12-25,ea81b32,alanya_stx,6_final eco (trunk and diode steps on run r13's routed top; recorded sign-off),0.146,0.000,0.045,0,0,504868,61.1,27041
 t15,2026-12-25,6ac1208,alanya_stx,5_route (top rebuilt from its floorplan with the committed flow; global-route estimate; ECO stage stopped in the diode step),-0.11,,0.08,0,0,,,
+t17,2026-12-25,3b8b2b0,alanya_stx,5_1_grt (diodes beside the gates that the partitions drive; trial t15's clock tree; global-route estimate; stopped at detailed routing),-0.09,,0.08,0,,,,
+t18,2026-12-25,3b8b2b0,alanya_stx,6_final eco (release run's routed top finished and through the ECO stage with run r14's partition; stricter antenna deck 2 signal gates above 220),,,,0,0,,,
+r15,2026-12-25,3b8b2b0,stx_site,6_final eco (release run from a clean checkout; recorded sign-off PASS),0.065,0.000,0.069,0,0,439493,58.7,26040
+r15,2026-12-25,3b8b2b0,alanya_stx,6_final eco (release run from a clean checkout; recorded sign-off FAIL on drc TM1.a at 3 places),0.175,0.000,0.054,0,9,514041,62.2,28697

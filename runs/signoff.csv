@@ -1,19 +1,19 @@
 name,figure,value
 alanya_stx,bench_cycles,13110
 alanya_stx,bench_read_mbps,8512
-alanya_stx,cell_area_um2,504868
+alanya_stx,cell_area_um2,514041
 alanya_stx,core_area_um2,7.21138e+06
 alanya_stx,die_area_um2,7.25622e+06
-alanya_stx,excepted_endpoints,9102
+alanya_stx,excepted_endpoints,9122
 alanya_stx,exceptions,18
-alanya_stx,hold_slack_ns,0.045387
+alanya_stx,hold_slack_ns,0.054343
 alanya_stx,max_delays_ns,77.518
 alanya_stx,period_ns,7.518
-alanya_stx,power_mw,243.957
-alanya_stx,setup_slack_ns,0.145605
+alanya_stx,power_mw,243.924
+alanya_stx,setup_slack_ns,0.17461
 alanya_stx,synth_cells,19033
-alanya_stx,timed_endpoints,31532
-alanya_stx,wire_length_um,2.28141e+06
+alanya_stx,timed_endpoints,31542
+alanya_stx,wire_length_um,2.28721e+06
 stx_site,bench_cycles,13110
 stx_site,bench_read_mbps,8512
 stx_site,cell_area_um2,439493

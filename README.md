@@ -10,38 +10,38 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
-<img src="runs/r14/alanya_stx_routed.png" alt="Routed top level" width="480">
+<img src="runs/r15/alanya_stx_routed.png" alt="Routed top level" width="480">
 
 ## Status
 
-Both levels read **SIGNOFF PASS** in run r14, but the design is **not
-released**: run r14 is an ECO on run r13's routed databases, and the release
-run, `make signoff` from a clean checkout with build/ empty, has not been made.
+**The design is not signed off and release 1.0 is not made.** The release
+run r15 (`make -j2 signoff` and `make handoff` from a fresh clone of commit
+3b8b2b0 with build/ empty; record runs/release-1.0.rst) gave:
+
+- `stx_site`: **SIGNOFF PASS**, 29 checks, setup +0.065 ns, hold +0.069 ns,
+  static IR drop 0.24%, drc and lvs pass (runs/signoff.csv).
+- `alanya_stx`: **SIGNOFF FAIL** on one check, drc: rule TM1.a (TopMetal1
+  width 1.64 um) at 9 edges in 3 places, where the top's grid moves a
+  channel's via stack off a reserved Metal5 track (commit 754150a, tested at
+  the floorplan only before this run). The other 29 checks pass, levels
+  included: setup +0.175 ns, hold +0.054 ns, static IR drop 0.81% fed at the
+  TopMetal2 strap ends, lvs with the partitions merged in.
+- Own scripts, all PASS: flat timing +0.121 ns setup and +0.025 ns hold
+  (fast), skew across both levels 0.575 ns with an insertion delay of
+  3.501 ns, the rules report at both levels (trunks 81 to 93 um against
+  125 um, 0 padding violations, 0 signal and 0 supply shapes on reserved
+  tracks), scan shift through 10 chains, reset simulation, utilization
+  (58.7% and 62.2%) and current density (worst 45.6%).
+- `make handoff HANDOFF_RUN=r15` wrote all 45 views; its list of blocked
+  reserved tracks reads 0 at both levels.
+
+`signoff/pending` is empty, so the top's verdict is FAIL, not OPEN. The
+partition of run r15 is identical to run r14's, and run r14 (an ECO on run
+r13's routed databases) had both levels at SIGNOFF PASS with the six blocked
+track places that the grid change removed.
+
 The RTL is frozen (see the specification, section RTL freeze) at
-`TABLE_DEPTH` 8. Run r14 (record runs/route-r14.rst) ran the rebuilt ECO stage
-on both routed levels of run r13: one repair round on the partition, the
-router's leftover short routed again, the antenna diodes moved off padded
-cells and added where the ratio was broken, and the top's clock trunk drawn
-again on Metal5 and TopMetal1:
-
-- `stx_site`, recorded `signoff` run: SIGNOFF PASS, 29 checks, setup
-  +0.065 ns and hold +0.069 ns (runs/signoff.csv).
-- `alanya_stx`, recorded `signoff` run: SIGNOFF PASS, 30 checks, setup
-  +0.146 ns, hold +0.045 ns, static IR drop 0.81% fed at the TopMetal2 strap
-  ends, DRC and LVS with the partitions merged in (runs/signoff.csv).
-- Own scripts on run r14, all PASS: skew across both levels 0.580 ns with an
-  insertion delay of 3.504 ns, flat timing +0.121 ns setup and +0.030 ns hold
-  (fast), the rules report at both levels (trunks 80 to 84 um against 125 um,
-  0 padding violations, 0 signal and 0 supply shapes on reserved tracks),
-  scan shift, reset simulation, utilization (58.7% and 61.1%) and current
-  density (worst 45.7%).
-
-`signoff/pending` is empty. The figures of run r14 come from commits 01e52af
-(the partition's ECO stage) and ea81b32 (the top's), on run r13's databases
-from commits a9a41ba to 37b2656. The hand-off views of run r14 were written
-by `make handoff HANDOFF_RUN=r14`; they list 6 places at the top where a
-supply via stack stands within the Metal5 spacing of a reserved track
-(integration notes, section Reserved Metal5 tracks).
+`TABLE_DEPTH` 8.
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
@@ -49,18 +49,46 @@ mutants and coverage at both levels, placement and clock trees, global and
 detailed routing, GDS of both levels, the partition's abstracts (one corner a
 session), the core clock's skew and insertion delay across both levels,
 setup, hold and electrical items at both levels, antenna and padding at both
-levels, the top's clock trunk on its layers, the reserved tracks' signal and
-supply shapes, the top's IR drop with the supply fed where the chip feeds it,
-an ECO stage that converges, the hand-off views target, and the sign-off of
-both levels on run r14.
+levels as `signoff` judges them, the top's clock trunk on its layers, the
+reserved tracks' signal and supply shapes, the top's IR drop with the supply
+fed where the chip feeds it, an ECO stage that converges, the hand-off views
+target, the partition's sign-off from a clean checkout.
 
-Open: the release run from a clean checkout (release 1.0), the six blocked
-places of the reserved tracks in run r14's top (the flow moves those stacks
-since commit 754150a, which no routed run has used yet), and the block size,
-about 22% above the planned 80,000 cells.
+Open:
+
+- the top's drc (TM1.a at the three moved via stacks on the south edge,
+  above) and with it release 1.0;
+- two of the top's output buffers that a stricter copy of the kit's antenna
+  deck finds over the antenna ratio, `output1015` at 720.8 and `output1380`
+  at 345.4 on Metal2 against 200, on the release top (trial t18); `signoff`
+  and the kit's deck pass them (floorplan document, section Antenna diodes
+  at the partition edges);
+- the block size, about 22% above the planned 80,000 cells.
 
 Figures name their run; runs r8 to r14 are recorded in runs/route-r8.rst to
-runs/route-r14.rst, earlier runs in the other records of runs/.
+runs/route-r14.rst, run r15 in runs/release-1.0.rst, earlier runs in the
+other records of runs/.
+
+## Release 1.0
+
+The release run r15 was made once from a fresh clone of commit 3b8b2b0
+with build/ empty, on 2026-12-25 from 12:52 to 18:09 UTC (5 hours 17
+minutes at `make -j2`): `make -j2 signoff`, then
+`make handoff HANDOFF_RUN=r15`. The record is runs/release-1.0.rst, with the
+routed pictures and both sign-off logs in runs/r15/.
+
+- Signed off: `stx_site` (SIGNOFF PASS, recorded; `signoff run --release`:
+  SIGNOFF PASS, 30 checks with the release bars, record included; runs/r15/stx_site_release.txt).
+- Not signed off: `alanya_stx`, SIGNOFF FAIL on drc (TM1.a, 9 edges at 3
+  places); `signoff run --release` was not run on it, since it does not
+  pass.
+- The hand-off views of run r15 (build/handoff/ of that run, 45 files with
+  their manifest) are not a release: the top's GDS breaks the kit's
+  TopMetal1 width rule at three places.
+
+Release 1.0 is therefore not made. It needs the top's grid fixed at those
+stacks and the top built and signed off again from its floorplan, then one
+more clean run.
 
 ## Targets and results
 
@@ -72,26 +100,27 @@ runs/route-r14.rst, earlier runs in the other records of runs/.
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; site 30 of 30 and 20 of 20 | signoff mutants | 654e21b |
 | Setup slack after the clock tree, slow, func | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
-| Global-route overflow | 0 | site 0, top 0 | r13 | a9a41ba |
-| Router violations | 0 | site 0, top 0 (after the ECO stage) | r14 | 01e52af, ea81b32 |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns in run r13 before the ECO round) | r14 | 01e52af |
-| Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r14 | 01e52af |
-| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.146 ns on the partition's final views | r14 | ea81b32 |
-| Hold slack at sign-off, top | 0 ns or better | +0.045 ns | r14 | ea81b32 |
-| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded) | r14 | 01e52af |
-| Sign-off checks passed, top | every check | 30 passed, SIGNOFF PASS (recorded) | r14 | ea81b32 |
+| Global-route overflow | 0 | site 0, top 0 | r15 | 3b8b2b0 |
+| Router violations | 0 | site 0, top 0 (after the ECO stage) | r15 | 3b8b2b0 |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns before the ECO round) | r15 | 3b8b2b0 |
+| Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r15 | 3b8b2b0 |
+| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views | r15 | 3b8b2b0 |
+| Hold slack at sign-off, top | 0 ns or better | +0.054 ns | r15 | 3b8b2b0 |
+| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded) | r15 | 3b8b2b0 |
+| Sign-off checks passed, top | every check | 29 passed, drc fails (TM1.a, 9 edges at 3 places): SIGNOFF FAIL (recorded) | r15 | 3b8b2b0 |
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
-| Core insertion delay | 5.1 ns at most | 3.504 ns, flat across both levels | r14, check-clocks | ea81b32 |
-| Skew | 0.8 ns at most | 0.580 ns flat (2.924 to 3.504 ns) | r14, check-clocks | ea81b32 |
-| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 82.7, 83.4, 80.3 and 83.8 um, site 1.0 um | r14, check-rules | ea81b32 |
-| Padding violations | 0 | site 0, top 0 | r14, check-rules | ea81b32 |
-| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 6 supply stacks at the top stand within the Metal5 spacing of a track (hand-off list) | r14, check-rules, handoff | ea81b32 |
-| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r14 | 01e52af, ea81b32 |
-| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.203 ns slow, +0.030 ns fast | r14, check-flat-timing | ea81b32 |
-| Final utilization | 70% at most | site 58.7%, top 61.1% of the strips between partitions | r14, check-utilization | ea81b32 |
-| DC current density | the kit's limits | worst 45.7% (Metal1, VDD, top) | r14, check-current | ea81b32 |
-| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r14, check-scan | ea81b32 |
-| Control outputs after reset, gate level | none unknown | none unknown | r14, check-reset | ea81b32 |
+| Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels | r15, check-clocks | 3b8b2b0 |
+| Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r15, check-clocks | 3b8b2b0 |
+| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 91.9, 92.6, 81.1 and 84.7 um, site 1.0 um | r15, check-rules | 3b8b2b0 |
+| Padding violations | 0 | site 0, top 0 | r15, check-rules | 3b8b2b0 |
+| Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | 2 gates above: `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t18 (release top, ECO stage) | 3b8b2b0 |
+| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r15, check-rules, handoff | 3b8b2b0 |
+| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r15 | 3b8b2b0 |
+| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r15, check-flat-timing | 3b8b2b0 |
+| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions | r15, check-utilization | 3b8b2b0 |
+| DC current density | the kit's limits | worst 45.6% (Metal1, VDD, top) | r15, check-current | 3b8b2b0 |
+| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r15, check-scan | 3b8b2b0 |
+| Control outputs after reset, gate level | none unknown | none unknown | r15, check-reset | 3b8b2b0 |
 | Site starting utilization | 52% | 52.0% (floorplan with scan, tie and tap cells; 48.6% at synthesis) | r13 | a9a41ba |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
@@ -115,13 +144,18 @@ endpoints, unmatched constraints, illegal macros and unconnected supplies,
 shows the gate and the check refusing their bad inputs. CI calls it from
 `.ci/run`.
 
-`make signoff` builds both levels to GDS, runs the timing ECO, runs `signoff`
-on the site and then on the top with `--record`, and then the own scripts:
+`make -j2 signoff` builds both levels to GDS, runs the timing ECO, runs
+`signoff` on the site and then on the top with `--record`, and then the own
+scripts. With `-j2` the top's flow runs beside the site's routing, the site's
+sign-off beside the top's ECO, and the simulations beside the top's sign-off;
+`make signoff` without `-j2` runs the same steps one after another. The ECO
+stage runs under a 45-minute limit and, after a time-out, once more with
+fewer router passes (`flow/scripts/eco_run.sh`). The own scripts are:
 scan shift, reset simulation, flat timing, insertion delay and skew,
 utilization, the manufacturability report and current density
 (doc/checks_simulation.rst and doc/checks_layout.rst). The throughput figure
-is judged by `signoff` itself, as a goal on `bench_read_mbps`. `make signoff`
-takes hours and runs outside CI.
+is judged by `signoff` itself, as a goal on `bench_read_mbps`. The release
+run took 5 hours 17 minutes on this machine's 15 cores and runs outside CI.
 
 ## Hand-off views
 
