@@ -378,9 +378,18 @@ hand-off's list of blocked tracks reads 0 at the top, but ``signoff`` drc
 fails the top on TopMetal1 width (TM1.a) at the three ``VDD`` stacks on the
 south edge: the moved TopVia1, centred at y 12.60 um, brings a TopMetal1 pad
 1.26 um wide up to y 13.23 um, 0.04 um past the 1.90 um pad of the stack's
-TopVia2, and that step is TopMetal1 narrower than 1.64 um. Keeping the moved
-pad inside the TopVia2's, or covering both with one rectangle of the wider
-pad's width, is the fix; it is not made.
+TopVia2, and that step is TopMetal1 narrower than 1.64 um. Since then
+``pdn_reserved_tracks.tcl`` covers a moved TopMetal1 pad and the pad of the
+TopVia2 it met before the move with one rectangle, 1.90 um wide, wherever the
+moved pad no longer lies inside the other. On run r15's placed top (its
+``2_3_floorplan_tapcell.odb``, grid step run again) it moved the same six
+stacks and drew three such rectangles; in the site it moved 2,630 stacks,
+drew none, and left the site's TopMetal1 shapes identical to run r15's.
+``scripts/analysis/tm1_width.py``, a width check of the merged supply shapes
+on TopMetal1 fed by ``scripts/analysis/grid_shapes.tcl``, finds the 9 edge
+pairs that ``signoff`` reported on run r15's top grid and none on the new top
+grid or the site's. It is an analysis of the grid alone; ``signoff`` drc on
+the routed top stays the judge.
 
 Antenna diodes at the partition edges
 -------------------------------------
