@@ -67,6 +67,12 @@ set manifest $root/MANIFEST
 set channel [open $manifest w]
 puts $channel "# Hand-off views of Alanya-STX, written by scripts/handoff/manifest.tcl"
 puts $channel "commit $commit"
+# Name each file that differs from the commit, such as the sign-off record that a recorded run rewrites
+foreach line [split $changes "\n"] {
+  if {[string trim $line] ne ""} {
+    puts $channel "changed [string trim $line]"
+  }
+}
 puts $channel "run $::env(HANDOFF_RUN)"
 puts $channel ""
 puts $channel [format "%-34s %12s  %s" file bytes note]
