@@ -155,8 +155,11 @@ Findings
        the top where a stack's Metal5 stood 0.07 or 0.11 um from a track's
        wire, which the rules report does not count; the top's grid now moves
        those stacks too, and in run r15 the list reads 0 at both levels. The
-       three moved ``VDD`` stacks on the south edge break the TopMetal1
-       width rule (``signoff`` drc of the top in run r15, open)
+       three moved ``VDD`` stacks on the south edge broke the TopMetal1
+       width rule (``signoff`` drc of the top in run r15); the grid step now
+       covers each moved TopMetal1 pad and the TopVia2 pad it met with one
+       rectangle, and ``signoff`` drc passed the top in the release run r16,
+       whose list of blocked tracks reads 0 at both levels
    * - L2
      - high
      - Gates at the top that a partition output drives broke the antenna
@@ -169,8 +172,9 @@ Findings
      - Before global routing the top places an antenna diode beside each of
        its gates that a partition output drives, as it already did outside
        each partition input (``top_antennas.tcl``).
-     - the stricter deck on the release top through the ECO stage (trial
-       t18): 2 signal gates left above 220, ``output1015`` at 720.8 and
+     - the stricter deck on the release tops through the ECO stage (trial
+       t18 for run r15, trial t19 for the release run r16, the same result):
+       2 signal gates left above 220, ``output1015`` at 720.8 and
        ``output1380`` at 345.4 on Metal2, whose diodes the router joined
        through Metal3 (open)
 

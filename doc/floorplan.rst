@@ -389,7 +389,9 @@ drew none, and left the site's TopMetal1 shapes identical to run r15's.
 on TopMetal1 fed by ``scripts/analysis/grid_shapes.tcl``, finds the 9 edge
 pairs that ``signoff`` reported on run r15's top grid and none on the new top
 grid or the site's. It is an analysis of the grid alone; ``signoff`` drc on
-the routed top stays the judge.
+the routed top stays the judge, and in the release run r16 it passed the top
+(TM1.a included), with the hand-off's list of blocked reserved tracks at 0 on
+both levels.
 
 Antenna diodes at the partition edges
 -------------------------------------
@@ -413,9 +415,10 @@ reached that). On trial t15's clock tree the hook placed 1,848 diodes of the
 first kind and 1,767 of the second, and legalization moved them 0.4 um on
 average and 20.6 um at most (trial t17, commit 3b8b2b0).
 
-On the top of the release run, routed and through the ECO stage with run
-r14's partition merged in (trial t18, run record runs/release-1.0.rst), the
-same deck flagged 5 signal gates in all: 2 above 220, the output buffers
+On the top of run r15, routed and through the ECO stage with run r14's
+partition merged in (trial t18, run record "Run r15: the first release run,
+failed on the top's drc"), and again on the top of the release run r16
+(trial t19, run record "Run r16: release 1.0"), the same deck flagged 5 signal gates in all: 2 above 220, the output buffers
 ``output1015`` (720.8 on Metal2) and ``output1380`` (345.4 on Metal2), and 3
 at 191.6 or less. Each of the two has its diode in the next site, but the
 partition's wire reaches its pin on Metal2 and the router joined the diode

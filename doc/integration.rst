@@ -9,12 +9,11 @@ GDS, so you place a single cell. The block runs on ``core_clk`` (133 MHz) and
 at the west and east edges, and leaves every fourth Metal5 track free for the
 test-head bus that you route across it.
 
-The block is not released. In the release run r15 (``make -j2 signoff`` and
-``make handoff`` from a fresh clone of commit 3b8b2b0), the partition passed
-sign-off and the top failed it on one drc rule, TopMetal1 width (TM1.a), at
-three via stacks on the south edge (section Open items). The hand-off views
-of run r15 carry that fault in the top's GDS. Figures below name their run:
-r15 where that run measured them, r12 to r14 where it did not. Figures
+This is release 1.0, commit eff7cfd. In its release run r16 (``make -j2
+signoff`` and ``make handoff HANDOFF_RUN=r16`` from a fresh clone of that
+commit) both levels passed sign-off, and the hand-off views of that run are
+the ones you take. Figures below name their run: r16 where that run measured
+them, r12 to r15 where it did not. Figures
 marked as estimates rest on the abstract views of the partition or on a hand
 calculation.
 
@@ -99,7 +98,7 @@ The insertion delay is measured at the slow corner from the block's
 ``core_clk`` pin. Align the formatter's clock with the arrival at the port
 registers.
 
-.. list-table:: Insertion delay of ``core_clk``, slow corner (run r15)
+.. list-table:: Insertion delay of ``core_clk``, slow corner (run r16)
    :header-rows: 1
 
    * - Registers
@@ -123,7 +122,7 @@ registers.
 
 The latest arrival is 3.501 ns, within the specification's 5.1 ns, and the
 skew over both levels is 0.575 ns against the specification's 0.8 ns (run
-r15, on both levels' sign-off netlists and extraction). The four sites see
+r16, on both levels' sign-off netlists and extraction). The four sites see
 the clock within 19 ps of each other. The SRAM clocks are delayed to the
 partition's register arrival. The top's registers, gated or not, were aligned
 to the partitions' arrival of run r13, and the trunk drawn again in run r14
@@ -230,7 +229,7 @@ shift, set ``scan_en`` and ``test_mode`` to 1 and clock both clocks at 20 MHz.
 synchronizers, so the reset ports drive the flip-flops directly. Hold the
 resets high while you shift. Both controls are 0 in functional use.
 
-.. list-table:: Scan chains (run r15, ``make check-scan``)
+.. list-table:: Scan chains (run r16, ``make check-scan``)
    :header-rows: 1
 
    * - Chain
@@ -268,7 +267,7 @@ The specification holds the static drop to 3% of the supply on each rail,
 shared as 1.0% to the top and 2.0% to the site. The two shares use the whole
 3%, so the drop of your own grid up to the strap ends is not part of them.
 
-.. list-table:: Static IR drop at typical, 1.20 V, bench workload (run r15)
+.. list-table:: Static IR drop at typical, 1.20 V, bench workload (run r16)
    :header-rows: 1
 
    * - Level
@@ -293,12 +292,12 @@ sum of the current through the top's TopMetal2 cuts and through the site's
 TopMetal1 cuts in the sign-off run's current files (run r12). The top's
 sign-off configuration feeds each strap at its two ends only, where you feed
 it. At 3.0 um that read 1.13% on run r12's database, over the top's share, so
-the straps are 4.8 um wide. The top's worst ``VSS`` drop in run r15 lies
+the straps are 4.8 um wide. The top's worst ``VSS`` drop in run r16 lies
 over ``u_site2``, in the middle of the die, and its worst ``VDD`` drop over
 the top's register strip north of ``u_site1``.
 
 The current density check (``make check-current``) finds every segment and
-cut of both grids within the kit's DC limits (run r15). The worst is Metal1
+cut of both grids within the kit's DC limits (run r16). The worst is Metal1
 at the top at 45.6% of its limit, and the worst in the site is Metal1 at
 31.3%. Fed at both ends, each strap end carries about 2.6 mA, 5% of the 48 mA
 that a 3.0 um TopMetal2 strap allows (an estimate).
@@ -309,7 +308,7 @@ Reserved Metal5 tracks
 Every fourth Metal5 track from the die origin is reserved for the test-head
 bus, at y = n * 1.68 um, 1,036 tracks over the block. In run r12 supply via
 stacks of both levels blocked 423 of them. From run r13 on, the stacks keep
-their Metal5 between reserved tracks, and in runs r14 and r15 the rules report found 0
+their Metal5 between reserved tracks, and in runs r14 to r16 the rules report found 0
 signal and 0 supply shapes on them at both levels.
 
 In run r14 six places at the top still blocked a track, where a via stack
@@ -318,12 +317,13 @@ from Metal4 to TopMetal2 at the end of a channel's Metal4 strap stood
 track's wire: on the tracks at y = 11.76 um and 1,545.60 um, near x = 1,044,
 3,130 and 4,166 um (south) and 1,040, 3,127 and 4,162 um (north). The flow
 now moves these stacks into the gap when it builds the top's grid, and in
-run r15 ``tracks/alanya_stx_blocked.txt`` of ``make handoff`` lists 0
+runs r15 and r16 ``tracks/alanya_stx_blocked.txt`` of ``make handoff`` lists 0
 blocked places at the top (1,036 tracks) and 0 in the site (910 tracks). A
 shape blocks a track when it comes within the minimum spacing (0.21 um) of a
-0.2 um wire on it. The three moved ``VDD`` stacks on the south edge break
-the TopMetal1 width rule in run r15 (section Open items); the fix keeps them
-off the tracks.
+0.2 um wire on it. The three moved ``VDD`` stacks on the south edge broke
+the TopMetal1 width rule in run r15; the grid now covers each moved
+TopMetal1 pad and the TopVia2 pad above it with one 1.90 um rectangle, which
+keeps them off the tracks and passed ``signoff`` drc in run r16.
 
 The abstract leaves each free track open between the wires of its neighbour
 tracks, 0.32 um either side of its centre line, and covers it again at every
@@ -361,23 +361,17 @@ What the views leave out
 Open items
 ----------
 
-``signoff/pending`` is empty. These remain after run r15:
+``signoff/pending`` is empty. These remain after the release run r16:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run r15
-   * - Top drc, TM1.a
-     - 9 edges of TopMetal1 narrower than 1.64 um at x = 1,044, 3,130 and
-       4,166 um, y = 12.75 to 13.23 um: the moved TopVia1 of each ``VDD``
-       stack brings a 1.26 um TopMetal1 pad 0.04 um past the TopVia2's
-       1.90 um pad. The top's ``signoff`` verdict is FAIL; the block is not
-       signed off and not released
+     - State in run r16
    * - Antenna at two of the top's output buffers
      - a stricter copy of the kit's antenna deck reads ``output1015`` at
        720.8 and ``output1380`` at 345.4 on Metal2 against 200 (release top
-       through the ECO stage, trial t18). Each has its diode in the next
+       through the ECO stage, trials t18 and t19). Each has its diode in the next
        site, joined through Metal3. ``signoff`` and the kit's deck pass both
    * - Partition inputs, antenna
      - sign-off's antenna check cannot see the gates behind the partition's

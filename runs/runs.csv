@@ -34,3 +34,6 @@ t17,2026-12-25,3b8b2b0,alanya_stx,5_1_grt (diodes beside the gates that the part
 t18,2026-12-25,3b8b2b0,alanya_stx,6_final eco (release run's routed top finished and through the ECO stage with run r14's partition; stricter antenna deck 2 signal gates above 220),,,,0,0,,,
 r15,2026-12-25,3b8b2b0,stx_site,6_final eco (release run from a clean checkout; recorded sign-off PASS),0.065,0.000,0.069,0,0,439493,58.7,26040
 r15,2026-12-25,3b8b2b0,alanya_stx,6_final eco (release run from a clean checkout; recorded sign-off FAIL on drc TM1.a at 3 places),0.175,0.000,0.054,0,9,514041,62.2,28697
+t19,2026-12-25,eff7cfd,alanya_stx,6_final eco (release run r16's routed top finished and through the ECO stage with run r15's partition; DEF identical to the release's; stricter antenna deck 2 signal gates above 220; signoff drc stopped unfinished),,,,0,0,,,
+r16,2026-12-25,eff7cfd,stx_site,6_final eco (release run 1.0 from a clean checkout; recorded sign-off PASS; --release PASS),0.065,0.000,0.069,0,0,439493,58.7,26040
+r16,2026-12-26,eff7cfd,alanya_stx,6_final eco (release run 1.0 from a clean checkout; recorded sign-off PASS on the sign-off stage's second pass; --release PASS),0.175,0.000,0.054,0,0,514041,62.2,28697

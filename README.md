@@ -10,35 +10,37 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
-<img src="runs/r15/alanya_stx_routed.png" alt="Routed top level" width="480">
+<img src="runs/r16/alanya_stx_routed.png" alt="Routed top level" width="480">
 
 ## Status
 
-**The design is not signed off and release 1.0 is not made.** The release
-run r15 (`make -j2 signoff` and `make handoff` from a fresh clone of commit
-3b8b2b0 with build/ empty; record runs/release-1.0.rst) gave:
+**Release 1.0 is made, from commit eff7cfd, in run r16; both levels are
+signed off.** The release run (`make -j2 signoff` and `make handoff` from a
+fresh clone with build/ empty; run record "Run r16: release 1.0" in runs/)
+gave:
 
 - `stx_site`: **SIGNOFF PASS**, 29 checks, setup +0.065 ns, hold +0.069 ns,
-  static IR drop 0.24%, drc and lvs pass (runs/signoff.csv).
-- `alanya_stx`: **SIGNOFF FAIL** on one check, drc: rule TM1.a (TopMetal1
-  width 1.64 um) at 9 edges in 3 places, where the top's grid moves a
-  channel's via stack off a reserved Metal5 track (commit 754150a, tested at
-  the floorplan only before this run). The other 29 checks pass, levels
-  included: setup +0.175 ns, hold +0.054 ns, static IR drop 0.81% fed at the
-  TopMetal2 strap ends, lvs with the partitions merged in.
+  static IR drop 0.24%, drc and lvs pass; with `--release`: SIGNOFF PASS,
+  30 checks.
+- `alanya_stx`: **SIGNOFF PASS**, 30 checks, levels included: setup
+  +0.175 ns, hold +0.054 ns, static IR drop 0.81% fed at the TopMetal2
+  strap ends, drc, and lvs with the partitions merged in; with `--release`:
+  SIGNOFF PASS, 31 checks.
 - Own scripts, all PASS: flat timing +0.121 ns setup and +0.025 ns hold
   (fast), skew across both levels 0.575 ns with an insertion delay of
   3.501 ns, the rules report at both levels (trunks 81 to 93 um against
   125 um, 0 padding violations, 0 signal and 0 supply shapes on reserved
   tracks), scan shift through 10 chains, reset simulation, utilization
   (58.7% and 62.2%) and current density (worst 45.6%).
-- `make handoff HANDOFF_RUN=r15` wrote all 45 views; its list of blocked
-  reserved tracks reads 0 at both levels.
+- `make handoff HANDOFF_RUN=r16` wrote all 45 views with a passing
+  manifest; its list of blocked reserved tracks reads 0 at both levels.
 
-`signoff/pending` is empty, so the top's verdict is FAIL, not OPEN. The
-partition of run r15 is identical to run r14's, and run r14 (an ECO on run
-r13's routed databases) had both levels at SIGNOFF PASS with the six blocked
-track places that the grid change removed.
+The top's sign-off, the simulations and the own scripts of that run come
+from a second pass of the sign-off stage, run alone in the same clone with
+no build step again: in the first pass, beside a second sign-off of each level and a
+trial (load average 48 on 15 cores), the top's `gatesim` and the gate-level
+reset simulation ran out of their time limits. The run record gives both
+passes. `signoff/pending` is empty.
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8.
@@ -51,44 +53,43 @@ session), the core clock's skew and insertion delay across both levels,
 setup, hold and electrical items at both levels, antenna and padding at both
 levels as `signoff` judges them, the top's clock trunk on its layers, the
 reserved tracks' signal and supply shapes, the top's IR drop with the supply
-fed where the chip feeds it, an ECO stage that converges, the hand-off views
-target, the partition's sign-off from a clean checkout.
+fed where the chip feeds it, an ECO stage that converges, the hand-off views,
+sign-off of both levels from a clean checkout, release 1.0.
 
 Open:
 
-- the top's drc (TM1.a at the three moved via stacks on the south edge,
-  above) and with it release 1.0;
 - two of the top's output buffers that a stricter copy of the kit's antenna
   deck finds over the antenna ratio, `output1015` at 720.8 and `output1380`
-  at 345.4 on Metal2 against 200, on the release top (trial t18); `signoff`
-  and the kit's deck pass them (floorplan document, section Antenna diodes
-  at the partition edges);
+  at 345.4 on Metal2 against 200 (up to 220 may stand), on the release top
+  (trial t19); `signoff` and the kit's deck pass them (floorplan document,
+  section Antenna diodes at the partition edges);
 - the block size, about 22% above the planned 80,000 cells.
 
-Figures name their run; runs r8 to r14 are recorded in runs/route-r8.rst to
-runs/route-r14.rst, run r15 in runs/release-1.0.rst, earlier runs in the
+Figures name their run; runs r8 to r15 are recorded in the route records of
+runs/ ("Run r8" to "Run r14", and "Run r15: the first release run, failed
+on the top's drc"), run r16 in "Run r16: release 1.0", earlier runs in the
 other records of runs/.
 
 ## Release 1.0
 
-The release run r15 was made once from a fresh clone of commit 3b8b2b0
-with build/ empty, on 2026-12-25 from 12:52 to 18:09 UTC (5 hours 17
-minutes at `make -j2`): `make -j2 signoff`, then
-`make handoff HANDOFF_RUN=r15`. The record is runs/release-1.0.rst, with the
-routed pictures and both sign-off logs in runs/r15/.
+Release 1.0 is commit eff7cfd. The release run r16 was made once from a
+fresh clone of that commit with build/ empty, on 2026-12-25 from 18:43 UTC
+to 00:21 UTC on 2026-12-26: `make -j2 signoff`, its sign-off stage once more alone
+(`make -j2 -o site-abstract -o top-eco -o signoff-site signoff`, no build
+step), then `make handoff HANDOFF_RUN=r16`. The record is "Run r16: release
+1.0" in runs/, with the routed pictures, the sign-off excerpts and the
+release bars' output in runs/r16/.
 
 - Signed off: `stx_site` (SIGNOFF PASS, recorded; `signoff run --release`:
-  SIGNOFF PASS, 30 checks with the release bars, record included; runs/r15/stx_site_release.txt).
-- Not signed off: `alanya_stx`, SIGNOFF FAIL on drc (TM1.a, 9 edges at 3
-  places); `signoff run --release` was not run on it, since it does not
-  pass.
-- The hand-off views of run r15 (build/handoff/ of that run, 45 files with
-  their manifest) are not a release: the top's GDS breaks the kit's
-  TopMetal1 width rule at three places.
-
-Release 1.0 is therefore not made. It needs the top's grid fixed at those
-stacks and the top built and signed off again from its floorplan, then one
-more clean run.
+  SIGNOFF PASS, 30 checks) and `alanya_stx` (SIGNOFF PASS, recorded;
+  `signoff run --release`: SIGNOFF PASS, 31 checks).
+- The release holds the hand-off views of `make handoff` (build/handoff/ of
+  that run): GDS of the partition and of the top with the four partitions
+  merged, abstracts, Liberty at three corners, netlists, SPEF at slow and
+  fast, the SDC of each mode, the scan table, the rules report, the pin table
+  and the manifest, together with the sources of commit eff7cfd.
+- Open items with their figures: the two antenna gates above and the block
+  size, as listed under Status.
 
 ## Targets and results
 
@@ -100,27 +101,27 @@ more clean run.
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; site 30 of 30 and 20 of 20 | signoff mutants | 654e21b |
 | Setup slack after the clock tree, slow, func | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
-| Global-route overflow | 0 | site 0, top 0 | r15 | 3b8b2b0 |
-| Router violations | 0 | site 0, top 0 (after the ECO stage) | r15 | 3b8b2b0 |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns before the ECO round) | r15 | 3b8b2b0 |
-| Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r15 | 3b8b2b0 |
-| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views | r15 | 3b8b2b0 |
-| Hold slack at sign-off, top | 0 ns or better | +0.054 ns | r15 | 3b8b2b0 |
-| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded) | r15 | 3b8b2b0 |
-| Sign-off checks passed, top | every check | 29 passed, drc fails (TM1.a, 9 edges at 3 places): SIGNOFF FAIL (recorded) | r15 | 3b8b2b0 |
+| Global-route overflow | 0 | site 0, top 0 | r16 | eff7cfd |
+| Router violations | 0 | site 0, top 0 (after the ECO stage) | r16 | eff7cfd |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns before the ECO round) | r16 | eff7cfd |
+| Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r16 | eff7cfd |
+| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views | r16 | eff7cfd |
+| Hold slack at sign-off, top | 0 ns or better | +0.054 ns | r16 | eff7cfd |
+| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` | r16 | eff7cfd |
+| Sign-off checks passed, top | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r16 | eff7cfd |
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
-| Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels | r15, check-clocks | 3b8b2b0 |
-| Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r15, check-clocks | 3b8b2b0 |
-| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 91.9, 92.6, 81.1 and 84.7 um, site 1.0 um | r15, check-rules | 3b8b2b0 |
-| Padding violations | 0 | site 0, top 0 | r15, check-rules | 3b8b2b0 |
-| Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | 2 gates above: `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t18 (release top, ECO stage) | 3b8b2b0 |
-| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r15, check-rules, handoff | 3b8b2b0 |
-| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r15 | 3b8b2b0 |
-| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r15, check-flat-timing | 3b8b2b0 |
-| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions | r15, check-utilization | 3b8b2b0 |
-| DC current density | the kit's limits | worst 45.6% (Metal1, VDD, top) | r15, check-current | 3b8b2b0 |
-| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r15, check-scan | 3b8b2b0 |
-| Control outputs after reset, gate level | none unknown | none unknown | r15, check-reset | 3b8b2b0 |
+| Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels | r16, check-clocks | eff7cfd |
+| Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r16, check-clocks | eff7cfd |
+| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 91.9, 92.6, 81.1 and 84.7 um, site 1.0 um | r16, check-rules | eff7cfd |
+| Padding violations | 0 | site 0, top 0 | r16, check-rules | eff7cfd |
+| Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | 2 gates above: `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t19 (release top, ECO stage) | eff7cfd |
+| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, check-rules, handoff | eff7cfd |
+| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r16 | eff7cfd |
+| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r16, check-flat-timing | eff7cfd |
+| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions | r16, check-utilization | eff7cfd |
+| DC current density | the kit's limits | worst 45.6% (Metal1, VDD, top) | r16, check-current | eff7cfd |
+| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r16, check-scan | eff7cfd |
+| Control outputs after reset, gate level | none unknown | none unknown | r16, check-reset | eff7cfd |
 | Site starting utilization | 52% | 52.0% (floorplan with scan, tie and tap cells; 48.6% at synthesis) | r13 | a9a41ba |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
@@ -155,7 +156,10 @@ scan shift, reset simulation, flat timing, insertion delay and skew,
 utilization, the manufacturability report and current density
 (doc/checks_simulation.rst and doc/checks_layout.rst). The throughput figure
 is judged by `signoff` itself, as a goal on `bench_read_mbps`. The release
-run took 5 hours 17 minutes on this machine's 15 cores and runs outside CI.
+run r16 built both levels through the ECO stage in 3 hours 26 minutes on this
+machine's 15 cores, and its sign-off stage, run alone, took 1 hour 16
+minutes; it runs outside CI. Run nothing else beside the sign-off stage: with
+a second sign-off beside it, two simulations ran out of their time limits.
 
 ## Hand-off views
 
