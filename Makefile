@@ -2,10 +2,17 @@
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
+# The process kit, where the environment does not name it
+export PDK_ROOT ?= /opt/pdk
 
 .PHONY: all ci bench model lock-bench early check-floorplan signoff-early signoff
 
 all: site-abstract top-eco
+
+# The top's released database and its sign-off configuration (the flow variant eco, judged by
+# signoff/alanya_stx.toml); the own scripts read these
+TOP_RELEASE ?= eco
+TOP_SIGNOFF ?= alanya_stx
 
 # Flow targets of both levels
 include flow/flow.mk
@@ -65,4 +72,4 @@ signoff: signoff-top signoff-sims
 	exit $$status
 
 # Everything that CI runs
-ci: lock-bench site-gpl early check-floorplan check-floorplan-fails ci-gate-fails
+ci: lock-bench site-gpl early check-floorplan check-floorplan-fails ci-gate-fails antenna-fixture

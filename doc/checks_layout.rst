@@ -1,11 +1,12 @@
 Layout checks
 =============
 
-The sign-off command judges each level on its own. Five scripts of the
+The sign-off command judges each level on its own. Six scripts of the
 project cover the targets of the specification that it does not measure:
 timing across both levels at once, the insertion delay and skew of
-``core_clk``, the utilization of each level, the manufacturability rules and
-the DC current density of the supply grid. Each script prints its figures,
+``core_clk``, the utilization of each level, the manufacturability rules, the
+DC current density of the supply grid, and the antenna ratio of the top's
+gates behind the partitions' edges in the merged GDS. Each script prints its figures,
 ends with a line ``PASS`` or ``FAIL`` and exits non-zero on a miss. It also
 fails when an input is missing, a file cannot be read or a result cannot be
 decided.
@@ -37,6 +38,12 @@ failure targets make go to ``build/checks_phys/cases``.
    * - ``check-current``
      - ``scripts/checks/current_density.tcl``
      - the technology LEF's ``DCCURRENTDENSITY AVERAGE`` of each layer
+   * - ``check-antenna-strict``
+     - ``scripts/analysis/antenna_strict.sh``, judged by
+       ``scripts/checks/antenna_strict.py``
+     - antenna ratio 200 on metal and 20 on vias for each signal gate of the
+       top's merged GDS, by a stricter copy of the kit's deck; up to 10%
+       above may stand and is listed
 
 Each target has a twin ending in ``-fails``, which makes a faulty input from a
 good one with a generator in ``tests/cases`` and passes only when the check
@@ -292,6 +299,44 @@ Failure cases
      - three small current files on the site's grid: one within the limits,
        which must pass, one with 2 mA on a Metal1 rail of 0.44 um, and one
        whose current column has an unknown name
+   * - ``check-antenna-strict-fails``
+     - ``tests/cases/bad_antenna_report.py``
+     - the deck's output on the top of release 1.0 (two output buffers above
+       220), and three copies of it: one rule at 250 places, one place that
+       cannot be read, and a deck log that stops before its last rule
+
+Stricter antenna deck
+---------------------
+
+``signoff``'s antenna check and the kit's antenna deck pass a gate whose
+diode a higher metal joins, and the top's flow reads the partition's
+abstract, which carries no antenna values. A net from a partition output to
+a gate of the top can therefore hold the partition's wire on the gate alone
+while that wire's metal is etched. ``check-antenna-strict`` runs the stricter
+copy of the kit's deck that the sign-off command's notes for this kit give
+(``scripts/analysis/antenna_strict.sh`` rewrites ``antenna.drc`` so that a
+diode counts only from the layer on which a lower metal joins it) on the
+released top's merged GDS (``6_final.gds`` of the flow variant
+``TOP_RELEASE``), with ``ANTENNA_THREADS`` klayout threads (4), and writes
+the instance tables of both levels. ``antenna_strict.py`` then takes each
+place of the report, finds the cells under it (in the partition's own
+instances where it lies in a partition) and judges the cumulative ratio that
+its rule compares: Ant.b on metal against 200, Ant.d on vias against 20.
+Places on gates of decap, tie, fill or diode cells alone are counted and not
+judged, since those gates sit on the supply. It fails on a signal gate, a
+place inside an SRAM or a place under no cell more than 10% above the limit
+(220 on metal, the figure that the command's notes let stand), on any place
+of another rule, on a rule with 250 places or more (where run r14's report
+stopped on four layers, so places may be missing), on a report that lacks a
+rule's category, a place that it cannot read, and a deck log that does not
+reach the deck's last rule. Places between the limit and 10% above it are
+listed with their figures.
+
+``check-antenna-strict-fails`` runs the deck on the top of release 1.0
+(``ANTENNA_BAD_GDS``, the flow variant ``eco``), which must fail on
+``output1015``, and then judges three copies of that output made by
+``tests/cases/bad_antenna_report.py``: one rule padded to 250 places, one
+place with unreadable values, and a deck log cut before the rule Ant.g.
 
 Limits
 ------
@@ -317,3 +362,7 @@ Limits
 * The current check needs the database from which the current file was
   solved. A segment between nodes more than 10 um from any via, or along no
   wire of its net, cannot be judged and fails.
+* The stricter antenna deck takes about as long as the top's drc (it reads
+  the whole merged GDS). Its verdict rests on the cells under each place of
+  the report: a gate in a cell that the instance tables do not hold fails as
+  a place under no cell.

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was read against the requirements by people who had no part in
-writing it. They worked concrete cases through it and reported the faults they
-could show. The plan was fixed for each of them before the RTL was written.
+The plan was read against the requirements, apart from its writing, and
+concrete cases were worked through it; each fault that a case could show is
+entered here. The plan was fixed for each of them before the RTL was written.
 A second reading of the plan then found six more cases, entered here as S1 to
 S6, and the layout of both levels found cases L1 and L2. Each row names the testbench
 run, check or layout run that covers it.
@@ -181,7 +181,7 @@ Findings
 Budgets that held
 -----------------
 
-The review recomputed these and found them to hold: the SRAM area of a site
+These were recomputed in the reading and found to hold: the SRAM area of a site
 (443,572 um2), the site core at 52% utilization (1.51 mm2), the die at 2.4:1
 (7.21 mm2), the 321 south-edge pins of a site on 1,000 um, the SRAM read path
 (about 6.2 ns of 7.518 ns with derate, uncertainty and setup), the top clock

@@ -1,7 +1,8 @@
 # Physical sign-off scripts of both levels
 
-.PHONY: check-flat-timing check-clocks check-utilization check-rules check-current
+.PHONY: check-flat-timing check-clocks check-utilization check-rules check-current check-antenna-strict
 .PHONY: check-flat-timing-fails check-clocks-fails check-utilization-fails check-rules-fails check-current-fails
+.PHONY: check-antenna-strict-fails antenna-fixture
 
 FLOW_HOME ?= /opt/orfs/flow
 PHYS_BUILD = $(CURDIR)/build/checks_phys
@@ -19,23 +20,23 @@ STA_RUN = sta -no_init -no_splash -threads $(PHYS_THREADS) -exit
 # Routed databases of both levels; PHYS_LEVELS=stx_site runs the site alone
 PHYS_LEVELS ?= stx_site alanya_stx
 PHYS_DB_stx_site ?= $(PHYS_RESULTS)/stx_site/eco/6_final.odb
-PHYS_DB_alanya_stx ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.odb
+PHYS_DB_alanya_stx ?= $(PHYS_RESULTS)/alanya_stx/$(TOP_RELEASE)/6_final.odb
 
 # Flat timing inputs: each level's sign-off output and its SPEF of each corner, which carry sign-off's
 # corner factors on capacitance, or with FLAT_FROM=flow the flow's final netlists and SPEF (one
 # extraction for both corners, without those factors)
 FLAT_FROM ?= signoff
 ifeq ($(FLAT_FROM),signoff)
-FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/alanya_stx/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/layout/final.v
 FLAT_SITE_NETLIST ?= $(SIGNOFF_OUT)/stx_site/layout/final.v
-FLAT_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/alanya_stx/parasitics/slow_1p08V_125C.spef
-FLAT_TOP_SPEF_fast ?= $(SIGNOFF_OUT)/alanya_stx/parasitics/fast_1p32V_m40C.spef
+FLAT_TOP_SPEF_slow ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FLAT_TOP_SPEF_fast ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 FLAT_SITE_SPEF_slow ?= $(SIGNOFF_OUT)/stx_site/parasitics/slow_1p08V_125C.spef
 FLAT_SITE_SPEF_fast ?= $(SIGNOFF_OUT)/stx_site/parasitics/fast_1p32V_m40C.spef
 else
-FLAT_TOP_NETLIST ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.v
+FLAT_TOP_NETLIST ?= $(PHYS_RESULTS)/alanya_stx/$(TOP_RELEASE)/6_final.v
 FLAT_SITE_NETLIST ?= $(PHYS_RESULTS)/stx_site/eco/6_final.v
-FLAT_TOP_SPEF_slow ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.spef
+FLAT_TOP_SPEF_slow ?= $(PHYS_RESULTS)/alanya_stx/$(TOP_RELEASE)/6_final.spef
 FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_SPEF_slow)
 FLAT_SITE_SPEF_slow ?= $(PHYS_RESULTS)/stx_site/eco/6_final.spef
 FLAT_SITE_SPEF_fast ?= $(FLAT_SITE_SPEF_slow)
@@ -54,7 +55,7 @@ flat_corner = FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_TOP_SPEF=$(FLA
 # Current files of signoff's ir check, one for each supply net
 CURRENT_LEF ?= $(PHYS_KIT)/lef/sg13g2_tech.lef
 CURRENT_FILES_stx_site ?= $(SIGNOFF_OUT)/stx_site/ir/VDD.current.csv $(SIGNOFF_OUT)/stx_site/ir/VSS.current.csv
-CURRENT_FILES_alanya_stx ?= $(SIGNOFF_OUT)/alanya_stx/ir/VDD.current.csv $(SIGNOFF_OUT)/alanya_stx/ir/VSS.current.csv
+CURRENT_FILES_alanya_stx ?= $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/ir/VDD.current.csv $(SIGNOFF_OUT)/$(TOP_SIGNOFF)/ir/VSS.current.csv
 
 # Database from which the failure cases are made
 PHYS_CASE_DB ?= $(PHYS_DB_stx_site)
@@ -179,3 +180,62 @@ check-current-fails:
 	grep '^current: VDD Metal1 at' $(PHYS_LOGS)/current_fails_bad.log
 	grep '^current: .*unknown format' $(PHYS_LOGS)/current_fails_format.log
 	echo "check-current-fails: the faulty files were refused"
+
+# Stricter antenna deck on the released top's merged GDS, judged gate by gate
+ANTENNA_GDS ?= $(PHYS_RESULTS)/alanya_stx/$(TOP_RELEASE)/6_final.gds
+ANTENNA_OUT ?= $(PHYS_BUILD)/antenna_$(TOP_RELEASE)
+ANTENNA_THREADS ?= 4
+antenna_verdict = python3 scripts/checks/antenna_strict.py $(1)/antenna.lyrdb $(1)/strict.log $(1)/top_insts.tsv $(1)/site_insts.tsv
+
+check-antenna-strict:
+	mkdir -p $(PHYS_LOGS)
+	set -o pipefail; ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/analysis/antenna_strict.sh $(ANTENNA_GDS) alanya_stx \
+		$(PHYS_DB_alanya_stx) $(PHYS_DB_stx_site) $(ANTENNA_OUT) > $(PHYS_LOGS)/antenna_deck.log 2>&1 || \
+		{ tail -5 $(PHYS_LOGS)/antenna_deck.log $(ANTENNA_OUT)/strict.log; echo "check-antenna-strict: the deck did not end"; exit 1; }
+	set -o pipefail; $(call antenna_verdict,$(ANTENNA_OUT)) 2>&1 | tee $(PHYS_LOGS)/antenna.log
+
+# Show the verdict failing on the top of release 1.0 (two output buffers above 220; its deck run takes
+# about as long as the check's), on a copy of a report with one rule at 250 places, on a place that it
+# cannot read and on a deck log that stops before its last rule
+ANTENNA_BAD_GDS ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.gds
+ANTENNA_BAD_DB ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.odb
+ANTENNA_BAD_OUT ?= $(PHYS_BUILD)/antenna_release_1.0
+
+check-antenna-strict-fails:
+	mkdir -p $(PHYS_LOGS) $(PHYS_CASES)
+	test -s $(ANTENNA_BAD_OUT)/antenna.lyrdb || ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/analysis/antenna_strict.sh \
+		$(ANTENNA_BAD_GDS) alanya_stx $(ANTENNA_BAD_DB) $(PHYS_DB_stx_site) $(ANTENNA_BAD_OUT) > $(PHYS_LOGS)/antenna_bad_deck.log 2>&1
+	if $(call antenna_verdict,$(ANTENNA_BAD_OUT)) > $(PHYS_LOGS)/antenna_fails_release.log 2>&1; then \
+		echo "check-antenna-strict-fails: the top of release 1.0 passed"; exit 1; fi
+	grep -q '^antenna:   signal top output1015 .* above 220' $(PHYS_LOGS)/antenna_fails_release.log
+	grep '^antenna:   \|^antenna: FAIL' $(PHYS_LOGS)/antenna_fails_release.log
+	python3 tests/cases/bad_antenna_report.py $(ANTENNA_BAD_OUT) $(PHYS_CASES)/antenna
+	for fault in cut unread log; do \
+		if $(call antenna_verdict,$(PHYS_CASES)/antenna/$$fault) > $(PHYS_LOGS)/antenna_fails_$$fault.log 2>&1; then \
+			echo "check-antenna-strict-fails: the $$fault fault passed"; exit 1; fi; \
+	done
+	grep -q 'the report may be cut short' $(PHYS_LOGS)/antenna_fails_cut.log
+	grep -q 'of the report cannot be read' $(PHYS_LOGS)/antenna_fails_unread.log
+	grep -q 'does not reach its last rule' $(PHYS_LOGS)/antenna_fails_log.log
+	grep -h '^antenna:   .*\(cut short\|cannot be read\|last rule\)' $(PHYS_LOGS)/antenna_fails_*.log
+	echo "check-antenna-strict-fails: release 1.0's top, the cut report, the unread place and the short log were refused"
+
+# The deck and its verdict on a one-gate layout, in seconds (CI): a 300 um Metal2 wire on the gate
+# must fail, a 20 um one must pass
+ANTENNA_FIXTURE = $(PHYS_CASES)/antenna_fixture
+
+antenna-fixture:
+	mkdir -p $(PHYS_LOGS)
+	for case in bad:300 good:20; do \
+		name=$${case%%:*}; length=$${case##*:}; dir=$(ANTENNA_FIXTURE)/$$name; \
+		python3 tests/cases/antenna_fixture.py $$dir $$length || exit 1; \
+		ANTENNA_THREADS=1 bash scripts/analysis/antenna_strict.sh $$dir/fixture.gds TOP - - $$dir \
+			> $(PHYS_LOGS)/antenna_fixture_$$name.log 2>&1 || { tail -5 $(PHYS_LOGS)/antenna_fixture_$$name.log; exit 1; }; \
+	done
+	if $(call antenna_verdict,$(ANTENNA_FIXTURE)/bad) > $(PHYS_LOGS)/antenna_fixture_bad.verdict 2>&1; then \
+		cat $(PHYS_LOGS)/antenna_fixture_bad.verdict; echo "antenna-fixture: the 300 um wire passed"; exit 1; fi
+	grep -q '^antenna:   signal top gate .* Ant.b_Metal2 .* above 220' $(PHYS_LOGS)/antenna_fixture_bad.verdict
+	$(call antenna_verdict,$(ANTENNA_FIXTURE)/good) > $(PHYS_LOGS)/antenna_fixture_good.verdict 2>&1 || \
+		{ cat $(PHYS_LOGS)/antenna_fixture_good.verdict; echo "antenna-fixture: the 20 um wire failed"; exit 1; }
+	grep '^antenna:   \|^antenna: \(PASS\|FAIL\)' $(PHYS_LOGS)/antenna_fixture_bad.verdict $(PHYS_LOGS)/antenna_fixture_good.verdict
+	echo "antenna-fixture: the deck and its verdict refused the long wire and passed the short one"

@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_SIM ?= build/checks_sim
 SCAN_SITE_NETLIST ?= build/orfs/results/ihp-sg13g2/stx_site/eco/6_final.v
-SCAN_TOP_NETLIST ?= build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_final.v
+SCAN_TOP_NETLIST ?= build/orfs/results/ihp-sg13g2/alanya_stx/$(TOP_RELEASE)/6_final.v
 RESET_SITE_NETLIST ?= $(SCAN_SITE_NETLIST)
 RESET_TOP_NETLIST ?= $(SCAN_TOP_NETLIST)
 SCAN_SIMULATOR ?= verilator

@@ -40,7 +40,8 @@ from a second pass of the sign-off stage, run alone in the same clone with
 no build step again: in the first pass, beside a second sign-off of each level and a
 trial (load average 48 on 15 cores), the top's `gatesim` and the gate-level
 reset simulation ran out of their time limits. The run record gives both
-passes. `signoff/pending` is empty.
+passes. `signoff/pending` was empty at release 1.0; it now holds one row,
+`antenna_strict`, for the two antenna gates listed under Open.
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8.
@@ -62,7 +63,12 @@ Open:
   deck finds over the antenna ratio, `output1015` at 720.8 and `output1380`
   at 345.4 on Metal2 against 200 (up to 220 may stand), on the release top
   (trial t19); `signoff` and the kit's deck pass them (floorplan document,
-  section Antenna diodes at the partition edges);
+  section Antenna diodes at the partition edges). `signoff`'s antenna check
+  reads the partition's abstract, which has no antenna values, so
+  `make check-antenna-strict` (the stricter deck on the merged top GDS, with
+  a verdict gate by gate; layout checks document, section Stricter antenna
+  deck) stands in for it, and the row `antenna_strict` of `signoff/pending`
+  stands for the two gates;
 - the block size, about 22% above the planned 80,000 cells.
 
 Figures name their run; runs r8 to r15 are recorded in the route records of
