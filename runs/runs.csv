@@ -37,3 +37,5 @@ r15,2026-12-25,3b8b2b0,alanya_stx,6_final eco (release run from a clean checkout
 t19,2026-12-25,eff7cfd,alanya_stx,6_final eco (release run r16's routed top finished and through the ECO stage with run r15's partition; DEF identical to the release's; stricter antenna deck 2 signal gates above 220; signoff drc stopped unfinished),,,,0,0,,,
 r16,2026-12-25,eff7cfd,stx_site,6_final eco (release run 1.0 from a clean checkout; recorded sign-off PASS; --release PASS),0.065,0.000,0.069,0,0,439493,58.7,26040
 r16,2026-12-26,eff7cfd,alanya_stx,6_final eco (release run 1.0 from a clean checkout; recorded sign-off PASS on the sign-off stage's second pass; --release PASS),0.175,0.000,0.054,0,0,514041,62.2,28697
+t20,2026-12-26,f627a6b,alanya_stx,6_final eco (scratch copy of the build's routed top through fill and final report and the ECO stage with the partition's clock-tree views; 4 threads),,,,0,0,,,
+t21,2026-12-26,f627a6b,alanya_stx,6_1_fill eco1 (antenna ECO on t20: 2 Metal2 jumpers of 1.92 um; check_drc 0 markers in both boxes; frozen PASS with nets_rerouted 2),,,,,0,,,

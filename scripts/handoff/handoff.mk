@@ -4,29 +4,34 @@
 
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_RUN ?= unrecorded
+# The release that the views make up, named in the manifest: the top's flow variant and the
+# configuration that signed it off
+HANDOFF_RELEASE ?= top from the flow variant $(TOP_RELEASE), signed off by signoff/$(TOP_SIGNOFF).toml; partition from the flow variant eco, signed off by signoff/stx_site.toml
 HANDOFF_THREADS ?= 4
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 
-# Routed databases, GDS and the partition's views from the flow
+# Routed databases, GDS and the partition's views from the flow; the top's are those of its release
+# (TOP_RELEASE and TOP_SIGNOFF, in the Makefile)
 HANDOFF_DB_stx_site ?= $(SITE_ECO)/6_final.odb
-HANDOFF_DB_alanya_stx ?= $(TOP_ECO)/6_final.odb
+HANDOFF_DB_alanya_stx ?= $(TOP_RESULTS_RELEASE)/6_final.odb
 HANDOFF_GDS_stx_site ?= $(SITE_ECO)/6_final.gds
-HANDOFF_GDS_alanya_stx ?= $(TOP_ECO)/6_final.gds
+HANDOFF_GDS_alanya_stx ?= $(TOP_RESULTS_RELEASE)/6_final.gds
 HANDOFF_SITE_VIEWS ?= $(SITE_VIEWS)
 
 # Netlists as signed off, else the flow's
 HANDOFF_NETLIST_stx_site ?= $(firstword $(wildcard $(HANDOFF_SIGNOFF)/stx_site/layout/final.v) $(SITE_ECO)/6_final.v)
-HANDOFF_NETLIST_alanya_stx ?= $(firstword $(wildcard $(HANDOFF_SIGNOFF)/alanya_stx/layout/final.v) $(TOP_ECO)/6_final.v)
+HANDOFF_NETLIST_alanya_stx ?= $(firstword $(wildcard $(HANDOFF_SIGNOFF)/$(TOP_SIGNOFF)/layout/final.v) $(TOP_RESULTS_RELEASE)/6_final.v)
 
 # Sign-off's layout and extraction, whose net names match each other
 HANDOFF_TIMING_DB_stx_site ?= $(HANDOFF_SIGNOFF)/stx_site/layout/final.odb
-HANDOFF_TIMING_DB_alanya_stx ?= $(HANDOFF_SIGNOFF)/alanya_stx/layout/final.odb
+HANDOFF_TIMING_DB_alanya_stx ?= $(HANDOFF_SIGNOFF)/$(TOP_SIGNOFF)/layout/final.odb
 HANDOFF_CORNER_slow = slow_1p08V_125C
 HANDOFF_CORNER_typ = typ_1p20V_25C
 HANDOFF_CORNER_fast = fast_1p32V_m40C
-handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(HANDOFF_CORNER_$(2)).spef
+handoff_run = $(if $(filter alanya_stx,$(1)),$(TOP_SIGNOFF),$(1))
+handoff_spef = $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/$(HANDOFF_CORNER_$(2)).spef
 
 # Libraries of each corner; the top adds the partition's view
 HANDOFF_LIBS_slow = $(STDCELL_LIB)_slow_1p08V_125C.lib $(SRAM_SLOW)
@@ -116,7 +121,8 @@ handoff:
 		printf 'netlist/%s.v\twith scan, %s (%s)\n' $$level "$$source" $$netlist >> $(HANDOFF_NOTES); \
 		for corner in slow fast; do \
 			if [ $$corner = slow ]; then name=$(HANDOFF_CORNER_slow); else name=$(HANDOFF_CORNER_fast); fi; \
-			spef=$(HANDOFF_SIGNOFF)/$$level/parasitics/$$name.spef; \
+			run=$$level; if [ $$level = alanya_stx ]; then run=$(TOP_SIGNOFF); fi; \
+			spef=$(HANDOFF_SIGNOFF)/$$run/parasitics/$$name.spef; \
 			cp $$spef $(HANDOFF_DIR)/spef/$$level\_$$corner.spef || exit 1; \
 			printf 'spef/%s_%s.spef\tsign-off extraction %s\n' $$level $$corner $$spef >> $(HANDOFF_NOTES); \
 		done; \
@@ -159,7 +165,8 @@ handoff:
 	set -o pipefail; PIN_DB=$(HANDOFF_DB_alanya_stx) PIN_RUN=$(HANDOFF_RUN) PIN_OUT=$(HANDOFF_DIR)/pins/alanya_stx_pins.rst \
 		$(HANDOFF_OPENROAD) scripts/handoff/pin_table.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/pins.log
 
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_VIEWS="$(HANDOFF_VIEWS)" tclsh scripts/handoff/manifest.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_RELEASE="$(HANDOFF_RELEASE)" HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
+		tclsh scripts/handoff/manifest.tcl
 
 # Show the target failing on a missing input, the manifest refusing a hand-off with one view removed,
 # and the GDS and abstract checks refusing a wrong top cell and an obstruction that they cannot read

@@ -74,6 +74,9 @@ foreach line [split $changes "\n"] {
   }
 }
 puts $channel "run $::env(HANDOFF_RUN)"
+if {[info exists ::env(HANDOFF_RELEASE)] && $::env(HANDOFF_RELEASE) ne ""} {
+  puts $channel "release $::env(HANDOFF_RELEASE)"
+}
 puts $channel ""
 puts $channel [format "%-34s %12s  %s" file bytes note]
 set total 0

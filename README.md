@@ -43,6 +43,22 @@ reset simulation ran out of their time limits. The run record gives both
 passes. `signoff/pending` was empty at release 1.0; it now holds one row,
 `antenna_strict`, for the two antenna gates listed under Open.
 
+**Release 1.1, a metal-only ECO on release 1.0's top for its two antenna
+gates, is being made; it is not released.** `make` now builds release 1.0's
+databases of both levels exactly as before and then runs the ECO of `eco/`
+on the top's final database: one Metal2 jumper of 1.92 um on each of the two
+nets, joining the antenna diode beside each gate to the gate's wire below
+Metal3, with no cell added, removed, resized or moved (`eco/README.rst`).
+`make signoff` judges the ECO's top with `signoff/alanya_stx_eco1.toml`,
+whose `[frozen]` table keeps the netlist, placement, base layers, pins,
+outline and clock tree of release 1.0 and every layer but Metal2. In trials
+t20 and t21 (record "Runs t20 and t21: the antenna ECO's development" in
+runs/) the ECO drew both jumpers, the router's check found 0 markers around
+both gates, and `signoff run --only frozen` passed with cells_added,
+cells_removed, cells_resized and cells_moved 0 and nets_rerouted 2. Not yet
+measured: the stricter deck on the ECO's GDS, and every other check on the
+ECO's top; release 1.1's release run has not been made.
+
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8.
 
