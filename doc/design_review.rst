@@ -176,7 +176,11 @@ Findings
        t18 for run r15, trial t19 for the release run r16, the same result):
        2 signal gates left above 220, ``output1015`` at 720.8 and
        ``output1380`` at 345.4 on Metal2, whose diodes the router joined
-       through Metal3 (open)
+       through Metal3. The antenna ECO after release 1.0 (``eco/``) joins
+       each diode to its gate's wire by a Metal2 jumper; on the ECO's top
+       ``make check-antenna-strict`` names neither gate and passes (trial
+       t22, run record "Runs t20 to t24: the antenna ECO's development");
+       the release run of 1.1 is still to come
 
 Budgets that held
 -----------------

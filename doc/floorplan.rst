@@ -423,7 +423,20 @@ failed on the top's drc"), and again on the top of the release run r16
 at 191.6 or less. Each of the two has its diode in the next site, but the
 partition's wire reaches its pin on Metal2 and the router joined the diode
 above Metal2, so on that layer the gate still holds the partition's wire
-alone. Both stay open (integration notes, section Open items).
+alone. Both stay open in release 1.0 (integration notes, section Open
+items).
+
+The antenna ECO after release 1.0 (``eco/``, ``make top-eco1``) closes them
+on the top's final database, in Metal2 alone: on each of the two nets the
+diode's Metal2 pad lies 1.92 um east of the gate's wire, on the row of the
+Metal3 jog, with no other net's Metal2 within spacing, and one Metal2
+jumper there joins them. No cell moves. On the top of the build of
+2026-12-26 the stricter deck, now judged gate by gate by
+``make check-antenna-strict``, named neither gate after the ECO (721.5 and
+346.1 before it) and listed 6 places between 200 and 220, all of them also
+on release 1.0's top (trial t22, run record "Runs t20 to t24: the antenna
+ECO's development"). Release 1.1, which carries the ECO, has not had its
+release run yet.
 
 Checks
 ------

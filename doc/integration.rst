@@ -378,6 +378,13 @@ Open items
        pins; each input has a diode beside its pin, and each of the top's
        gates that a partition output drives has one beside it
 
+Release 1.1, still to be released, carries a metal-only ECO on the top
+that closes the first item: one Metal2 jumper on each of the two nets joins
+the diode to the gate's wire below Metal3, with no cell, pin or outline
+changed (``eco/``; trial t22 of the run record "Runs t20 to t24: the
+antenna ECO's development"). Until its release run is recorded, the views
+of release 1.0 above are the ones you take.
+
 When you place the block, put an antenna diode beside each of your gates
 that a block output drives, joined below the layer on which your wire meets
 the block's pin: the block's abstract carries no antenna values, so your

@@ -84,5 +84,20 @@ Via1 at y = 10.5 um, and the router joined that pad to the gate's wire by a
 Via2 on each side and a Metal3 jog. On the Metal2 row at y = 10.5 um between
 them the script finds no other net's Metal2 within spacing, and no pin or
 obstruction of a cell on Metal2. The pictures and the figures are
-in the run record "Runs t20 and t21: the antenna ECO's development" of
+in the run record "Runs t20 to t24: the antenna ECO's development" of
 ``runs/``.
+
+Result
+------
+
+On the build's own top of release 1.0 (trial t22, commit 9c834bc's files)
+the stage took under two minutes, the final report and the GDS included.
+The stricter deck on the merged GDS (``make check-antenna-strict``) no longer
+names either gate, where it read 721.5 and 346.1 on release 1.0's top, and
+passes with 6 places between 200 and 220 listed, all of them as on release
+1.0's top. ``signoff run --only`` on the ECO's top (trial t23, every check
+but drc and the source and simulation checks) passed 25 checks, ``frozen``
+among them with cells_added, cells_removed, cells_resized and cells_moved 0
+and nets_rerouted 2; setup +0.175 ns, hold +0.054 ns and IR drop 0.81%, as
+on release 1.0's top in run r16. Release 1.1's own release run, from a fresh
+clone, has not been made.

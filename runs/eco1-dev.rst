@@ -1,7 +1,7 @@
-Runs t20 and t21: the antenna ECO's development
-===============================================
+Runs t20 to t24: the antenna ECO's development
+==============================================
 
-Trials t20 and t21 develop the metal-only antenna ECO of release 1.1
+Trials t20 to t24 develop and judge the metal-only antenna ECO of release 1.1
 (``eco/``) on a top that the flow of release 1.0 builds. They ran on
 2026-12-26 beside a build of both levels (``make -j2 signoff-site top-eco``
 of commit f627a6b, whose flow, RTL and constraints are those of release 1.0's
@@ -109,6 +109,110 @@ at its lower left corner):
 .. image:: t21/output1015_after_metal1_metal2.png
    :width: 400
 
-Not done in these trials: the stricter deck on a GDS of the ECO (it needs
-the partition's final GDS, which the build had not yet written), and every
-check of the sign-off command but ``frozen``.
+Trial t21 ran no deck on a GDS of the ECO (that needs the partition's final
+GDS, which the build had not yet written) and no check of the sign-off
+command but ``frozen``; trials t22 and t23 did, on the build's own top.
+
+Trial t22: the ECO on the build's release 1.0 top
+-------------------------------------------------
+
+The build (``make -j2 signoff-site top-eco``, from 08:13 UTC) wrote the
+partition through its ECO stage (one round, setup +0.077 ns and hold
++0.069 ns at its own extraction; the partition's sign-off, unrecorded:
+SIGNOFF PASS, 30 checks) and the top through release 1.0's ECO stage by
+12:37 UTC. Trial t22 then ran, from commit 9c834bc's files, ``make top-eco1
+-o top-eco`` (12:37:49 to 12:39:35 UTC, the jumpers, the router's check, the
+final report and the GDS), ``make top-eco1-fails``, the stricter deck on both
+tops (``make check-antenna-strict`` on the ECO's merged GDS and ``make
+check-antenna-strict-fails`` on release 1.0's, 4 threads each, 12:40 to
+13:06 UTC) and the kit's deck on two windows of each GDS
+(``scripts/analysis/clip_drc.py``).
+
+The build's release 1.0 top holds the same shapes at both gates as trial
+t20's, and the ECO drew the same two jumpers (``runs/t22/jumpers.txt``):
+
+::
+
+   eco1:   jumper (970.560, 10.500) (972.480, 10.500): clean, 1.920 um
+   eco1:   jumper (3044.640, 10.500) (3046.560, 10.500): clean, 1.920 um
+   eco1: wrote .../eco1/6_1_fill.odb: 2 jumpers on Metal2, 2 nets changed, no cell added, removed, resized or moved
+   eco1-drc: output1015 box (961.04, -0.55) - (981.04, 19.45): 0 markers
+   eco1-drc: output1380 box (3035.12, -0.55) - (3055.12, 19.45): 0 markers
+   eco1-drc: PASS
+
+``make top-eco1-fails`` gave a short in each box on the jumpers run on by
+3 um and passed (``runs/t22/check_jumpers_fails.txt``).
+
+The stricter deck (``runs/t22/antenna_strict.txt``), each gate at the
+cumulative ratio of its worst layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Release 1.0's top (flow variant ``eco``)
+     - The ECO's top (``eco1``)
+   * - ``output1015`` (``net1012``)
+     - 721.5, Ant.b_Metal2, above 220
+     - not named
+   * - ``output1380`` (``net1377``)
+     - 346.1, Ant.b_Metal2, above 220
+     - not named
+   * - signal gates between 200 and 220
+     - 3: 202.2 (a scan flop inside site 0, Metal3), 200.7 and 200.2 (two
+       register-bank gates of the top, Metal4)
+     - the same 3
+   * - SRAM pins and places under no cell between 200 and 220
+     - 3: 209.0, 200.6 and 200.6 (site 0, Metal4)
+     - the same 3
+   * - places a layer (Metal2, Metal3, Metal4 to TopMetal2)
+     - 4, 8, 14 each
+     - 0, 4, 10 each
+   * - verdict
+     - FAIL, 2 gates above 220
+     - PASS, 6 places listed between 200 and 220
+
+No layer's report comes near its limit of 250 places. The figures of
+release 1.0 differ from those of trial t19 (720.8 and 345.4) because the
+verdict reads the cumulative ratio that the rule compares, and t19's sorting
+read the layer's own.
+
+The kit's deck on 20 um windows around both gates (``runs/t22/clip_drc.txt``)
+gave the same 23 markers in each window before and after the ECO:
+Cnt.g2 4, M2.a 1, NW.c 1, NW.e 12, pSD.c 1, pSD.c1 4. Those come from shapes
+cut at the window's edge (wells, implants and a Metal2 wire that the window
+crosses); the jumper adds none. This is an analysis of two windows, not the
+sign-off drc of the whole top.
+
+Pictures of the build's own databases, Metal1 and Metal2:
+``runs/t22/output1015_before_metal1_metal2.png``,
+``runs/t22/output1015_after_metal1_metal2.png``,
+``runs/t22/output1380_before_metal1_metal2.png``,
+``runs/t22/output1380_after_metal1_metal2.png``.
+
+.. image:: t22/output1380_after_metal1_metal2.png
+   :width: 400
+
+Trial t23: the sign-off command on the ECO's top, drc aside
+-----------------------------------------------------------
+
+``signoff run signoff/alanya_stx_eco1.toml -j 4 --out build/signoff/t23-eco1
+-v --only`` with every check but bench, coverage, mutants, gatesim, drc,
+rebuilt, faults and record, from 12:42 to 12:52 UTC, beside the decks
+(``runs/t23/alanya_stx_eco1_partial.txt``, the whole output). 25 checks
+passed: lock, design, size, placement, structure, grid, antenna, crossings,
+equiv, macros, parasitics, electrical, corners, slack, frozen, clocks,
+constrained, exceptions, rtl, sdc, routing, power, ir, lvs and levels.
+goals stopped with an error on its bench figure, which the bench (left out
+of the run) measures; its die-area goal passed. Excerpts:
+
+::
+
+   PASS  frozen       21 of 21 items passed, 244 s
+   PASS  lvs          10 of 10 items passed, 537 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=2 ...
+   ... router_violations=0 ... ir_drop_pct=0.81 ... setup_slack_ns=0.17461 hold_slack_ns=0.054343 ...
+
+Against run r16's release 1.0 top: setup +0.175 ns and hold +0.054 ns
+(both as in r16), static IR drop 0.81% (as in r16), and 2 nets rerouted.

@@ -39,3 +39,5 @@ r16,2026-12-25,eff7cfd,stx_site,6_final eco (release run 1.0 from a clean checko
 r16,2026-12-26,eff7cfd,alanya_stx,6_final eco (release run 1.0 from a clean checkout; recorded sign-off PASS on the sign-off stage's second pass; --release PASS),0.175,0.000,0.054,0,0,514041,62.2,28697
 t20,2026-12-26,f627a6b,alanya_stx,6_final eco (scratch copy of the build's routed top through fill and final report and the ECO stage with the partition's clock-tree views; 4 threads),,,,0,0,,,
 t21,2026-12-26,f627a6b,alanya_stx,6_1_fill eco1 (antenna ECO on t20: 2 Metal2 jumpers of 1.92 um; check_drc 0 markers in both boxes; frozen PASS with nets_rerouted 2),,,,,0,,,
+t22,2026-12-26,9c834bc,alanya_stx,6_final eco1 (antenna ECO on the build's release 1.0 top: 2 Metal2 jumpers; check_drc 0 markers; stricter deck PASS with output1015 and output1380 not named (721.5 and 346.1 before) and 6 places between 200 and 220),,,,,0,,,
+t23,2026-12-26,9c834bc,alanya_stx,6_final eco1 (signoff --only: 25 checks PASS with frozen and lvs and levels; drc and bench and gatesim and mutants not run; goals error on the bench figure),0.175,0.000,0.054,,0,5.1404e+05,,28693

@@ -40,24 +40,41 @@ from a second pass of the sign-off stage, run alone in the same clone with
 no build step again: in the first pass, beside a second sign-off of each level and a
 trial (load average 48 on 15 cores), the top's `gatesim` and the gate-level
 reset simulation ran out of their time limits. The run record gives both
-passes. `signoff/pending` was empty at release 1.0; it now holds one row,
-`antenna_strict`, for the two antenna gates listed under Open.
+passes. `signoff/pending` was empty at release 1.0.
 
 **Release 1.1, a metal-only ECO on release 1.0's top for its two antenna
-gates, is being made; it is not released.** `make` now builds release 1.0's
-databases of both levels exactly as before and then runs the ECO of `eco/`
-on the top's final database: one Metal2 jumper of 1.92 um on each of the two
-nets, joining the antenna diode beside each gate to the gate's wire below
-Metal3, with no cell added, removed, resized or moved (`eco/README.rst`).
-`make signoff` judges the ECO's top with `signoff/alanya_stx_eco1.toml`,
-whose `[frozen]` table keeps the netlist, placement, base layers, pins,
-outline and clock tree of release 1.0 and every layer but Metal2. In trials
-t20 and t21 (record "Runs t20 and t21: the antenna ECO's development" in
-runs/) the ECO drew both jumpers, the router's check found 0 markers around
-both gates, and `signoff run --only frozen` passed with cells_added,
-cells_removed, cells_resized and cells_moved 0 and nets_rerouted 2. Not yet
-measured: the stricter deck on the ECO's GDS, and every other check on the
-ECO's top; release 1.1's release run has not been made.
+gates, is built and judged in trials, and not yet released.** `make` builds
+release 1.0's databases of both levels exactly as before and then runs the
+ECO of `eco/` on the top's final database: one Metal2 jumper of 1.92 um on
+each of the two nets `net1012` and `net1377`, joining the antenna diode
+beside `output1015` and `output1380` to the gate's wire below Metal3, with
+no cell added, removed, resized or moved (`eco/README.rst`). `make signoff`
+judges the ECO's top with `signoff/alanya_stx_eco1.toml`, whose `[frozen]`
+table keeps the ports, netlist, clock tree, logic, placement, base layers,
+pins, pin order and outline of release 1.0 and compares every routing and
+cut layer but Metal2. On the build of 2026-12-26 of commit 9c834bc's flow
+(record "Runs t20 to t24: the antenna ECO's development" in runs/):
+
+- the stage took under two minutes; the router's check found 0 markers in a
+  20 um box around each gate (t22);
+- the stricter antenna deck on the ECO's merged GDS no longer names either
+  gate (721.5 and 346.1 on release 1.0's top) and passes, with 6 places
+  between 200 and 220 listed, the same as on release 1.0's top (t22);
+- `signoff run --only` with every check but drc, bench, coverage, mutants,
+  gatesim, rebuilt, faults and record passed 25 checks, `frozen` with
+  cells_added, cells_removed, cells_resized and cells_moved 0 and
+  nets_rerouted 2, lvs and levels among them; setup +0.175 ns, hold
+  +0.054 ns and IR drop 0.81% as in run r16; goals stopped on the bench
+  figure that the left-out bench measures (t23);
+- the kit's DRC deck on 20 um windows around both gates gave the same
+  markers before and after the ECO, all from shapes cut at the window's
+  edge (t22; an analysis, not the sign-off drc).
+
+`signoff/pending` is empty again: its row `antenna_strict` stood for the two
+gates while they read above 220. Not yet done for release 1.1: the sign-off
+drc of the ECO's top, a whole recorded `signoff` run, the own scripts on the
+ECO's top, `--release` and the hand-off views; all come with its release
+run from a fresh clone (about 4.5 to 6.5 hours).
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8.
@@ -75,16 +92,19 @@ sign-off of both levels from a clean checkout, release 1.0.
 
 Open:
 
-- two of the top's output buffers that a stricter copy of the kit's antenna
-  deck finds over the antenna ratio, `output1015` at 720.8 and `output1380`
-  at 345.4 on Metal2 against 200 (up to 220 may stand), on the release top
-  (trial t19); `signoff` and the kit's deck pass them (floorplan document,
-  section Antenna diodes at the partition edges). `signoff`'s antenna check
-  reads the partition's abstract, which has no antenna values, so
-  `make check-antenna-strict` (the stricter deck on the merged top GDS, with
-  a verdict gate by gate; layout checks document, section Stricter antenna
-  deck) stands in for it, and the row `antenna_strict` of `signoff/pending`
-  stands for the two gates;
+- in release 1.0 (run r16), two of the top's output buffers that a stricter
+  copy of the kit's antenna deck finds over the antenna ratio, `output1015`
+  at 721.5 and `output1380` at 346.1 on Metal2 against 200 (up to 220 may
+  stand; trial t22's verdict, 720.8 and 345.4 by trial t19's single-layer
+  sorting); `signoff` and the kit's deck pass them (floorplan document,
+  section Antenna diodes at the partition edges). The ECO of release 1.1
+  closes both on the build of 2026-12-26 (t22), and release 1.1 is not yet
+  released. `signoff`'s antenna check reads the partition's abstract, which
+  has no antenna values, so `make check-antenna-strict` (the stricter deck
+  on the merged top GDS, with a verdict gate by gate; layout checks
+  document, section Stricter antenna deck) stands in for it;
+- release 1.1's release run from a fresh clone, with a recorded `signoff`
+  run of the ECO's top, `--release`, the own scripts and the hand-off views;
 - the block size, about 22% above the planned 80,000 cells.
 
 Figures name their run; runs r8 to r15 are recorded in the route records of
@@ -136,7 +156,9 @@ release bars' output in runs/r16/.
 | Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r16, check-clocks | eff7cfd |
 | Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 91.9, 92.6, 81.1 and 84.7 um, site 1.0 um | r16, check-rules | eff7cfd |
 | Padding violations | 0 | site 0, top 0 | r16, check-rules | eff7cfd |
-| Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | 2 gates above: `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t19 (release top, ECO stage) | eff7cfd |
+| Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | release 1.0: 2 gates above, `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t19 (release top, ECO stage) | eff7cfd |
+| Same, on the antenna ECO's top (release 1.1, not yet released) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top | t22, check-antenna-strict | 9c834bc |
+| ECO's changes against release 1.0's top (`[frozen]`) | no cell added, removed, resized or moved; base layers and every layer but Metal2 kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 2; frozen PASS, 21 of 21 items | t23, signoff --only | 9c834bc |
 | Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, check-rules, handoff | eff7cfd |
 | Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r16 | eff7cfd |
 | Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r16, check-flat-timing | eff7cfd |
