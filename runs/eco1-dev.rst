@@ -126,7 +126,7 @@ final report and the GDS), ``make top-eco1-fails``, the stricter deck on both
 tops (``make check-antenna-strict`` on the ECO's merged GDS and ``make
 check-antenna-strict-fails`` on release 1.0's, 4 threads each, 12:40 to
 13:06 UTC) and the kit's deck on two windows of each GDS
-(``scripts/analysis/clip_drc.py``).
+(``scripts/analysis/clip_drc.py``, committed with this record).
 
 The build's release 1.0 top holds the same shapes at both gates as trial
 t20's, and the ECO drew the same two jumpers (``runs/t22/jumpers.txt``):
