@@ -216,3 +216,13 @@ of the run) measures; its die-area goal passed. Excerpts:
 
 Against run r16's release 1.0 top: setup +0.175 ns and hold +0.054 ns
 (both as in r16), static IR drop 0.81% (as in r16), and 2 nets rerouted.
+
+Trial t24: the sign-off drc of the ECO's top
+--------------------------------------------
+
+``signoff run signoff/alanya_stx_eco1.toml -j 8 --out build/signoff/t24-drc
+-v --only drc`` was started at 13:08 UTC on the same build. The top's drc
+took 4,332 s in run r16 and 6,776 s on a slower machine of this kind; it had
+not ended when this record was written, and its result is not recorded
+here. The whole top's drc on the ECO's GDS comes with release 1.1's release
+run.
