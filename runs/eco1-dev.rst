@@ -178,7 +178,8 @@ verdict reads the cumulative ratio that the rule compares, and t19's sorting
 read the layer's own.
 
 The kit's deck on 20 um windows around both gates (``runs/t22/clip_drc.txt``)
-gave the same 23 markers in each window before and after the ECO:
+gave the same 23 markers in each window before and after the ECO, counted
+rule by rule (the markers' places were not compared one by one):
 Cnt.g2 4, M2.a 1, NW.c 1, NW.e 12, pSD.c 1, pSD.c1 4. Those come from shapes
 cut at the window's edge (wells, implants and a Metal2 wire that the window
 crosses); the jumper adds none. This is an analysis of two windows, not the

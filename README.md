@@ -67,8 +67,8 @@ cut layer but Metal2. On the build of 2026-12-26 of commit 9c834bc's flow
   +0.054 ns and IR drop 0.81% as in run r16; goals stopped on the bench
   figure that the left-out bench measures (t23);
 - the kit's DRC deck on 20 um windows around both gates gave the same
-  markers before and after the ECO, all from shapes cut at the window's
-  edge (t22; an analysis, not the sign-off drc).
+  marker counts, rule by rule, before and after the ECO, from shapes cut at
+  the window's edge (t22; an analysis, not the sign-off drc).
 
 `signoff/pending` is empty again: its row `antenna_strict` stood for the two
 gates while they read above 220. Not yet done for release 1.1: the sign-off
