@@ -179,10 +179,10 @@ read the layer's own.
 
 The kit's deck on 20 um windows around both gates (``runs/t22/clip_drc.txt``)
 gave the same 23 markers in each window before and after the ECO, counted
-rule by rule (the markers' places were not compared one by one):
-Cnt.g2 4, M2.a 1, NW.c 1, NW.e 12, pSD.c 1, pSD.c1 4. Those come from shapes
-cut at the window's edge (wells, implants and a Metal2 wire that the window
-crosses); the jumper adds none. This is an analysis of two windows, not the
+rule by rule: Cnt.g2 4, M2.a 1, NW.c 1, NW.e 12, pSD.c 1, pSD.c1 4. Each
+of the 92 markers of the four reports touches its window's edge (read from
+the reports' marker coordinates): they come from wells, implants, contacts
+and a Metal2 wire that the window cuts, and none lies at a jumper. This is an analysis of two windows, not the
 sign-off drc of the whole top.
 
 Pictures of the build's own databases, Metal1 and Metal2:
