@@ -71,10 +71,16 @@ cut layer but Metal2. On the build of 2026-12-26 of commit 9c834bc's flow
   the window's edge (t22; an analysis, not the sign-off drc).
 
 `signoff/pending` is empty again: its row `antenna_strict` stood for the two
-gates while they read above 220. Not yet done for release 1.1: the sign-off
-drc of the ECO's top, a whole recorded `signoff` run, the own scripts on the
-ECO's top, `--release` and the hand-off views; all come with its release
-run from a fresh clone (about 4.5 to 6.5 hours).
+gates while they read above 220. Release 1.1's release run r17 (`make -j2
+signoff` from a fresh clone of commit 49fd3d7, begun 14:14 UTC on
+2026-12-26; record "Run r17: release 1.1" in runs/) is under way: it rebuilt
+release 1.0's databases of both levels (routed pictures byte for byte those
+of run r16), drew the same two jumpers as trial t22, and signed off the
+partition (SIGNOFF PASS, 29 checks, recorded, figures as in run r16;
+`--release`: SIGNOFF PASS, 30 checks). The ECO top's recorded sign-off, the
+own scripts on it, its `--release` run and the hand-off views were still
+running or to come when this was written; until the record says otherwise,
+release 1.1 is not released.
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8.
