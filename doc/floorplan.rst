@@ -435,8 +435,9 @@ jumper there joins them. No cell moves. On the top of the build of
 ``make check-antenna-strict``, named neither gate after the ECO (721.5 and
 346.1 before it) and listed 6 places between 200 and 220, all of them also
 on release 1.0's top (trial t22, run record "Runs t20 to t24: the antenna
-ECO's development"). Release 1.1, which carries the ECO, has not had its
-release run yet.
+ECO's development"). In release 1.1's release run r17 the same check gave
+the same verdict and the same 6 places on the ECO's top (run record "Run
+r17: release 1.1").
 
 Checks
 ------

@@ -49,10 +49,11 @@ stage, 1 for the antenna ECO):
      - two jumpers, 0 markers
    * - Top, sign-off, with the simulations and the stricter antenna deck
        beside it, then the own scripts
-     - running at 19:55
-     - gatesim, lvs, frozen and the simulations passed by 19:51; drc running
+     - not ended at 21:27
+     - every check but drc passed by 19:52; the stricter deck passed at
+       about 20:20; drc (from 19:45) still running at 21:27
    * - ``make handoff HANDOFF_RUN=r17``
-     - to come
+     - not run
      -
 
 The partition's detailed routing took longer than in run r16 and passed
@@ -120,6 +121,74 @@ As in run r16, the ``--release`` run's drc notes "the kit's extra rules were
 not run: this is a release of over 10,000 cells"; the recorded run's drc ran
 them.
 
-The top's recorded sign-off, the own scripts, the top's ``--release`` run and
-the hand-off views were running or still to come when this part of the
-record was written (19:55 UTC).
+``signoff run signoff/alanya_stx_eco1.toml --record``, as far as it had
+printed at 21:27 UTC (``runs/r17/alanya_stx_eco1_signoff_partial.txt``):
+28 checks passed and none failed, its drc still running. Excerpts::
+
+   PASS  frozen       21 of 21 items passed, 410 s
+   PASS  gatesim      24 of 24 items passed, 684 s
+   PASS  ir           2 of 2 items passed, 808 s
+   PASS  lvs          10 of 10 items passed, 960 s
+
+The top's drc, which reads the whole merged GDS with the kit's extra rules,
+began at 19:45 UTC; at 21:27 UTC one of its KLayout runs (``extra0.drc``)
+had run 101 minutes and had not ended. In run r16 the whole drc took
+4,332 s. The recorded run writes the figures of ``alanya_stx_eco1`` to
+``runs/signoff.csv`` only at its end, so none is recorded here.
+
+Stricter antenna deck
+---------------------
+
+``make check-antenna-strict`` on the ECO top's merged GDS, beside the
+top's sign-off (4 threads, about 19:42 to 20:20 UTC;
+``runs/r17/antenna_strict.txt``): PASS, with the same lines as trial t22.
+Neither ``output1015`` nor ``output1380`` is named; 6 places between 200 and
+220 stand, as on release 1.0's top (202.2, 200.7 and 200.2 at signal gates;
+209.0, 200.6 and 200.6 at SRAM pins and a place under no cell); the
+places a layer are 0, 4 and 10 on Metal2, Metal3 and Metal4 to TopMetal2.
+
+The top's ``--release`` run, first attempt
+------------------------------------------
+
+``signoff run signoff/alanya_stx_eco1.toml --release -j 6 --out
+build/release/alanya_stx_eco1`` was started at 20:11 UTC, beside the
+recorded run's drc, on the guess that its record check would come after the
+recorded run had written its figures. It did not: the run ended at about
+20:35 UTC and failed on ``record`` alone
+(``runs/r17/alanya_stx_eco1_release_first.txt``)::
+
+   PASS  frozen       21 of 21 items passed, 284 s
+   PASS  lvs          10 of 10 items passed, 779 s
+   PASS  drc          3 of 3 items passed, 928 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for alanya_stx_eco1: run once with --record, and commit it
+   figures: ... setup_slack_ns=0.17461 hold_slack_ns=0.054343 ...
+   SIGNOFF FAIL alanya_stx_eco1 (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+Its drc took the partition as a black box passed by the partition's
+``--release`` run and did not run the kit's extra rules ("this is a release
+of over 10,000 cells"). The attempt is not a sign-off: ``--release`` has to
+run again after the recorded run's figures are committed.
+
+Where the run stands
+--------------------
+
+At 21:27 UTC, with less time left in the working session than the top's drc
+and a second ``--release`` run need, this record was written and landed.
+Release 1.1 is not released:
+
+* done: release 1.0 rebuilt exactly, the ECO, the partition's recorded
+  sign-off and ``--release`` (both SIGNOFF PASS), every check of the top's
+  recorded sign-off but drc, the simulations (scan shift, reset simulation at
+  RTL and gate level: PASS) and the stricter antenna deck (PASS);
+* not done: the end of the top's recorded drc and with it the figures of
+  ``alanya_stx_eco1`` in ``runs/signoff.csv``, the own physical scripts
+  (flat timing, clocks, utilization, rules, current density), the top's
+  ``--release`` run after that, and ``make handoff HANDOFF_RUN=r17``.
+
+The release clone's build folder holds every database of the run. Where it
+is kept, the rest is the sign-off stage alone on those databases, as in run
+r16's second pass (``make -j2 -o site-abstract -o top-eco -o top-eco1 -o
+signoff-site signoff``), the top's ``--release`` run and the hand-off.

@@ -73,14 +73,19 @@ cut layer but Metal2. On the build of 2026-12-26 of commit 9c834bc's flow
 `signoff/pending` is empty again: its row `antenna_strict` stood for the two
 gates while they read above 220. Release 1.1's release run r17 (`make -j2
 signoff` from a fresh clone of commit 49fd3d7, begun 14:14 UTC on
-2026-12-26; record "Run r17: release 1.1" in runs/) is under way: it rebuilt
-release 1.0's databases of both levels (routed pictures byte for byte those
-of run r16), drew the same two jumpers as trial t22, and signed off the
-partition (SIGNOFF PASS, 29 checks, recorded, figures as in run r16;
-`--release`: SIGNOFF PASS, 30 checks). The ECO top's recorded sign-off, the
-own scripts on it, its `--release` run and the hand-off views were still
-running or to come when this was written; until the record says otherwise,
-release 1.1 is not released.
+2026-12-26; record "Run r17: release 1.1" in runs/) did not end within the
+working session, and **release 1.1 is not released**. By 21:27 UTC it had
+rebuilt release 1.0's databases of both levels (routed pictures byte for
+byte those of run r16), drawn the same two jumpers as trial t22 with 0
+markers, signed off the partition (SIGNOFF PASS, 29 checks, recorded,
+figures as in run r16; `--release`: SIGNOFF PASS, 30 checks), passed 28
+checks of the ECO top's recorded sign-off with none failed (frozen, lvs,
+gatesim, ir among them; setup +0.175 ns, hold +0.054 ns), and passed scan
+shift, the reset simulation and the stricter antenna deck on the ECO's top.
+Not done: the end of the top's drc (running for 102 minutes at 21:27), the
+top's recorded figures, the own physical scripts, the top's `--release` run
+(a first attempt passed 31 checks and failed `record`, since it ran before
+the recorded run had written its figures) and the hand-off views.
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8.
@@ -109,8 +114,9 @@ Open:
   has no antenna values, so `make check-antenna-strict` (the stricter deck
   on the merged top GDS, with a verdict gate by gate; layout checks
   document, section Stricter antenna deck) stands in for it;
-- release 1.1's release run from a fresh clone, with a recorded `signoff`
-  run of the ECO's top, `--release`, the own scripts and the hand-off views;
+- the rest of release 1.1's release run r17: the ECO top's recorded drc and
+  figures, the own physical scripts, the top's `--release` run and the
+  hand-off views;
 - the block size, about 22% above the planned 80,000 cells.
 
 Figures name their run; runs r8 to r15 are recorded in the route records of
