@@ -179,8 +179,10 @@ Findings
        through Metal3. The antenna ECO after release 1.0 (``eco/``) joins
        each diode to its gate's wire by a Metal2 jumper; on the ECO's top
        ``make check-antenna-strict`` names neither gate and passes (trial
-       t22, run record "Runs t20 to t24: the antenna ECO's development");
-       the release run of 1.1 is still to come
+       t22, run record "Runs t20 to t24: the antenna ECO's development"),
+       and again in release 1.1's release run r17 on the ECO's merged top
+       (run record "Run r17: release 1.1"): no signal gate above 220, 6
+       places between 200 and 220 listed, worst signal gate 202.2
 
 Budgets that held
 -----------------

@@ -9,13 +9,18 @@ GDS, so you place a single cell. The block runs on ``core_clk`` (133 MHz) and
 at the west and east edges, and leaves every fourth Metal5 track free for the
 test-head bus that you route across it.
 
-This is release 1.0, commit eff7cfd. In its release run r16 (``make -j2
-signoff`` and ``make handoff HANDOFF_RUN=r16`` from a fresh clone of that
-commit) both levels passed sign-off, and the hand-off views of that run are
-the ones you take. Figures below name their run: r16 where that run measured
-them, r12 to r15 where it did not. Figures
-marked as estimates rest on the abstract views of the partition or on a hand
-calculation.
+This is release 1.1, commit 94f584f: release 1.0 (commit eff7cfd, run r16)
+with a metal-only ECO on the top that joins two antenna diodes to their
+gates' wires on Metal2 (``eco/``). The ECO adds, removes, resizes and moves no
+cell and changes no pin, outline or base layer, so the block's footprint,
+pins, timing figures and supply figures are those of release 1.0. In its
+release run r17 (``make -j2 signoff`` from a fresh clone, its sign-off
+stage once more alone on the same databases, then ``make handoff
+HANDOFF_RUN=r17``) both levels passed sign-off, and the hand-off views of
+that run are the ones you take. Figures below name their run: r16 where
+that run measured them and run r17 gave the same, r12 to r15 where neither
+did. Figures marked as estimates rest on the abstract views of the partition
+or on a hand calculation.
 
 Views
 -----
@@ -361,29 +366,26 @@ What the views leave out
 Open items
 ----------
 
-``signoff/pending`` is empty. These remain after the release run r16:
+``signoff/pending`` is empty. These remain after the release run r17:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - State in run r16
-   * - Antenna at two of the top's output buffers
-     - a stricter copy of the kit's antenna deck reads ``output1015`` at
-       720.8 and ``output1380`` at 345.4 on Metal2 against 200 (release top
-       through the ECO stage, trials t18 and t19). Each has its diode in the next
-       site, joined through Metal3. ``signoff`` and the kit's deck pass both
+     - State in run r17
    * - Partition inputs, antenna
      - sign-off's antenna check cannot see the gates behind the partition's
        pins; each input has a diode beside its pin, and each of the top's
-       gates that a partition output drives has one beside it
+       gates that a partition output drives has one beside it. A stricter
+       copy of the kit's antenna deck on the merged GDS names no signal gate
+       above 220 and lists 6 places between 200 and 220 (worst signal gate
+       202.2)
 
-Release 1.1, still to be released, carries a metal-only ECO on the top
-that closes the first item: one Metal2 jumper on each of the two nets joins
-the diode to the gate's wire below Metal3, with no cell, pin or outline
-changed (``eco/``; trial t22 of the run record "Runs t20 to t24: the
-antenna ECO's development"). Until its release run is recorded, the views
-of release 1.0 above are the ones you take.
+The two output buffers that release 1.0 left above that deck's ratio,
+``output1015`` at 720.8 and ``output1380`` at 345.4 on Metal2, each had its
+diode in the next site joined through Metal3; release 1.1 joins each diode
+to the gate's wire by one Metal2 jumper of 1.92 um, and the deck no longer
+names either (run record "Run r17: release 1.1").
 
 When you place the block, put an antenna diode beside each of your gates
 that a block output drives, joined below the layer on which your wire meets

@@ -41,5 +41,5 @@ t20,2026-12-26,f627a6b,alanya_stx,6_final eco (scratch copy of the build's route
 t21,2026-12-26,f627a6b,alanya_stx,6_1_fill eco1 (antenna ECO on t20: 2 Metal2 jumpers of 1.92 um; check_drc 0 markers in both boxes; frozen PASS with nets_rerouted 2),,,,,0,,,
 t22,2026-12-26,9c834bc,alanya_stx,6_final eco1 (antenna ECO on the build's release 1.0 top: 2 Metal2 jumpers; check_drc 0 markers; stricter deck PASS with output1015 and output1380 not named (721.5 and 346.1 before) and 6 places between 200 and 220),,,,,0,,,
 t23,2026-12-26,9c834bc,alanya_stx,6_final eco1 (signoff --only: 25 checks PASS with frozen and lvs and levels; drc and bench and gatesim and mutants not run; goals error on the bench figure),0.175,0.000,0.054,,0,5.1404e+05,,28693
-r17,2026-12-26,49fd3d7,stx_site,6_final eco (release run 1.1 from a clean checkout; recorded sign-off PASS with run r16's figures; --release PASS),0.065,,0.069,,0,439493,,
-r17,2026-12-26,49fd3d7,alanya_stx,6_final eco1 (release run 1.1; antenna ECO 2 Metal2 jumpers; recorded sign-off 28 checks passed and drc not ended at landing; first --release failed on record only),0.175,,0.054,,0,5.1404e+05,,
+r17,2026-12-26,49fd3d7,stx_site,6_final eco (release run 1.1 from a clean checkout; recorded sign-off PASS with run r16's figures; --release PASS),0.065,,0.069,0,0,439493,58.7,26040
+r17,2026-12-27,49fd3d7,alanya_stx,6_final eco1 (release run 1.1; antenna ECO 2 Metal2 jumpers; recorded sign-off PASS on the sign-off stage's second pass; --release PASS),0.175,,0.054,0,0,514041,62.2,28697

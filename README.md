@@ -10,82 +10,64 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
-<img src="runs/r16/alanya_stx_routed.png" alt="Routed top level" width="480">
+<img src="runs/r17/alanya_stx_eco1_routed.png" alt="Routed top level, release 1.1" width="480">
 
 ## Status
 
-**Release 1.0 is made, from commit eff7cfd, in run r16; both levels are
-signed off.** The release run (`make -j2 signoff` and `make handoff` from a
-fresh clone with build/ empty; run record "Run r16: release 1.0" in runs/)
-gave:
+**Release 1.1 is made, from commit 94f584f, in run r17; both levels are
+signed off.** Release 1.1 is release 1.0 (commit eff7cfd, run r16) with a
+metal-only ECO on the top for two antenna gates. The release run (`make -j2
+signoff` from a fresh clone of commit 49fd3d7 with build/ empty, its
+sign-off stage once more alone on the same databases, then the top's
+`--release` run and `make handoff` from commit 94f584f; run record "Run r17:
+release 1.1" in runs/) gave:
 
-- `stx_site`: **SIGNOFF PASS**, 29 checks, setup +0.065 ns, hold +0.069 ns,
-  static IR drop 0.24%, drc and lvs pass; with `--release`: SIGNOFF PASS,
-  30 checks.
-- `alanya_stx`: **SIGNOFF PASS**, 30 checks, levels included: setup
-  +0.175 ns, hold +0.054 ns, static IR drop 0.81% fed at the TopMetal2
-  strap ends, drc, and lvs with the partitions merged in; with `--release`:
-  SIGNOFF PASS, 31 checks.
-- Own scripts, all PASS: flat timing +0.121 ns setup and +0.025 ns hold
-  (fast), skew across both levels 0.575 ns with an insertion delay of
-  3.501 ns, the rules report at both levels (trunks 81 to 93 um against
-  125 um, 0 padding violations, 0 signal and 0 supply shapes on reserved
-  tracks), scan shift through 10 chains, reset simulation, utilization
-  (58.7% and 62.2%) and current density (worst 45.6%).
-- `make handoff HANDOFF_RUN=r16` wrote all 45 views with a passing
-  manifest; its list of blocked reserved tracks reads 0 at both levels.
+- Release 1.0 rebuilt exactly: the routed pictures of both levels' release
+  1.0 databases are byte for byte those of run r16, and the partition's
+  recorded figures are run r16's.
+- The ECO of `eco/` on the top's final database: one Metal2 jumper of
+  1.92 um on each of the nets `net1012` and `net1377`, joining the antenna
+  diode beside `output1015` and `output1380` to the gate's wire below
+  Metal3, with no cell added, removed, resized or moved (`eco/README.rst`);
+  the router's check found 0 markers around both.
+- `stx_site`: **SIGNOFF PASS**, 29 checks, recorded, setup +0.065 ns, hold
+  +0.069 ns, static IR drop 0.24%; with `--release`: SIGNOFF PASS,
+  30 checks. The partition is that of release 1.0.
+- `alanya_stx_eco1` (the ECO's top, `signoff/alanya_stx_eco1.toml`):
+  **SIGNOFF PASS**, 31 checks, recorded, `frozen` included (ports, netlist,
+  clock tree, logic, placement, base layers, pins, pin order, outline and
+  every layer but Metal2 unchanged against release 1.0's top; cells_added,
+  cells_removed, cells_resized and cells_moved 0, nets_rerouted 2); setup
+  +0.175 ns, hold +0.054 ns, static IR drop 0.81%, drc with the kit's extra
+  rules (862 rules, 6,901 s) and lvs pass; its 15 recorded figures are
+  those of release 1.0's top; with `--release`: SIGNOFF PASS, 32 checks.
+- The stricter antenna deck on the ECO's merged GDS (`make
+  check-antenna-strict`): PASS, neither gate named; 6 places between 200
+  and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most
+  10 places a layer against the report's limit of 250.
+- Own scripts on the ECO's top and the partition, all PASS, every figure as
+  in run r16: flat timing +0.121 ns setup and +0.025 ns hold (fast), skew
+  across both levels 0.575 ns with an insertion delay of 3.501 ns, the rules
+  report at both levels (trunks 81 to 93 um against 125 um, 0 padding
+  violations, 0 signal and 0 supply shapes on reserved tracks), scan shift
+  through 10 chains, reset simulation, utilization (58.7% and 62.2%) and
+  current density (worst 45.6%).
+- `make handoff HANDOFF_RUN=r17` wrote all 45 views of release 1.1 with a
+  passing manifest (commit 94f584f, no `-dirty` mark): the top's from the
+  ECO's top, the partition's those of release 1.0; its list of blocked
+  reserved tracks reads 0 at both levels.
 
-The top's sign-off, the simulations and the own scripts of that run come
-from a second pass of the sign-off stage, run alone in the same clone with
-no build step again: in the first pass, beside a second sign-off of each level and a
-trial (load average 48 on 15 cores), the top's `gatesim` and the gate-level
-reset simulation ran out of their time limits. The run record gives both
-passes. `signoff/pending` was empty at release 1.0.
+The release run took two passes of its sign-off stage: the first, with the
+build, ran past the end of a working session in the top's drc and was
+stopped there; the second ran the sign-off stage alone in the same clone on
+the same databases (the partition's sign-off, the simulations and the
+stricter deck of the first pass stand). `signoff/pending` is empty at
+release 1.1.
 
-**Release 1.1, a metal-only ECO on release 1.0's top for its two antenna
-gates, is built and judged in trials, and not yet released.** `make` builds
-release 1.0's databases of both levels exactly as before and then runs the
-ECO of `eco/` on the top's final database: one Metal2 jumper of 1.92 um on
-each of the two nets `net1012` and `net1377`, joining the antenna diode
-beside `output1015` and `output1380` to the gate's wire below Metal3, with
-no cell added, removed, resized or moved (`eco/README.rst`). `make signoff`
-judges the ECO's top with `signoff/alanya_stx_eco1.toml`, whose `[frozen]`
-table keeps the ports, netlist, clock tree, logic, placement, base layers,
-pins, pin order and outline of release 1.0 and compares every routing and
-cut layer but Metal2. On the build of 2026-12-26 of commit 9c834bc's flow
-(record "Runs t20 to t24: the antenna ECO's development" in runs/):
-
-- the stage took under two minutes; the router's check found 0 markers in a
-  20 um box around each gate (t22);
-- the stricter antenna deck on the ECO's merged GDS no longer names either
-  gate (721.5 and 346.1 on release 1.0's top) and passes, with 6 places
-  between 200 and 220 listed, the same as on release 1.0's top (t22);
-- `signoff run --only` with every check but drc, bench, coverage, mutants,
-  gatesim, rebuilt, faults and record passed 25 checks, `frozen` with
-  cells_added, cells_removed, cells_resized and cells_moved 0 and
-  nets_rerouted 2, lvs and levels among them; setup +0.175 ns, hold
-  +0.054 ns and IR drop 0.81% as in run r16; goals stopped on the bench
-  figure that the left-out bench measures (t23);
-- the kit's DRC deck on 20 um windows around both gates gave the same
-  marker counts, rule by rule, before and after the ECO, from shapes cut at
-  the window's edge (t22; an analysis, not the sign-off drc).
-
-`signoff/pending` is empty again: its row `antenna_strict` stood for the two
-gates while they read above 220. Release 1.1's release run r17 (`make -j2
-signoff` from a fresh clone of commit 49fd3d7, begun 14:14 UTC on
-2026-12-26; record "Run r17: release 1.1" in runs/) did not end within the
-working session, and **release 1.1 is not released**. By 21:27 UTC it had
-rebuilt release 1.0's databases of both levels (routed pictures byte for
-byte those of run r16), drawn the same two jumpers as trial t22 with 0
-markers, signed off the partition (SIGNOFF PASS, 29 checks, recorded,
-figures as in run r16; `--release`: SIGNOFF PASS, 30 checks), passed 28
-checks of the ECO top's recorded sign-off with none failed (frozen, lvs,
-gatesim, ir among them; setup +0.175 ns, hold +0.054 ns), and passed scan
-shift, the reset simulation and the stricter antenna deck on the ECO's top.
-Not done: the end of the top's drc (running for 102 minutes at 21:27), the
-top's recorded figures, the own physical scripts, the top's `--release` run
-(a first attempt passed 31 checks and failed `record`, since it ran before
-the recorded run had written its figures) and the hand-off views.
+Release 1.0 stays buildable: `make` builds its databases of both levels as
+before, and `make signoff-top-1.0` signs off its top alone with
+`signoff/alanya_stx.toml`; `TOP_RELEASE=eco TOP_SIGNOFF=alanya_stx` points
+the own scripts and the hand-off at it.
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8.
@@ -99,30 +81,49 @@ setup, hold and electrical items at both levels, antenna and padding at both
 levels as `signoff` judges them, the top's clock trunk on its layers, the
 reserved tracks' signal and supply shapes, the top's IR drop with the supply
 fed where the chip feeds it, an ECO stage that converges, the hand-off views,
-sign-off of both levels from a clean checkout, release 1.0.
+sign-off of both levels from a clean checkout, release 1.0, the antenna
+ECO of release 1.1 and release 1.1.
 
 Open:
 
-- in release 1.0 (run r16), two of the top's output buffers that a stricter
-  copy of the kit's antenna deck finds over the antenna ratio, `output1015`
-  at 721.5 and `output1380` at 346.1 on Metal2 against 200 (up to 220 may
-  stand; trial t22's verdict, 720.8 and 345.4 by trial t19's single-layer
-  sorting); `signoff` and the kit's deck pass them (floorplan document,
-  section Antenna diodes at the partition edges). The ECO of release 1.1
-  closes both on the build of 2026-12-26 (t22), and release 1.1 is not yet
-  released. `signoff`'s antenna check reads the partition's abstract, which
-  has no antenna values, so `make check-antenna-strict` (the stricter deck
-  on the merged top GDS, with a verdict gate by gate; layout checks
-  document, section Stricter antenna deck) stands in for it;
-- the rest of release 1.1's release run r17: the ECO top's recorded drc and
-  figures, the own physical scripts, the top's `--release` run and the
-  hand-off views;
+- the whole release run no longer fits one working session on this
+  machine (about 7.3 hours to the end of the top's recorded sign-off in run
+  r17), so its sign-off stage ran in a second pass on the kept databases;
 - the block size, about 22% above the planned 80,000 cells.
 
 Figures name their run; runs r8 to r15 are recorded in the route records of
 runs/ ("Run r8" to "Run r14", and "Run r15: the first release run, failed
-on the top's drc"), run r16 in "Run r16: release 1.0", earlier runs in the
-other records of runs/.
+on the top's drc"), run r16 in "Run r16: release 1.0", run r17 in "Run r17:
+release 1.1", trials t20 to t24 in "Runs t20 to t24: the antenna ECO's
+development", earlier runs in the other records of runs/.
+
+## Release 1.1
+
+Release 1.1 is commit 94f584f: release 1.0 with the metal-only antenna ECO
+of `eco/` on the top. The release run r17 was made from a fresh clone of
+commit 49fd3d7 with build/ empty, from 14:14 UTC on 2026-12-26 to 00:07 UTC
+on 2026-12-27: `make -j2 signoff`, stopped in the top's recorded drc at the
+end of a working session, then its sign-off stage once more alone on the
+same databases (`make -j2 -o site-abstract -o top-eco -o top-eco1 -o
+signoff-site -o signoff-beside signoff`, no build step). Its recorded
+figures were committed as 94f584f, whose sources equal 49fd3d7's (only run
+records and documents changed between them), and the clone was moved to
+it for the top's `signoff run --release` and `make handoff
+HANDOFF_RUN=r17`. The record is "Run r17: release 1.1" in runs/, with the
+routed pictures, the sign-off output and the release bars' output in
+runs/r17/.
+
+- Signed off: `stx_site` (SIGNOFF PASS, recorded; `signoff run --release`:
+  SIGNOFF PASS, 30 checks) and `alanya_stx_eco1`, the ECO's top (SIGNOFF
+  PASS, 31 checks, recorded; `signoff run --release`: SIGNOFF PASS, 32 checks).
+- The release holds the hand-off views of `make handoff` (build/handoff/ of
+  that run) in the same set as release 1.0, the top's from the ECO's
+  database and the partition's those of release 1.0, together with the
+  sources of commit 94f584f.
+- The ECO changes the top's Metal2 on two nets and nothing else: no cell,
+  pin, outline, base layer or other layer (`[frozen]` of
+  `signoff/alanya_stx_eco1.toml`, 21 of 21 items).
+- Open items: the block size, as listed under Status.
 
 ## Release 1.0
 
@@ -142,8 +143,10 @@ release bars' output in runs/r16/.
   merged, abstracts, Liberty at three corners, netlists, SPEF at slow and
   fast, the SDC of each mode, the scan table, the rules report, the pin table
   and the manifest, together with the sources of commit eff7cfd.
-- Open items with their figures: the two antenna gates above and the block
-  size, as listed under Status.
+- Open items at release 1.0: two of the top's output buffers above the
+  stricter antenna deck's ratio (`output1015` 720.8 and `output1380` 345.4
+  on Metal2 against 200; trial t19), which release 1.1 closes, and the
+  block size.
 
 ## Targets and results
 
@@ -157,27 +160,28 @@ release bars' output in runs/r16/.
 | Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
 | Global-route overflow | 0 | site 0, top 0 | r16 | eff7cfd |
 | Router violations | 0 | site 0, top 0 (after the ECO stage) | r16 | eff7cfd |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns before the ECO round) | r16 | eff7cfd |
-| Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r16 | eff7cfd |
-| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views | r16 | eff7cfd |
-| Hold slack at sign-off, top | 0 ns or better | +0.054 ns | r16 | eff7cfd |
-| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` | r16 | eff7cfd |
-| Sign-off checks passed, top | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r16 | eff7cfd |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns before the ECO round) | r16, r17 | eff7cfd, 49fd3d7 |
+| Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r16, r17 | eff7cfd, 49fd3d7 |
+| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
+| Hold slack at sign-off, top | 0 ns or better | +0.054 ns, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
+| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` | r16, r17 | eff7cfd, 49fd3d7 |
+| Sign-off checks passed, top of release 1.0 | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r16 | eff7cfd |
+| Sign-off checks passed, ECO's top of release 1.1 | every check | 31 passed, `frozen` included, SIGNOFF PASS (recorded); 32 with `--release` | r17 | 49fd3d7; `--release` 94f584f |
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
-| Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels | r16, check-clocks | eff7cfd |
-| Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r16, check-clocks | eff7cfd |
-| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 91.9, 92.6, 81.1 and 84.7 um, site 1.0 um | r16, check-rules | eff7cfd |
-| Padding violations | 0 | site 0, top 0 | r16, check-rules | eff7cfd |
+| Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels | r16, r17, check-clocks | eff7cfd, 49fd3d7 |
+| Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r16, r17, check-clocks | eff7cfd, 49fd3d7 |
+| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 91.9, 92.6, 81.1 and 84.7 um, site 1.0 um | r16, r17, check-rules | eff7cfd, 49fd3d7 |
+| Padding violations | 0 | site 0, top 0 | r16, r17, check-rules | eff7cfd, 49fd3d7 |
 | Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | release 1.0: 2 gates above, `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t19 (release top, ECO stage) | eff7cfd |
-| Same, on the antenna ECO's top (release 1.1, not yet released) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top | t22, check-antenna-strict | 9c834bc |
-| ECO's changes against release 1.0's top (`[frozen]`) | no cell added, removed, resized or moved; base layers and every layer but Metal2 kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 2; frozen PASS, 21 of 21 items | t23, signoff --only | 9c834bc |
-| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, check-rules, handoff | eff7cfd |
-| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r16 | eff7cfd |
-| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r16, check-flat-timing | eff7cfd |
-| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions | r16, check-utilization | eff7cfd |
-| DC current density | the kit's limits | worst 45.6% (Metal1, VDD, top) | r16, check-current | eff7cfd |
-| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r16, check-scan | eff7cfd |
-| Control outputs after reset, gate level | none unknown | none unknown | r16, check-reset | eff7cfd |
+| Same, on the antenna ECO's top (release 1.1) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most 10 places a layer (report's limit 250) | t22; r17, check-antenna-strict | 9c834bc; 49fd3d7 |
+| ECO's changes against release 1.0's top (`[frozen]`) | no cell added, removed, resized or moved; base layers and every layer but Metal2 kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 2; frozen PASS, 21 of 21 items | t23, signoff --only; r17, signoff --record | 9c834bc; 49fd3d7 |
+| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, r17, check-rules, handoff | eff7cfd, 49fd3d7 (handoff 94f584f) |
+| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r16, r17 | eff7cfd, 49fd3d7 |
+| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r16, r17, check-flat-timing | eff7cfd, 49fd3d7 |
+| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions | r16, r17, check-utilization | eff7cfd, 49fd3d7 |
+| DC current density | the kit's limits | worst 45.6% (Metal1, VDD, top) | r16, r17, check-current | eff7cfd, 49fd3d7 |
+| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r16, r17, check-scan | eff7cfd, 49fd3d7 |
+| Control outputs after reset, gate level | none unknown | none unknown | r16, r17, check-reset | eff7cfd, 49fd3d7 |
 | Site starting utilization | 52% | 52.0% (floorplan with scan, tie and tap cells; 48.6% at synthesis) | r13 | a9a41ba |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
@@ -216,6 +220,11 @@ run r16 built both levels through the ECO stage in 3 hours 26 minutes on this
 machine's 15 cores, and its sign-off stage, run alone, took 1 hour 16
 minutes; it runs outside CI. Run nothing else beside the sign-off stage: with
 a second sign-off beside it, two simulations ran out of their time limits.
+The release run r17 of release 1.1 took 5 hours 20 minutes to both levels
+through both ECOs (the site's detailed route 3 hours 56 minutes) and 2 hours
+1 minute for the top's sign-off stage run alone (its drc 6,901 s), longer
+than one working session in all: plan it as two passes, the second with the
+`-o` options of the section Release 1.1 on the kept build folder.
 
 ## Hand-off views
 
@@ -230,7 +239,10 @@ the scan chains, the rules report and a manifest of every file with its size,
 commit and run. It fails when a view is missing or empty, and
 `make handoff-fails` shows that. `make integration-pins INTEGRATION_RUN=rNN`
 writes the pin table of doc/integration_pins.rst. The notes for the chip team
-are in doc/integration.rst.
+are in doc/integration.rst. The top's views come from the database and
+sign-off run that `TOP_RELEASE` and `TOP_SIGNOFF` name: by default the ECO's
+top of release 1.1 (`eco1`, `alanya_stx_eco1`); `TOP_RELEASE=eco
+TOP_SIGNOFF=alanya_stx` gives release 1.0's.
 
 ## Required tools
 
