@@ -42,9 +42,12 @@ release 1.1" in runs/) gave:
   rules (862 rules, 6,901 s) and lvs pass; its 15 recorded figures are
   those of release 1.0's top; with `--release`: SIGNOFF PASS, 32 checks.
 - The stricter antenna deck on the ECO's merged GDS (`make
-  check-antenna-strict`): PASS, neither gate named; 6 places between 200
-  and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most
-  10 places a layer against the report's limit of 250.
+  check-antenna-strict`): PASS, neither gate named, no signal gate above
+  220; 6 places between 200 and 220 listed, as on release 1.0's top: three
+  signal gates at 202.2 (a scan flop in site 0, Metal3), 200.7 and 200.2
+  (two register-bank gates of the top, Metal4), and 209.0, 200.6 and 200.6
+  at SRAM pins and a place under no cell in site 0 (Metal4); at most 10
+  places a layer against the report's limit of 250.
 - Own scripts on the ECO's top and the partition, all PASS, every figure as
   in run r16: flat timing +0.121 ns setup and +0.025 ns hold (fast), skew
   across both levels 0.575 ns with an insertion delay of 3.501 ns, the rules
