@@ -36,6 +36,7 @@ model:
 include scripts/checks/sim.mk
 include scripts/checks/phys.mk
 include scripts/budgets/budgets.mk
+include scripts/analysis/power.mk
 include scripts/handoff/handoff.mk
 
 # Whole sign-off: both levels to GDS with the flow's ECO stage (release 1.0), the top's antenna ECO
