@@ -3,10 +3,12 @@ design = "design.json"
 
 [vars]
 site = "build/orfs/views/stx_site"
-
-[files]
 synth = "build/orfs/results/ihp-sg13g2/alanya_stx/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_final.odb"
+
+[files]
+synth = "$synth"
+odb = "$odb"
 gds = "build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_final.gds"
 
 # Budgets of the ports that the specification leaves to the implementation

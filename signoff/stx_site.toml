@@ -1,9 +1,13 @@
 include = "signoff/stx_site.limits.toml"
 design = "designs/stx_site.json"
 
-[files]
+[vars]
 synth = "build/orfs/results/ihp-sg13g2/stx_site/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/stx_site/eco/6_final.odb"
+
+[files]
+synth = "$synth"
+odb = "$odb"
 gds = "build/orfs/results/ihp-sg13g2/stx_site/eco/6_final.gds"
 
 # Port budgets of the partition, derived from the top's in the constraints document
