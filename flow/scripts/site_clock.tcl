@@ -89,5 +89,9 @@ foreach iterm $sinks {
   incr moved
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -clk_nets [join $tap_nets " "]]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -clk_nets [join $tap_nets " "] \
+  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)]
+if {!$::env(CTS_DUMMY_LOADS)} {
+  lappend ::env(CTS_ARGS) -dont_use_dummy_load
+}
 puts "site clock: [llength $bands] bands, $moved sinks on their taps"

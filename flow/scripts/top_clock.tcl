@@ -144,5 +144,6 @@ foreach inst [$block getInsts] {
   }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -clk_nets [join $tree_nets " "]]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -clk_nets [join $tree_nets " "] \
+  -buf_list $::env(CTS_BUF_LIST) -sink_clustering_buffer $::env(CTS_LEAF_BUFFER)]
 puts "top clock: trunk of [expr {$steps + 9}] buffers at y [expr {$trunk_y / double($dbu)}], $gates clock gates on their own tree, trees on [llength $tree_nets] nets"

@@ -60,6 +60,12 @@ export CLOCK_MATCH_TCL = $(FLOW_SCRIPTS)/site_clock_match.tcl
 export CLOCK_WIRE_LAYER = Metal4
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
+# Build the tree from sg13g2_buf_4 leaves and sg13g2_buf_8 above them, with no dummy loads. Left to
+# choose, the builder put sg13g2_buf_16 at every leaf of seven or eight clock pins, and the tree took a
+# third of the partition's power (run r17).
+export CTS_BUF_LIST ?= sg13g2_buf_4 sg13g2_buf_8
+export CTS_LEAF_BUFFER ?= sg13g2_buf_4
+export CTS_DUMMY_LOADS ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(PROJECT_ROOT)/constraints/stx_site.flow.sdc
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
