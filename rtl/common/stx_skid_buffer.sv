@@ -5,6 +5,7 @@ module stx_skid_buffer #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
     input  logic             in_valid,
     input  logic [WIDTH-1:0] in_data,
     output logic             in_ready,
@@ -21,6 +22,8 @@ module stx_skid_buffer #(
     logic             ready;
     logic             take;
     logic             advance;
+    logic             main_load;
+    logic             spare_load;
 
     assign take = in_valid & ready;
     assign advance = out_ready | ~main_valid;
@@ -28,33 +31,49 @@ module stx_skid_buffer #(
     // Park a word in the spare register while the output is stalled
     assign spare_valid_next = advance ? 1'b0 : (spare_valid | take);
 
+    assign main_load = advance & (spare_valid | take);
+    assign spare_load = take & ~advance;
+
     // Output register, fed from the spare register first to keep the order
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             main_valid <= 1'b0;
-            main_data <= '0;
         end else if (advance) begin
             main_valid <= spare_valid | take;
-            if (spare_valid) begin
-                main_data <= spare_data;
-            end else if (take) begin
-                main_data <= in_data;
-            end
         end
     end
+
+    // Clock the data registers only on the cycles that load them
+    stx_gated_register #(
+        .WIDTH (WIDTH)
+    ) u_main_data (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_enable  (test_enable),
+        .write_enable (main_load),
+        .write_data   (spare_valid ? spare_data : in_data),
+        .value        (main_data)
+    );
 
     // Spare register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             spare_valid <= 1'b0;
-            spare_data <= '0;
         end else begin
             spare_valid <= spare_valid_next;
-            if (take && !advance) begin
-                spare_data <= in_data;
-            end
         end
     end
+
+    stx_gated_register #(
+        .WIDTH (WIDTH)
+    ) u_spare_data (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_enable  (test_enable),
+        .write_enable (spare_load),
+        .write_data   (in_data),
+        .value        (spare_data)
+    );
 
     // Keep ready in its own flip-flop, low during reset
     always_ff @(posedge clk or negedge rst_n) begin

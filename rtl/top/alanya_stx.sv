@@ -383,6 +383,7 @@ module alanya_stx #(
         .core_clk     (core_clk),
         .core_reset_n (core_reset_n),
         .site_reset_n (site_reset_n),
+        .scan_en      (scan_en),
         .site_valid   (site_fail_valid),
         .site_data    (site_fail_data),
         .site_last    (site_fail_last),

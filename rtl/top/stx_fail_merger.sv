@@ -4,6 +4,7 @@ module stx_fail_merger (
     input  logic             core_clk,
     input  logic             core_reset_n,
     input  logic [3:0]       site_reset_n,
+    input  logic             scan_en,
 
     input  logic [3:0]       site_valid,
     input  logic [3:0][63:0] site_data,
@@ -35,6 +36,7 @@ module stx_fail_merger (
     logic             spare_valid;
     logic [64:0]      spare_beat;
     logic             spare_valid_next;
+    logic             spare_load;
     logic             advance;
 
     // Lanes from the sites to the arbiter. Every stage keeps its ready in a flip-flop, so
@@ -51,28 +53,30 @@ module stx_fail_merger (
         stx_skid_buffer #(
             .WIDTH (65)
         ) u_site_skid (
-            .clk       (core_clk),
-            .rst_n     (site_reset_n[k]),
-            .in_valid  (site_valid[k]),
-            .in_data   ({site_last[k], site_data[k]}),
-            .in_ready  (site_ready[k]),
-            .out_valid (near_valid),
-            .out_data  (near_beat),
-            .out_ready (near_ready)
+            .clk         (core_clk),
+            .rst_n       (site_reset_n[k]),
+            .test_enable (scan_en),
+            .in_valid    (site_valid[k]),
+            .in_data     ({site_last[k], site_data[k]}),
+            .in_ready    (site_ready[k]),
+            .out_valid   (near_valid),
+            .out_data    (near_beat),
+            .out_ready   (near_ready)
         );
 
         if (RELAY_SITES[k]) begin : gen_relay
             stx_skid_buffer #(
                 .WIDTH (65)
             ) u_relay_skid (
-                .clk       (core_clk),
-                .rst_n     (site_reset_n[k]),
-                .in_valid  (near_valid),
-                .in_data   (near_beat),
-                .in_ready  (near_ready),
-                .out_valid (link_valid),
-                .out_data  (link_beat),
-                .out_ready (link_ready)
+                .clk         (core_clk),
+                .rst_n       (site_reset_n[k]),
+                .test_enable (scan_en),
+                .in_valid    (near_valid),
+                .in_data     (near_beat),
+                .in_ready    (near_ready),
+                .out_valid   (link_valid),
+                .out_data    (link_beat),
+                .out_ready   (link_ready)
             );
         end else begin : gen_direct
             assign link_valid = near_valid;
@@ -84,14 +88,15 @@ module stx_fail_merger (
         stx_skid_buffer #(
             .WIDTH (65)
         ) u_merge_skid (
-            .clk       (core_clk),
-            .rst_n     (core_reset_n),
-            .in_valid  (link_valid),
-            .in_data   (link_beat),
-            .in_ready  (link_ready),
-            .out_valid (waiting_valid[k]),
-            .out_data  (waiting_beat[k]),
-            .out_ready (waiting_ready[k])
+            .clk         (core_clk),
+            .rst_n       (core_reset_n),
+            .test_enable (scan_en),
+            .in_valid    (link_valid),
+            .in_data     (link_beat),
+            .in_ready    (link_ready),
+            .out_valid   (waiting_valid[k]),
+            .out_data    (waiting_beat[k]),
+            .out_ready   (waiting_ready[k])
         );
     end
 
@@ -149,18 +154,28 @@ module stx_fail_merger (
         end
     end
 
-    // Skid register
+    // Skid register. Its word is read only while it is valid, so it loads only on the cycle that
+    // parks a beat, not on every empty cycle.
+    assign spare_load = ~spare_valid & move & ~advance;
+
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             spare_valid <= 1'b0;
-            spare_beat <= '0;
         end else begin
             spare_valid <= spare_valid_next;
-            if (!spare_valid) begin
-                spare_beat <= forward_beat;
-            end
         end
     end
+
+    stx_gated_register #(
+        .WIDTH (65)
+    ) u_spare_beat (
+        .clk          (core_clk),
+        .rst_n        (core_reset_n),
+        .test_enable  (scan_en),
+        .write_enable (spare_load),
+        .write_data   (forward_beat),
+        .value        (spare_beat)
+    );
 
     // Keep the arbiter's ready in its own flip-flop, low during reset
     always_ff @(posedge core_clk or negedge core_reset_n) begin
