@@ -17,7 +17,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alanya_stx/config.mk SITE_VIEWS=
 	SITE_GDS=$(FLOW_WORK)/results/ihp-sg13g2/stx_site/eco/6_final.gds $(if $(TOP_RTL),TOP_RTL="$(TOP_RTL)")
 
 .PHONY: site-synth site-floorplan site-gpl site-place site-cts site-route site-final site-abstract site-cts-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final site-eco top-eco
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final site-eco top-eco top-jumpers
 .PHONY: early check-floorplan check-floorplan-fails ci-gate-fails sram-views placed-images routed-images
 
 # SRAM timing views. The kit's files give the output pins' max_capacitance as "6.4e-14", farads in a
@@ -151,7 +151,35 @@ top-eco: top-final site-abstract
 		ECO_ROUTE_REPORT=$(TOP_REPORTS)/5_route_drc.rpt ECO_ABSTRACT_LEF=$(SITE_VIEWS)/stx_site.lef ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW) $(SITE_VIEWS)/stx_site_slow.lib" \
 		ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST) $(SITE_VIEWS)/stx_site_fast.lib" $(ECO)
+	mv -f $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.before_jumpers.odb
+	$(MAKE) --no-print-directory top-jumpers JUMPER_IN_DB=$(TOP_ECO)/6_1_fill.before_jumpers.odb \
+		JUMPER_OUT_DB=$(TOP_ECO)/6_1_fill.jumpers.odb
+	mv -f $(TOP_ECO)/6_1_fill.jumpers.odb $(TOP_ECO)/6_1_fill.odb
 	$(ORFS_TOP) SITE_VIEWS=$(SITE_VIEWS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Antenna jumpers of the top, a step of its ECO stage. The stage moves the ECO's database aside, and
+# the step writes a copy with a Metal2 jumper from each gate that needs one to its diode; the copy
+# takes the stage's name only after the router's check has found no marker around any jumper. Run
+# alone, the step reads and writes the databases that JUMPER_IN_DB and JUMPER_OUT_DB name.
+TOP_ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/alanya_stx/eco
+TOP_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/alanya_stx/eco
+JUMPER_IN_DB ?= $(TOP_ECO)/6_1_fill.before_jumpers.odb
+JUMPER_OUT_DB ?= $(TOP_ECO)/6_1_fill.jumpers.odb
+JUMPER_PARTITION_DB ?= $(SITE_ECO)/6_final.odb
+JUMPER_TABLE ?= $(TOP_ECO_REPORTS)/jumpers.tsv
+JUMPER_LOGS ?= $(TOP_ECO_LOGS)
+JUMPER_REPORTS ?= $(TOP_ECO_REPORTS)/jumpers
+
+top-jumpers:
+	mkdir -p $(dir $(JUMPER_OUT_DB)) $(dir $(JUMPER_TABLE)) $(JUMPER_LOGS)
+	set -o pipefail; JUMPER_IN_DB=$(JUMPER_IN_DB) JUMPER_PARTITION_DB=$(JUMPER_PARTITION_DB) \
+		JUMPER_OUT_DB=$(JUMPER_OUT_DB) JUMPER_TABLE=$(JUMPER_TABLE) \
+		openroad -python -no_init -no_splash -threads 1 -exit flow/scripts/top_antenna_jumpers.py \
+		2>&1 | tee $(JUMPER_LOGS)/6_0_antenna_jumpers.log
+	test -s $(JUMPER_OUT_DB)
+	set -o pipefail; JUMPER_DB=$(JUMPER_OUT_DB) JUMPER_TABLE=$(JUMPER_TABLE) JUMPER_REPORT_DIR=$(JUMPER_REPORTS) \
+		openroad -no_init -no_splash -threads 1 -exit flow/scripts/top_jumper_drc.tcl \
+		2>&1 | tee $(JUMPER_LOGS)/6_0_jumper_drc.log
 
 # Constraints of every level, on the placed partition and the top's netlist
 EARLY_SITE ?= $(SITE_RESULTS)/3_3_place_gp.odb
