@@ -17,7 +17,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alanya_stx/config.mk SITE_VIEWS=
 	SITE_GDS=$(FLOW_WORK)/results/ihp-sg13g2/stx_site/eco/6_final.gds $(if $(TOP_RTL),TOP_RTL="$(TOP_RTL)")
 
 .PHONY: site-synth site-floorplan site-gpl site-place site-cts site-route site-final site-abstract site-cts-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final site-eco top-eco top-jumpers
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final site-eco top-eco top-jumpers top-jumpers-fails
 .PHONY: early check-floorplan check-floorplan-fails ci-gate-fails sram-views placed-images routed-images
 
 # SRAM timing views. The kit's files give the output pins' max_capacitance as "6.4e-14", farads in a
@@ -180,6 +180,27 @@ top-jumpers:
 	set -o pipefail; JUMPER_DB=$(JUMPER_OUT_DB) JUMPER_TABLE=$(JUMPER_TABLE) JUMPER_REPORT_DIR=$(JUMPER_REPORTS) \
 		openroad -no_init -no_splash -threads 1 -exit flow/scripts/top_jumper_drc.tcl \
 		2>&1 | tee $(JUMPER_LOGS)/6_0_jumper_drc.log
+
+# Show the jumpers' check failing: a copy of the step's database in which each jumper runs on into
+# the nearest Metal2 wire of another net (tests/cases/bad_jumper.py) must give markers in every box
+JUMPER_CASE_DB ?= $(TOP_ECO)/6_1_fill.odb
+JUMPER_CASES = $(FLOW_WORK)/cases/jumpers
+
+top-jumpers-fails:
+	rm -rf $(JUMPER_CASES)
+	mkdir -p $(JUMPER_CASES)
+	BAD_JUMPER_IN_DB=$(JUMPER_CASE_DB) BAD_JUMPER_TABLE=$(JUMPER_TABLE) BAD_JUMPER_OUT_DB=$(JUMPER_CASES)/bad_jumper.odb \
+		BAD_JUMPER_OUT_TABLE=$(JUMPER_CASES)/bad_jumper.tsv \
+		openroad -python -no_init -no_splash -threads 1 -exit tests/cases/bad_jumper.py
+	test -s $(JUMPER_CASES)/bad_jumper.odb
+	if JUMPER_DB=$(JUMPER_CASES)/bad_jumper.odb JUMPER_TABLE=$(JUMPER_CASES)/bad_jumper.tsv \
+		JUMPER_REPORT_DIR=$(JUMPER_CASES)/drc openroad -no_init -no_splash -threads 1 -exit flow/scripts/top_jumper_drc.tcl \
+		> $(JUMPER_CASES)/jumper_drc.log 2>&1; then \
+		cat $(JUMPER_CASES)/jumper_drc.log; echo "top-jumpers-fails: the faulty jumpers passed"; exit 1; fi
+	grep '^jumper-drc: ' $(JUMPER_CASES)/jumper_drc.log
+	test $$(grep -c '^jumper-drc: .*: [1-9][0-9]* markers' $(JUMPER_CASES)/jumper_drc.log) -eq \
+		$$(grep -vc '^#' $(JUMPER_CASES)/bad_jumper.tsv)
+	echo "top-jumpers-fails: the faulty jumpers were refused in every box"
 
 # Constraints of every level, on the placed partition and the top's netlist
 EARLY_SITE ?= $(SITE_RESULTS)/3_3_place_gp.odb
