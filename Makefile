@@ -81,4 +81,5 @@ validate:
 		signoff validate $$config || exit 1; done
 
 # Everything that CI runs
-ci: validate lock-bench site-gpl early check-floorplan check-floorplan-fails ci-gate-fails antenna-fixture
+ci: validate lock-bench site-gpl early check-floorplan check-floorplan-fails ci-gate-fails antenna-fixture \
+	check-antenna-strict-fails

@@ -194,21 +194,22 @@ check-antenna-strict:
 		{ tail -5 $(PHYS_LOGS)/antenna_deck.log $(ANTENNA_OUT)/strict.log; echo "check-antenna-strict: the deck did not end"; exit 1; }
 	set -o pipefail; $(call antenna_verdict,$(ANTENNA_OUT)) 2>&1 | tee $(PHYS_LOGS)/antenna.log
 
-# Show the verdict failing on the top of release 1.0 (two output buffers above 220; its deck run takes
-# about as long as the check's), on a copy of a report with one rule at 250 places, on a place that it
-# cannot read and on a deck log that stops before its last rule
-ANTENNA_BAD_GDS ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.gds
-ANTENNA_BAD_DB ?= $(PHYS_RESULTS)/alanya_stx/eco/6_final.odb
-ANTENNA_BAD_OUT ?= $(PHYS_BUILD)/antenna_release_1.0
+# Show the verdict failing on a one-gate layout modelled on output1015 of release 1.0, whose diode
+# and driver join its 300 um Metal2 wire only through Metal3 (tests/cases/antenna_fixture.py), and on
+# copies of its output: one rule at 250 places, a place that it cannot read and a deck log that stops
+# before its last rule. The deck takes seconds here, so CI runs it.
+ANTENNA_BAD_OUT ?= $(PHYS_CASES)/antenna_metal3
 
 check-antenna-strict-fails:
 	mkdir -p $(PHYS_LOGS) $(PHYS_CASES)
-	test -s $(ANTENNA_BAD_OUT)/antenna.lyrdb || ANTENNA_THREADS=$(ANTENNA_THREADS) bash scripts/analysis/antenna_strict.sh \
-		$(ANTENNA_BAD_GDS) alanya_stx $(ANTENNA_BAD_DB) $(PHYS_DB_stx_site) $(ANTENNA_BAD_OUT) > $(PHYS_LOGS)/antenna_bad_deck.log 2>&1
-	if $(call antenna_verdict,$(ANTENNA_BAD_OUT)) > $(PHYS_LOGS)/antenna_fails_release.log 2>&1; then \
-		echo "check-antenna-strict-fails: the top of release 1.0 passed"; exit 1; fi
-	grep -q '^antenna:   signal top output1015 .* above 220' $(PHYS_LOGS)/antenna_fails_release.log
-	grep '^antenna:   \|^antenna: FAIL' $(PHYS_LOGS)/antenna_fails_release.log
+	rm -rf $(ANTENNA_BAD_OUT) $(PHYS_CASES)/antenna
+	python3 tests/cases/antenna_fixture.py $(ANTENNA_BAD_OUT) 300 metal3
+	ANTENNA_THREADS=1 bash scripts/analysis/antenna_strict.sh $(ANTENNA_BAD_OUT)/fixture.gds TOP - - $(ANTENNA_BAD_OUT) \
+		> $(PHYS_LOGS)/antenna_bad_deck.log 2>&1 || { tail -5 $(PHYS_LOGS)/antenna_bad_deck.log; exit 1; }
+	if $(call antenna_verdict,$(ANTENNA_BAD_OUT)) > $(PHYS_LOGS)/antenna_fails_metal3.log 2>&1; then \
+		cat $(PHYS_LOGS)/antenna_fails_metal3.log; echo "check-antenna-strict-fails: the diode joined through Metal3 passed"; exit 1; fi
+	grep -q '^antenna:   signal top gate .* Ant.b_Metal2 .* above 220' $(PHYS_LOGS)/antenna_fails_metal3.log
+	grep '^antenna:   \|^antenna: FAIL' $(PHYS_LOGS)/antenna_fails_metal3.log
 	python3 tests/cases/bad_antenna_report.py $(ANTENNA_BAD_OUT) $(PHYS_CASES)/antenna
 	for fault in cut unread log; do \
 		if $(call antenna_verdict,$(PHYS_CASES)/antenna/$$fault) > $(PHYS_LOGS)/antenna_fails_$$fault.log 2>&1; then \
@@ -218,24 +219,28 @@ check-antenna-strict-fails:
 	grep -q 'of the report cannot be read' $(PHYS_LOGS)/antenna_fails_unread.log
 	grep -q 'does not reach its last rule' $(PHYS_LOGS)/antenna_fails_log.log
 	grep -h '^antenna:   .*\(cut short\|cannot be read\|last rule\)' $(PHYS_LOGS)/antenna_fails_*.log
-	echo "check-antenna-strict-fails: release 1.0's top, the cut report, the unread place and the short log were refused"
+	echo "check-antenna-strict-fails: the diode joined through Metal3, the cut report, the unread place and the short log were refused"
 
-# The deck and its verdict on a one-gate layout, in seconds (CI): a 300 um Metal2 wire on the gate
-# must fail, a 20 um one must pass
+# The deck and its verdict on one-gate layouts, in seconds (CI): a 300 um Metal2 wire on a gate
+# without a diode must fail, a 20 um one must pass, and so must the 300 um wire whose diode a Metal2
+# jumper joins while its driver joins through Metal3
 ANTENNA_FIXTURE = $(PHYS_CASES)/antenna_fixture
 
 antenna-fixture:
 	mkdir -p $(PHYS_LOGS)
-	for case in bad:300 good:20; do \
-		name=$${case%%:*}; length=$${case##*:}; dir=$(ANTENNA_FIXTURE)/$$name; \
-		python3 tests/cases/antenna_fixture.py $$dir $$length || exit 1; \
+	for case in bad:300:none good:20:none jumper:300:metal2; do \
+		name=$${case%%:*}; rest=$${case#*:}; length=$${rest%%:*}; diode=$${rest#*:}; dir=$(ANTENNA_FIXTURE)/$$name; \
+		python3 tests/cases/antenna_fixture.py $$dir $$length $$diode || exit 1; \
 		ANTENNA_THREADS=1 bash scripts/analysis/antenna_strict.sh $$dir/fixture.gds TOP - - $$dir \
 			> $(PHYS_LOGS)/antenna_fixture_$$name.log 2>&1 || { tail -5 $(PHYS_LOGS)/antenna_fixture_$$name.log; exit 1; }; \
 	done
 	if $(call antenna_verdict,$(ANTENNA_FIXTURE)/bad) > $(PHYS_LOGS)/antenna_fixture_bad.verdict 2>&1; then \
 		cat $(PHYS_LOGS)/antenna_fixture_bad.verdict; echo "antenna-fixture: the 300 um wire passed"; exit 1; fi
 	grep -q '^antenna:   signal top gate .* Ant.b_Metal2 .* above 220' $(PHYS_LOGS)/antenna_fixture_bad.verdict
-	$(call antenna_verdict,$(ANTENNA_FIXTURE)/good) > $(PHYS_LOGS)/antenna_fixture_good.verdict 2>&1 || \
-		{ cat $(PHYS_LOGS)/antenna_fixture_good.verdict; echo "antenna-fixture: the 20 um wire failed"; exit 1; }
-	grep '^antenna:   \|^antenna: \(PASS\|FAIL\)' $(PHYS_LOGS)/antenna_fixture_bad.verdict $(PHYS_LOGS)/antenna_fixture_good.verdict
-	echo "antenna-fixture: the deck and its verdict refused the long wire and passed the short one"
+	for name in good jumper; do \
+		$(call antenna_verdict,$(ANTENNA_FIXTURE)/$$name) > $(PHYS_LOGS)/antenna_fixture_$$name.verdict 2>&1 || \
+			{ cat $(PHYS_LOGS)/antenna_fixture_$$name.verdict; echo "antenna-fixture: the $$name layout failed"; exit 1; }; \
+	done
+	grep '^antenna:   \|^antenna: \(PASS\|FAIL\)' $(PHYS_LOGS)/antenna_fixture_bad.verdict \
+		$(PHYS_LOGS)/antenna_fixture_good.verdict $(PHYS_LOGS)/antenna_fixture_jumper.verdict
+	echo "antenna-fixture: the deck and its verdict refused the long wire and passed the short one and the jumper"
