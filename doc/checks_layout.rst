@@ -300,10 +300,11 @@ Failure cases
        which must pass, one with 2 mA on a Metal1 rail of 0.44 um, and one
        whose current column has an unknown name
    * - ``check-antenna-strict-fails``
-     - ``tests/cases/bad_antenna_report.py``
-     - the deck's output on the top of release 1.0 (two output buffers above
-       220), and three copies of it: one rule at 250 places, one place that
-       cannot be read, and a deck log that stops before its last rule
+     - ``tests/cases/antenna_fixture.py``, ``bad_antenna_report.py``
+     - a one-gate layout whose 300 um Metal2 wire reaches its diode and its
+       driver only through Metal3, and three copies of the deck's output on
+       it: one rule at 250 places, one place that cannot be read, and a deck
+       log that stops before its last rule
 
 Stricter antenna deck
 ---------------------
@@ -317,11 +318,12 @@ copy of the kit's deck that the sign-off command's notes for this kit give
 (``scripts/analysis/antenna_strict.sh`` rewrites ``antenna.drc`` so that a
 diode counts only from the layer on which a lower metal joins it) on the
 released top's merged GDS (``6_final.gds`` of the flow variant
-``TOP_RELEASE``), with ``ANTENNA_THREADS`` klayout threads (4), and writes
-the instance tables of both levels. ``antenna_strict.py`` then takes each
-place of the report, finds the cells under it (in the partition's own
-instances where it lies in a partition) and judges the cumulative ratio that
-its rule compares: Ant.b on metal against 200, Ant.d on vias against 20.
+``TOP_RELEASE``, ``eco`` by default), with ``ANTENNA_THREADS`` klayout
+threads (4), and writes the instance tables of both levels.
+``antenna_strict.py`` then takes each place of the report, finds the cells
+under it (in the partition's own instances where it lies in a partition)
+and judges the cumulative ratio that its rule compares: Ant.b on metal
+against 200, Ant.d on vias against 20.
 Places on gates of decap, tie, fill or diode cells alone are counted and not
 judged, since those gates sit on the supply. It fails on a signal gate, a
 place inside an SRAM or a place under no cell more than 10% above the limit
@@ -332,11 +334,21 @@ rule's category, a place that it cannot read, and a deck log that does not
 reach the deck's last rule. Places between the limit and 10% above it are
 listed with their figures.
 
-``check-antenna-strict-fails`` runs the deck on the top of release 1.0
-(``ANTENNA_BAD_GDS``, the flow variant ``eco``), which must fail on
-``output1015``, and then judges three copies of that output made by
-``tests/cases/bad_antenna_report.py``: one rule padded to 250 places, one
-place with unreadable values, and a deck log cut before the rule Ant.g.
+``check-antenna-strict-fails`` needs no build. ``antenna_fixture.py`` draws
+a layout modelled on ``output1015`` of release 1.0: a gate with a 300 um
+Metal2 wire, a diode 1.92 um east of the wire and a driver at the wire's far
+end, both joined to the wire only through Via2 and a Metal3 jog. The kit's
+own deck reports no place on it. The stricter deck must put the gate above
+220 on Ant.b_Metal2 (it reads 601.6), and the verdict then judges three
+copies of that output made by ``tests/cases/bad_antenna_report.py``: one rule
+padded to 250 places, one place with unreadable values, and a deck log cut
+before the rule Ant.g. The whole target takes a few seconds, so CI runs it.
+
+``make antenna-fixture`` runs the deck and the verdict on three more one-gate
+layouts in CI. A 300 um Metal2 wire on a gate without a diode must fail, a
+20 um wire must pass, and the 300 um wire of the layout above must pass once
+a Metal2 jumper joins its diode, as the top's antenna jumpers do (see the
+floorplan document, section Antenna jumpers).
 
 Limits
 ------

@@ -371,7 +371,10 @@ the padding) and adds a diode on every net that ``check_antennas`` still finds
 over the ratio. A gate reached by a long Metal2 wire gets its diode under that
 wire, since the router joins a diode beside the gate through Metal3, which
 leaves the Metal2 ratio as it was (``net3502`` in run r13, 402.9). The stage
-fails if an antenna net or a padding violation is left.
+fails if an antenna net or a padding violation is left. At the top a last
+step then joins a gate's diode on Metal2 wherever a partition's Metal2 wire
+would otherwise reach the gate alone over the antenna ratio (see the
+floorplan document, section Antenna jumpers).
 
 On run r13's routed partition the stage took 23 minutes at 5 threads (run
 r14). The round changed 71 nets, routed them to 0 violations and took setup

@@ -426,18 +426,70 @@ above Metal2, so on that layer the gate still holds the partition's wire
 alone. Both stay open in release 1.0 (integration notes, section Open
 items).
 
-The antenna ECO after release 1.0 (``eco/``, ``make top-eco1``) closes them
-on the top's final database, in Metal2 alone: on each of the two nets the
-diode's Metal2 pad lies 1.92 um east of the gate's wire, on the row of the
-Metal3 jog, with no other net's Metal2 within spacing, and one Metal2
-jumper there joins them. No cell moves. On the top of the build of
-2026-12-26 the stricter deck, now judged gate by gate by
-``make check-antenna-strict``, named neither gate after the ECO (721.5 and
-346.1 before it) and listed 6 places between 200 and 220, all of them also
-on release 1.0's top (trial t22, run record "Runs t20 to t24: the antenna
-ECO's development"). In release 1.1's release run r17 the same check gave
-the same verdict and the same 6 places on the ECO's top (run record "Run
-r17: release 1.1").
+Release 1.1 closed both with a metal-only ECO on release 1.0's final
+database, one Metal2 jumper of 1.92 um on each of the two nets. The top's
+own ECO stage now draws such jumpers itself, so the rebuilt top needs no ECO
+after it.
+
+Antenna jumpers
+~~~~~~~~~~~~~~~
+
+``make top-eco`` ends with a step between ``eco.tcl`` and the final report
+and GDS. It moves the ECO's database aside as
+``6_1_fill.before_jumpers.odb``, and ``top_antenna_jumpers.py`` (run by
+``openroad -python``, target ``top-jumpers``) writes a copy with the
+jumpers as ``6_1_fill.jumpers.odb``. ``top_jumper_drc.tcl`` then runs the
+router's check (``drt::check_drc``) in a box of 20 um around each jumper,
+and only when no box holds a marker does the copy take the name
+``6_1_fill.odb``. The step lists every gate that it judged in
+``jumpers.tsv`` among the variant's reports, and the two logs are
+``6_0_antenna_jumpers.log`` and ``6_0_jumper_drc.log`` among its logs.
+
+The step takes every gate of the top whose input net a partition output
+drives and that has an ``sg13g2_antennanp`` on that net. It groups the net's
+Metal1, Via1 and Metal2 shapes and pins into the parts that those layers
+join, which is the net as the stricter deck sees it while Metal2 is etched.
+A gate in the same part as a diode is joined below Metal3 and left alone.
+For any other gate the step adds up the Metal1 and Metal2 area of its part,
+with the partition's share behind the partition's pin, which it reads from
+the partition's final database since the abstract carries no antenna values.
+A driver or diode that joins that share inside the partition protects the
+gate. Otherwise the area over the LEF's gate area of the gates in the part
+estimates the deck's ratio on Metal2, and where it exceeds 200
+(``JUMPER_RATIO_LIMIT``) the step draws a jumper to the nearest diode. A
+jumper is a Metal2 path of the layer's width between a Metal2 shape of the
+gate's part and one of the diode's, a horizontal run with a bend at either
+end where needed, at most 12 um long, shortest first. It is taken only where,
+widened by Metal2's spacing, it meets no other net's wire, supply wire, cell
+pin or obstruction on Metal2. The step fails and writes nothing where a gate
+over the ratio gets no clean jumper, or where the jumper does not join the
+gate to its diode.
+
+Note that most gates behind a partition are not joined to their diode below
+Metal3, and that joining them all is neither needed nor possible with such
+jumpers. On release 1.0's final top (the rebuild of run r17) the step found
+1,767 gates. 870 were joined to a diode below Metal3 and 897 were not. Of
+these, 113 were joined to their driver inside the partition and 782 read
+113.5 or less. Only ``output1015`` and ``output1380`` read above 200, at
+725.4 and 350.0 where the deck read 720.8 and 345.4. With the limit set to
+100, the step stopped at ``output1371`` (107.5), for which no clean jumper
+exists, and wrote nothing.
+
+On that database the step drew one jumper of 1.92 um on each of the nets
+``net1012`` and ``net1377``, from x = 970.56 to 972.48 um and from 3,044.64
+to 3,046.56 um at y = 10.5 um, and the router's check found 0 markers in
+both boxes. The wires of all 26,896 nets, every instance and the supply wires
+of its output equal those of release 1.1's ECO database, so the stricter
+deck's verdict of run r17 on that top (no signal gate above 220) stands for
+it. Run on its own output, the step found both gates joined and drew
+nothing. The stricter deck has not been run on a top rebuilt with the step.
+
+``make top-jumpers-fails`` shows the check refusing a faulty copy of the
+step's database (``JUMPER_CASE_DB``, the variant's ``6_1_fill.odb``), in
+which ``tests/cases/bad_jumper.py`` runs each jumper on into the nearest
+Metal2 wire of another net, or, where the step drew no jumper, does the same
+from the first gate's Metal2. The check must report markers in every box.
+On the step's output above, it reported a short in each of the two boxes.
 
 Checks
 ------
