@@ -158,7 +158,7 @@ top-eco: top-final site-abstract
 	$(ORFS_TOP) SITE_VIEWS=$(SITE_VIEWS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Antenna jumpers of the top, a step of its ECO stage. The stage moves the ECO's database aside, and
-# the step writes a copy with a Metal2 jumper from each gate that needs one to its diode; the copy
+# the step writes a copy with a Metal2 jumper from each gate that needs one to its diode. The copy
 # takes the stage's name only after the router's check has found no marker around any jumper. Run
 # alone, the step reads and writes the databases that JUMPER_IN_DB and JUMPER_OUT_DB name.
 TOP_ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/alanya_stx/eco

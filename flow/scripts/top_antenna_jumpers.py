@@ -13,8 +13,8 @@ REACH_UM = 12.0
 
 # Draw a jumper only where the gate holds more than the kit's ratio of Metal1 and Metal2 while Metal2
 # is etched. On release 1.0's top 897 of the 1,767 gates stood apart from their diodes below Metal3,
-# most of them with a few um2 of the top's own Metal2, and the simple search found no clean jumper for
-# many; only the two that the stricter deck names read above 200.
+# most of them with a few um2 of the top's own Metal2, and the search found no clean jumper for many.
+# Only the two that the stricter deck names read above 200.
 RATIO_LIMIT = 200.0
 
 
@@ -161,8 +161,8 @@ def path_text(points, dbu):
     return ' '.join(f'({x / dbu:.3f}, {y / dbu:.3f})' for x, y in points)
 
 
-# Try a horizontal run between each Metal2 shape of the gate's side and each of the diode's side,
-# bent at either end where that side does not reach the run's row; shortest first
+# List the horizontal runs between each Metal2 shape of the gate's side and each of the diode's side,
+# bent at either end where that side does not reach the run's row, shortest first
 def candidates(gate_side, diode_side, half, reach):
     found = []
     for a in gate_side:
