@@ -95,7 +95,8 @@ response then waits in a two-entry queue for the next response cycle, reads
 the expected data, registers the SRAM outputs with no logic in front, XORs
 them with the response data, and writes the raw difference into the reorder
 buffer in the next issue cycle. The tag's difference flag is set when any bit
-differs.
+differs. Only a read that differs is written, because retire reads the
+reorder buffer only for a flagged tag.
 
 A response whose tag is not outstanding is dropped and counted as a protocol
 error. A response for an outstanding tag is never dropped: one that finds the
@@ -178,7 +179,10 @@ Fail merger
 The merger takes each site's record stream through a skid register near that
 site, arbitrates round-robin between whole records, stamps the site number
 into the header and drives ``fail_valid``, ``fail_data`` and ``fail_last``
-from registers. ``fail_ready`` goes only into registers.
+from registers. ``fail_ready`` goes only into registers. The data registers
+of each skid stage and the arbiter's spare beat load through clock gates,
+since records are rare and those 1,365 flip-flops would otherwise take the
+clock on every cycle.
 
 Clocks, resets and test
 -----------------------
@@ -245,7 +249,11 @@ to routing (runs r8 and r9) called for no RTL change: placed and clock-built
 setup slack is within 5% of the period at both levels, the bench passes with
 full line and branch coverage, and the failures that remain lie in the
 floorplan and the flow. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. Release 1.2 changed the RTL
+twice for power, each for a row of the power breakdown of release 1.1: the
+reorder buffer's write enable (the SRAM row of the partition) and the fail
+merger's clock gates (the fail merger's flip-flops at the top). Neither
+changes a port or what is seen at the ports.
 
 .. list-table:: Frozen sizes
    :header-rows: 1
@@ -312,6 +320,35 @@ The SRAM clocks may arrive earlier than their capturing registers, since the
 SRAM inputs have slack and the read path does not. The read path takes 5.15 to
 5.57 ns from clock to output at the slow corner, the 256x48 being the
 slowest.
+
+Power
+-----
+
+Power is the sign-off's figure on the bench's workload (``+test=workload``)
+at the typical corner, with the activity of a simulation of the final
+netlist. The partition's figure is that of ``u_site0``, whose reads in the
+workload never fail, and the top counts each of its four partitions with it.
+
+.. list-table:: Power budget from release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - ``stx_site``
+     - 48.1 mW
+   * - ``alanya_stx``, four partitions included
+     - 219.5 mW
+   * - ``alanya_stx`` without its partitions
+     - 27.0 mW
+
+The clock is gated where registers load rarely: every configuration word and
+table entry in the register bank, and the data registers of the fail
+merger. Each gate is an ``sg13g2_slgcp_1`` behind the clock-gate wrapper,
+with ``scan_en`` on its test enable, and synthesis adds none of its own. An
+SRAM's chip enable is high only on a cycle that reads or writes it. Both
+levels' clock trees are built from ``sg13g2_buf_4`` leaves and
+``sg13g2_buf_8`` above them, which the trees' fanout of eight lets the
+leaves drive with sharp edges.
 
 Throughput
 ----------

@@ -111,3 +111,14 @@ reason = "loaded before the acknowledge rises and held to the next request; the 
 [power]
 sources.VDD = [["TopMetal2", 0.50, 1734.64], ["TopMetal2", 4172.62, 1734.64], ["TopMetal2", 0.50, 1689.28], ["TopMetal2", 4172.62, 1689.28], ["TopMetal2", 0.50, 1643.92], ["TopMetal2", 4172.62, 1643.92], ["TopMetal2", 0.50, 1598.56], ["TopMetal2", 4172.62, 1598.56], ["TopMetal2", 0.50, 1553.20], ["TopMetal2", 4172.62, 1553.20], ["TopMetal2", 0.50, 1507.84], ["TopMetal2", 4172.62, 1507.84], ["TopMetal2", 0.50, 1462.48], ["TopMetal2", 4172.62, 1462.48], ["TopMetal2", 0.50, 1417.12], ["TopMetal2", 4172.62, 1417.12], ["TopMetal2", 0.50, 1371.76], ["TopMetal2", 4172.62, 1371.76], ["TopMetal2", 0.50, 1326.40], ["TopMetal2", 4172.62, 1326.40], ["TopMetal2", 0.50, 1281.04], ["TopMetal2", 4172.62, 1281.04], ["TopMetal2", 0.50, 1235.68], ["TopMetal2", 4172.62, 1235.68], ["TopMetal2", 0.50, 1190.32], ["TopMetal2", 4172.62, 1190.32], ["TopMetal2", 0.50, 1144.96], ["TopMetal2", 4172.62, 1144.96], ["TopMetal2", 0.50, 1099.60], ["TopMetal2", 4172.62, 1099.60], ["TopMetal2", 0.50, 1054.24], ["TopMetal2", 4172.62, 1054.24], ["TopMetal2", 0.50, 1008.88], ["TopMetal2", 4172.62, 1008.88], ["TopMetal2", 0.50, 963.52], ["TopMetal2", 4172.62, 963.52], ["TopMetal2", 0.50, 918.16], ["TopMetal2", 4172.62, 918.16], ["TopMetal2", 0.50, 872.80], ["TopMetal2", 4172.62, 872.80], ["TopMetal2", 0.50, 827.44], ["TopMetal2", 4172.62, 827.44], ["TopMetal2", 0.50, 782.08], ["TopMetal2", 4172.62, 782.08], ["TopMetal2", 0.50, 736.72], ["TopMetal2", 4172.62, 736.72], ["TopMetal2", 0.50, 691.36], ["TopMetal2", 4172.62, 691.36], ["TopMetal2", 0.50, 646.00], ["TopMetal2", 4172.62, 646.00], ["TopMetal2", 0.50, 600.64], ["TopMetal2", 4172.62, 600.64], ["TopMetal2", 0.50, 555.28], ["TopMetal2", 4172.62, 555.28], ["TopMetal2", 0.50, 509.92], ["TopMetal2", 4172.62, 509.92], ["TopMetal2", 0.50, 464.56], ["TopMetal2", 4172.62, 464.56], ["TopMetal2", 0.50, 419.20], ["TopMetal2", 4172.62, 419.20], ["TopMetal2", 0.50, 373.84], ["TopMetal2", 4172.62, 373.84], ["TopMetal2", 0.50, 328.48], ["TopMetal2", 4172.62, 328.48], ["TopMetal2", 0.50, 283.12], ["TopMetal2", 4172.62, 283.12], ["TopMetal2", 0.50, 237.76], ["TopMetal2", 4172.62, 237.76], ["TopMetal2", 0.50, 192.40], ["TopMetal2", 4172.62, 192.40], ["TopMetal2", 0.50, 147.04], ["TopMetal2", 4172.62, 147.04], ["TopMetal2", 0.50, 101.68], ["TopMetal2", 4172.62, 101.68], ["TopMetal2", 0.50, 56.32], ["TopMetal2", 4172.62, 56.32], ["TopMetal2", 0.50, 10.96], ["TopMetal2", 4172.62, 10.96]]
 sources.VSS = [["TopMetal2", 0.50, 1727.76], ["TopMetal2", 4172.62, 1727.76], ["TopMetal2", 0.50, 1682.40], ["TopMetal2", 4172.62, 1682.40], ["TopMetal2", 0.50, 1637.04], ["TopMetal2", 4172.62, 1637.04], ["TopMetal2", 0.50, 1591.68], ["TopMetal2", 4172.62, 1591.68], ["TopMetal2", 0.50, 1546.32], ["TopMetal2", 4172.62, 1546.32], ["TopMetal2", 0.50, 1500.96], ["TopMetal2", 4172.62, 1500.96], ["TopMetal2", 0.50, 1455.60], ["TopMetal2", 4172.62, 1455.60], ["TopMetal2", 0.50, 1410.24], ["TopMetal2", 4172.62, 1410.24], ["TopMetal2", 0.50, 1364.88], ["TopMetal2", 4172.62, 1364.88], ["TopMetal2", 0.50, 1319.52], ["TopMetal2", 4172.62, 1319.52], ["TopMetal2", 0.50, 1274.16], ["TopMetal2", 4172.62, 1274.16], ["TopMetal2", 0.50, 1228.80], ["TopMetal2", 4172.62, 1228.80], ["TopMetal2", 0.50, 1183.44], ["TopMetal2", 4172.62, 1183.44], ["TopMetal2", 0.50, 1138.08], ["TopMetal2", 4172.62, 1138.08], ["TopMetal2", 0.50, 1092.72], ["TopMetal2", 4172.62, 1092.72], ["TopMetal2", 0.50, 1047.36], ["TopMetal2", 4172.62, 1047.36], ["TopMetal2", 0.50, 1002.00], ["TopMetal2", 4172.62, 1002.00], ["TopMetal2", 0.50, 956.64], ["TopMetal2", 4172.62, 956.64], ["TopMetal2", 0.50, 911.28], ["TopMetal2", 4172.62, 911.28], ["TopMetal2", 0.50, 865.92], ["TopMetal2", 4172.62, 865.92], ["TopMetal2", 0.50, 820.56], ["TopMetal2", 4172.62, 820.56], ["TopMetal2", 0.50, 775.20], ["TopMetal2", 4172.62, 775.20], ["TopMetal2", 0.50, 729.84], ["TopMetal2", 4172.62, 729.84], ["TopMetal2", 0.50, 684.48], ["TopMetal2", 4172.62, 684.48], ["TopMetal2", 0.50, 639.12], ["TopMetal2", 4172.62, 639.12], ["TopMetal2", 0.50, 593.76], ["TopMetal2", 4172.62, 593.76], ["TopMetal2", 0.50, 548.40], ["TopMetal2", 4172.62, 548.40], ["TopMetal2", 0.50, 503.04], ["TopMetal2", 4172.62, 503.04], ["TopMetal2", 0.50, 457.68], ["TopMetal2", 4172.62, 457.68], ["TopMetal2", 0.50, 412.32], ["TopMetal2", 4172.62, 412.32], ["TopMetal2", 0.50, 366.96], ["TopMetal2", 4172.62, 366.96], ["TopMetal2", 0.50, 321.60], ["TopMetal2", 4172.62, 321.60], ["TopMetal2", 0.50, 276.24], ["TopMetal2", 4172.62, 276.24], ["TopMetal2", 0.50, 230.88], ["TopMetal2", 4172.62, 230.88], ["TopMetal2", 0.50, 185.52], ["TopMetal2", 4172.62, 185.52], ["TopMetal2", 0.50, 140.16], ["TopMetal2", 4172.62, 140.16], ["TopMetal2", 0.50, 94.80], ["TopMetal2", 4172.62, 94.80], ["TopMetal2", 0.50, 49.44], ["TopMetal2", 4172.62, 49.44], ["TopMetal2", 0.50, 4.08], ["TopMetal2", 4172.62, 4.08]]
+
+# Power on the bench's workload, from the specification's power budget. The macros are the four
+# partitions, each at the partition's own figure, so the difference is the top's own share.
+[[goal]]
+figure = "power_mw"
+max = 219.5
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 27.0

@@ -100,3 +100,8 @@ reason = "bits 15 to 11 of a sequence-table entry are reserved (interface specif
 what = "unread_input"
 names = ["test_mode"]
 reason = "the site's resets arrive synchronized from the top, whose synchronizers take the test-mode bypass; the port stays so that the partition's test ports match the interface specification"
+
+# Power on the bench's workload, from the specification's power budget
+[[goal]]
+figure = "power_mw"
+max = 48.1
