@@ -5,8 +5,10 @@ The plan was read against the requirements, apart from its writing, and
 concrete cases were worked through it; each fault that a case could show is
 entered here. The plan was fixed for each of them before the RTL was written.
 A second reading of the plan then found six more cases, entered here as S1 to
-S6, and the layout of both levels found cases L1 and L2. Each row names the testbench
-run, check or layout run that covers it.
+S6, and the layout of both levels found cases L1 and L2. The plan of release
+1.2, power recovery at 133 MHz, was read again in the same way and found cases
+P1 to P5. Each row names the testbench run, check or layout run that covers
+it.
 
 Findings
 --------
@@ -176,13 +178,87 @@ Findings
        t18 for run r15, trial t19 for the release run r16, the same result):
        2 signal gates left above 220, ``output1015`` at 720.8 and
        ``output1380`` at 345.4 on Metal2, whose diodes the router joined
-       through Metal3. The antenna ECO after release 1.0 (``eco/``) joins
-       each diode to its gate's wire by a Metal2 jumper; on the ECO's top
+       through Metal3. The antenna ECO after release 1.0 (``eco/`` of
+       commit 94f584f) joined each diode to its gate's wire by a Metal2
+       jumper, and from release 1.2 the top's ECO stage draws it (P4); on the ECO's top
        ``make check-antenna-strict`` names neither gate and passes (trial
        t22, run record "Runs t20 to t24: the antenna ECO's development"),
        and again in release 1.1's release run r17 on the ECO's merged top
        (run record "Run r17: release 1.1"): no signal gate above 220, 6
        places between 200 and 220 listed, worst signal gate 202.2
+   * - P1
+     - high
+     - A power trial judged at placement, or with release 1.1's activity,
+       reads low: it has no clock tree, no hold buffers, no routed wire, and
+       its new gated clock nets have no activity. Judged by setup alone, a
+       trial can spend the thinnest margins of release 1.1 (skew 0.575 of
+       0.8 ns across both levels, fast hold +0.025 ns) unseen.
+     - Each trial is measured at the clock-tree stage beside release 1.1's
+       own database of that stage, with the same tool and corner, and with
+       the activity of the sign-off's simulation of the trial's own netlist.
+       Each trial records fast hold, insertion delay and level skew beside
+       setup. The flat skew and hold across both levels are judged on the
+       release run's routed levels.
+     - trials t25a to t27 (record "Runs t25 to t29: power trials of release
+       1.2" and runs.csv): power of release 1.1 and of each trial at the
+       clock-tree stage, setup, hold, insertion and skew; the flat figures
+       come from ``check-flat-timing`` and ``check-clocks`` in the release
+       run, which has not been made yet
+   * - P2
+     - medium
+     - The partition's figure is that of ``u_site0``, whose reads never fail
+       in the workload, and the top counts each copy with that figure. The
+       fail path's power counts nowhere, and the top's own share could rise
+       while the top's total still passes.
+     - A separate goal on the top's own share, ``power_mw -
+       macro_power_mw`` at most 27.0 mW, in the top's sign-off
+       configuration. The integration notes say which copy and workload the
+       figures come from.
+     - the goal ``own_power_mw`` of ``signoff/alanya_stx.toml``, seen to
+       fail on release 1.1's top (29.99 mW) with ``signoff run --only
+       power,goals``; the power section of the integration notes
+   * - P3
+     - high
+     - A clock gate that synthesis inserts has no test enable on ``scan_en``,
+       so in shift mode a gate whose enable is low stops its flip-flops and
+       breaks a chain. The scan and reset simulations take the gate's model
+       from the testbench's cell model only.
+     - Every new gate is an ``stx_gated_register`` or ``stx_clock_gate``
+       with its test enable on ``scan_en``, as the register bank's are. The
+       flow's synthesis inserts no gate of its own. Scan shift and reset
+       simulations run on the first trial netlists.
+     - ``check-scan`` and ``check-reset`` on the clock-tree netlists of
+       trials t27 (partition) and t26b (top), and again in the release run
+   * - P4
+     - high
+     - The power goal would go into ``signoff/alanya_stx.toml`` while ``make
+       signoff`` judged release 1.1's antenna ECO configuration, whose
+       frozen start would become the rebuilt top. The stricter deck's
+       refusal case expected release 1.0's ``output1015`` above 220.
+     - ``signoff/alanya_stx.toml`` signs the rebuilt top. The antenna ECO of
+       release 1.1 and its configuration leave main (they stay at commits
+       eff7cfd and 94f584f). The top's ECO stage draws a Metal2 jumper from
+       each partition-driven gate whose Metal2 ratio would exceed 200 to its
+       diode. The refusal case is a committed one-gate layout whose diode is
+       joined only on Metal3.
+     - ``make signoff`` and ``make handoff`` of the release run (not yet
+       made); the jumper step on release 1.0's top (the same two jumpers as
+       release 1.1's ECO, every wire equal); ``check-antenna-strict-fails``
+       in CI
+   * - P5
+     - high
+     - The release run in two passes overruns a working session, and the
+       partition's ``--release`` run before its figures are committed fails
+       ``record``, since power moves by far more than its 2% band; the
+       top's ``--release`` run reads that run. The breakdown needs release
+       1.1's databases, which a new machine does not have.
+     - Pass 1 builds both levels and signs off the partition with
+       ``--record``. Pass 2 signs off the top with ``--record`` and runs the
+       own scripts. The recorded figures are committed before either
+       ``--release`` run and ``make handoff``. Each pass starts at the start
+       of a working session with nothing heavy beside it.
+     - the release run's record, with each pass's times (not yet made); the
+       breakdown of release 1.1 was made from run r17's kept build folder
 
 Budgets that held
 -----------------

@@ -11,16 +11,20 @@ test-head bus that you route across it.
 
 This is release 1.1, commit 94f584f: release 1.0 (commit eff7cfd, run r16)
 with a metal-only ECO on the top that joins two antenna diodes to their
-gates' wires on Metal2 (``eco/``). The ECO adds, removes, resizes and moves no
-cell and changes no pin, outline or base layer, so the block's footprint,
-pins, timing figures and supply figures are those of release 1.0. In its
-release run r17 (``make -j2 signoff`` from a fresh clone, its sign-off
-stage once more alone on the same databases, then ``make handoff
-HANDOFF_RUN=r17``) both levels passed sign-off, and the hand-off views of
-that run are the ones you take. Figures below name their run: r16 where
+gates' wires on Metal2 (``eco/`` of that commit). The ECO adds, removes,
+resizes and moves no cell and changes no pin, outline or base layer, so the
+block's footprint, pins, timing figures and supply figures are those of
+release 1.0. In its release run r17 (``make -j2 signoff`` from a fresh clone,
+its sign-off stage once more alone on the same databases, then ``make
+handoff HANDOFF_RUN=r17``) both levels passed sign-off, and the hand-off views
+of that run are the ones you take. Figures below name their run: r16 where
 that run measured them and run r17 gave the same, r12 to r15 where neither
 did. Figures marked as estimates rest on the abstract views of the partition
 or on a hand calculation.
+
+Release 1.2, which lowers the block's power at the same clock, outline, pins
+and function, is being prepared and is not released. Its power budget is
+given in the section Power; every other figure here is that of release 1.1.
 
 Views
 -----
@@ -292,6 +296,48 @@ shared as 1.0% to the top and 2.0% to the site. The two shares use the whole
      - 1.026%
      - 1.049%
 
+The power that the sign-off's power check measures on the bench's workload
+(``+test=workload``, 17,914 core cycles) at the typical corner, 1.20 V, with
+the activity of a simulation of the final netlist, is given below for run
+r17. The partition's figure is that of ``u_site0``, whose reads never fail in
+that workload, and the top counts each of its four partitions with it, so the
+power of a site's fail path counts nowhere. Leakage is under 0.01 mW at each
+level. Use the block's figure, with margin for your own workload's fail
+rate, in the chip's supply budget.
+
+.. list-table:: Power at typical, bench workload (run r17, release 1.1)
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Clock tree
+     - Flip-flops
+     - SRAMs or partitions
+     - Budget from release 1.2
+   * - ``stx_site`` (``u_site0``)
+     - 53.48 mW
+     - 20.16 mW
+     - 18.63 mW
+     - 9.08 mW
+     - 48.1 mW
+   * - ``alanya_stx`` without its partitions
+     - 29.99 mW
+     - 15.89 mW
+     - 13.13 mW
+     -
+     - 27.0 mW
+   * - ``alanya_stx``, four partitions included
+     - 243.92 mW
+     -
+     -
+     - 213.93 mW
+     - 219.5 mW
+
+The record "Power breakdown of release 1.1 (run r17)" in runs/ splits these
+figures by unit and kind of cell. The clock trees' buffers take 35% of the
+partition's power and half of the top's own, and the fail merger's
+free-running flip-flops 8.5 mW of the top's own.
+
 Each rail carries 202.4 mA for the whole block and 44.1 mA for each site, the
 sum of the current through the top's TopMetal2 cuts and through the site's
 TopMetal1 cuts in the sign-off run's current files (run r12). The top's
@@ -385,7 +431,9 @@ The two output buffers that release 1.0 left above that deck's ratio,
 ``output1015`` at 720.8 and ``output1380`` at 345.4 on Metal2, each had its
 diode in the next site joined through Metal3; release 1.1 joins each diode
 to the gate's wire by one Metal2 jumper of 1.92 um, and the deck no longer
-names either (run record "Run r17: release 1.1").
+names either (run record "Run r17: release 1.1"). From release 1.2 the top's
+own ECO stage draws such a jumper wherever a partition-driven gate's Metal2
+ratio would pass 200.
 
 When you place the block, put an antenna diode beside each of your gates
 that a block output drives, joined below the layer on which your wire meets

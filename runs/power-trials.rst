@@ -1,0 +1,171 @@
+Runs t25 to t29: power trials of release 1.2
+============================================
+
+These trials tried the fixes that the power breakdown of release 1.1 names
+(record "Power breakdown of release 1.1 (run r17)"), each at the clock-tree
+stage, against release 1.1 at the same stage. A database before routing has
+no extracted wires, so the sign-off's power check cannot judge it. Each
+figure here is therefore an estimate of the same kind for both sides:
+
+- ``signoff run ... --only power -D odb=STAGE.odb`` ran the check's own
+  simulation of the bench's workload on the stage database's netlist, so
+  that every new or renamed net, gated clocks included, has its own
+  simulated activity. The check then stops, since extraction finds no
+  routed net.
+- ``scripts/analysis/stage_power.tcl`` took that activity, the typical
+  corner's cell and SRAM views and the database, estimated the wires from
+  placement with the flow's fitted layer values, and summed every
+  instance. No pin of the netlist was left without simulated activity.
+- ``scripts/analysis/stage_timing.tcl`` read setup at the slow corner and
+  hold at the fast one, one corner a session, and the core clock's arrival
+  at every register and SRAM clock pin of the level.
+
+The stage figures are lower than the sign-off's (release 1.1's partition
+reads 49.94 mW at the clock-tree stage against 53.48 mW at sign-off),
+because wires count only as placed. The top's figure is its own share: the
+partitions' timing views carry no power, and the top's total is four times
+the partition's own figure plus this share. Skew and insertion delay are
+those of one level; the flat figures across both levels need both levels
+routed and come with the release run.
+
+Release 1.1 at the clock-tree stage is run r17's own database
+(``4_cts.odb`` of each level, in the release clone's build folder). The
+partition trials t25a to t25c started from run r17's placed partition and
+ran only the clock-tree stage again. Trial t27 built the partition from
+synthesis with the new RTL. The top trials t26a to t26c built the top from
+synthesis against run r17's partition views.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - mW
+     - Against r17
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Insertion, slow (ns)
+     - Level skew, slow (ns)
+     - Cells, area (um2)
+   * - r17
+     - release 1.1
+     - 49.94
+     -
+     - -1.745
+     - +0.062
+     - 1.367
+     - 0.333
+     - 24,655, 419,143
+   * - t25a
+     - tree of ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` above
+     - 39.64
+     - -10.31
+     - -1.813
+     - +0.032
+     - 1.457
+     - 0.424
+     - 24,685, 400,881
+   * - t25b
+     - tree of ``sg13g2_buf_8`` leaves, ``sg13g2_buf_16`` above
+     - 44.54
+     - -5.40
+     - -1.807
+     - +0.057
+     - 1.367
+     - 0.333
+     - 24,667, 408,841
+   * - t25c
+     - t25a without dummy loads
+     - 38.63
+     - -11.32
+     - -1.818
+     - +0.030
+     - 1.457
+     - 0.426
+     - 24,439, 398,087
+   * - t27
+     - t25c with the reorder buffer written only where the read differs,
+       from synthesis
+     - 36.71
+     - -13.24
+     - -0.167
+     - +0.015
+     - 1.457
+     - 0.401
+     - 24,496, 398,803
+
+The worst setup path at the clock-tree stage of r17 and t25 runs from
+``u_retire/marker_pending`` to ``u_retire/record_bitmap[96]``, a placement
+path that the later stages of run r17 repaired; t27's placement is its own,
+and its worst path is a port path into ``u_addr_gen``. The trials are judged
+by power, hold, insertion delay and skew, and setup is judged again at the
+release run's global route.
+
+In t25a the clock tree buffers fell from 17.58 to 8.13 mW and the dummy
+loads from 1.43 to 0.72 mW. Without dummy loads (t25c) the skew stayed
+within 2 ps, so the partition's flow builds no dummy load. In t27 the SRAMs
+fell from 9.08 to 7.04 mW: ``u_rob_lo`` and ``u_rob_hi`` are no longer
+written on site 0, whose workload has no failing read. The weaker leaves
+cost 0.09 ns of insertion delay and about 0.07 to 0.09 ns of level skew.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Own mW
+     - Against r17
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Insertion, slow (ns)
+     - Level skew, slow (ns)
+     - Cells, area (um2)
+   * - r17
+     - release 1.1
+     - 27.99
+     -
+     - -0.508
+     - +0.042
+     - 2.727
+     - 0.147
+     - 24,695, 488,378
+   * - t26a
+     - register trees of ``sg13g2_buf_4`` leaves, ``sg13g2_buf_8`` above
+     - 21.23
+     - -6.76
+     - -0.547
+     - +0.074
+     - 2.735
+     - 0.288
+     - 24,732, 465,410
+   * - t26b
+     - t26a with the fail merger's clock gates
+     - 11.21
+     - -16.78
+     - +0.101
+     - +0.047
+     - 2.665
+     - 0.227
+     - 20,764, 437,570
+
+The partition clock pins see the clock at 1.079 ns in every top trial, as in
+r17. In t26b the fail merger's flip-flops fell from 8.54 to 0.94 mW (0.60
+free-running, 0.34 gated) and the clock tree buffers from 12.76 to 3.90 mW,
+since the gated registers' branches now switch only when a record moves. The
+21 new gates went onto the top's gate tree, and ``top_clock_match.tcl``
+matched them with the others (83 own delay buffers and 12 common in t26a,
+against 31 and 13 in r17). The gates replace 1,365 hold multiplexers, so the
+top has 3,931 cells and 50,808 um2 less. The new worst setup path ends at the
+enable of the spare beat's gate, with +0.101 ns.
+
+Function and scan on the trial netlists
+---------------------------------------
+
+The check's workload simulation passed on each trial netlist (``BENCH
+PASS``, 1,536 fail records from site 1, read rate 8,512 Mb/s).

@@ -14,13 +14,140 @@ the top `alanya_stx`.
 
 ## Status
 
-**Release 1.1 is made, from commit 94f584f, in run r17; both levels are
-signed off.** Release 1.1 is release 1.0 (commit eff7cfd, run r16) with a
-metal-only ECO on the top for two antenna gates. The release run (`make -j2
-signoff` from a fresh clone of commit 49fd3d7 with build/ empty, its
-sign-off stage once more alone on the same databases, then the top's
-`--release` run and `make handoff` from commit 94f584f; run record "Run r17:
-release 1.1" in runs/) gave:
+**Release 1.1 (commit 94f584f, run r17) is the current release; both levels
+are signed off.** Its figures are in the section Release 1.1 and in the
+targets table.
+
+**Main holds the sources of release 1.2, which is not yet released.**
+Release 1.2 lowers the power at the same clock, outline, pins, function and
+sign-off. Its release run has not been made, so none of its figures is a
+sign-off figure yet. What main holds:
+
+- The power breakdown of release 1.1 at both levels from run r17's sign-off
+  power check (record "Power breakdown of release 1.1 (run r17)", `make
+  power-breakdown`): the partition's 53.48 mW and the top's own 29.99 mW,
+  of 243.92 mW for the block, by unit and kind of cell.
+- Three changes, each for a row of that breakdown and each measured at the
+  clock-tree stage against release 1.1's own database of that stage (record
+  "Runs t25 to t29: power trials of release 1.2"). The section Release 1.2
+  lists them with their savings.
+- Power goals in both sign-off configurations (partition at most 48.1 mW,
+  block at most 219.5 mW, the top's own share `power_mw - macro_power_mw`
+  at most 27.0 mW). On run r17's top the two goals of the top fail, at
+  243.92 and 29.996 mW (`runs/r17/alanya_stx_power_goals.txt`).
+- The top's antenna jumpers as a step of its own ECO stage, so that the
+  rebuilt top needs no ECO of its own. Release 1.1's ECO stage and its
+  configuration are no longer on main.
+
+The RTL is frozen (see the specification, section RTL freeze) at
+`TABLE_DEPTH` 8; release 1.2 changes it twice, each for a row of the power
+breakdown.
+
+Closed: the interface specification, the review table, the Murphi models of
+the tag and retire protocol, the RTL of both levels, the testbench with
+mutants and coverage at both levels, placement and clock trees, global and
+detailed routing, GDS of both levels, the partition's abstracts (one corner a
+session), the core clock's skew and insertion delay across both levels,
+setup, hold and electrical items at both levels, antenna and padding at both
+levels as `signoff` judges them, the top's clock trunk on its layers, the
+reserved tracks' signal and supply shapes, the top's IR drop with the supply
+fed where the chip feeds it, an ECO stage that converges, the hand-off views,
+sign-off of both levels from a clean checkout, releases 1.0 and 1.1, and
+the power breakdown of release 1.1.
+
+Open:
+
+- release 1.2: its release run, and with it every sign-off figure of its
+  sources, the power goals, the flat skew and hold across both levels, the
+  stricter antenna deck on a top whose ECO stage drew the jumpers, and the
+  hand-off views of 1.2;
+- the whole release run does not fit one working session on this machine
+  (about 7.3 hours to the end of the top's recorded sign-off in run r17), so
+  it is planned in passes on a kept build folder (section Release 1.2);
+- the block size, about 22% above the planned 80,000 cells.
+
+Figures name their run; runs r8 to r15 are recorded in the route records of
+runs/ ("Run r8" to "Run r14", and "Run r15: the first release run, failed
+on the top's drc"), run r16 in "Run r16: release 1.0", run r17 in "Run r17:
+release 1.1", trials t20 to t24 in "Runs t20 to t24: the antenna ECO's
+development", the power breakdown in "Power breakdown of release 1.1 (run
+r17)", trials t25 to t29 in "Runs t25 to t29: power trials of release 1.2",
+earlier runs in the other records of runs/.
+
+## Release 1.2 (not yet released)
+
+Release 1.2 is release 1.1 with less power. Each change names the row of
+the power breakdown that is its reason; its saving was measured at the
+clock-tree stage (placement-estimated wires, typical corner, the activity of
+the sign-off's own simulation of the trial's netlist) against release 1.1's
+own database of that stage. Stage figures run lower than sign-off figures
+(release 1.1's partition: 49.94 mW at the clock-tree stage, 53.48 mW at
+sign-off).
+
+| Change | Breakdown row | Level | Before | After | Cost at the clock-tree stage |
+|---|---|---|---|---|---|
+| Clock trees from `sg13g2_buf_4` leaves and `sg13g2_buf_8` above them, in place of `sg13g2_buf_16` throughout, and no dummy loads in the partition (flow) | clock tree buffers; dummy loads | site | 49.94 mW | 38.63 mW (t25c) | level skew 0.333 to 0.426 ns, insertion 1.367 to 1.457 ns, fast hold +0.062 to +0.030 ns; 21,000 um2 less |
+| Same, in the top's register trees (flow) | clock tree buffers | top, own | 27.99 mW | 21.23 mW (t26a) | level skew 0.147 to 0.288 ns |
+| Reorder buffer written only for a read that differs (RTL, `stx_matcher`) | SRAMs | site | 38.63 mW | 36.71 mW (t27, with the above) | none seen; SRAMs 9.08 to 7.04 mW |
+| Fail merger's skid data registers and spare beat behind clock gates (RTL, `stx_skid_buffer`, `stx_fail_merger`) | fail merger flip-flops | top, own | 21.23 mW | 11.21 mW (t26b, with the above) | level skew 0.227 ns; 3,931 cells and 50,808 um2 less |
+
+The RTL changes pass the bench on the RTL (`signoff run --only
+lock,design,bench`, read rate 8,512 Mb/s) and the workload on each trial's
+gate-level netlist, with coverage of 100% of lines and branches and 30 of
+30 and 20 of 20 mutants caught in the partition. Scan shift through every
+chain and the reset simulation pass on the trial netlists of t27 and t26b.
+The breakdown's other candidates (clock gates in the matcher and retire, and
+on the top's register-access path) were not taken; the record says why.
+
+The release run is planned in passes, each started at the start of a
+working session with nothing heavy beside it, on a kept build folder of a
+fresh clone:
+
+1. Pass 1: `make -j2 top-eco signoff-site`, which builds both levels
+   through their ECO stages and signs off the partition with `--record`.
+2. Pass 2: `make -j2 -o site-abstract -o top-eco -o signoff-site signoff`,
+   which signs off the top with `--record` beside the simulations and the
+   stricter deck, then runs the own scripts.
+3. Then `runs/signoff.csv` is committed, and only then `signoff run
+   --release` runs on both levels and `make handoff`, since the `record`
+   check compares with the committed figures and power moves by more than
+   its 2% band.
+
+Releases 1.0 and 1.1 stay buildable and signable from their own commits:
+clone commit eff7cfd (release 1.0) or 94f584f (release 1.1) and follow that
+commit's README. There `make -j2 signoff` builds the release's databases and
+signs them off (release 1.1's top is the flow variant `eco1`, signed off by
+`signoff/alanya_stx_eco1.toml` of that commit).
+
+## Release 1.1
+
+Release 1.1 is commit 94f584f: release 1.0 with the metal-only antenna ECO
+of `eco/` on the top. The release run r17 was made from a fresh clone of
+commit 49fd3d7 with build/ empty, from 14:14 UTC on 2026-12-26 to 00:07 UTC
+on 2026-12-27: `make -j2 signoff`, stopped in the top's recorded drc at the
+end of a working session, then its sign-off stage once more alone on the
+same databases (`make -j2 -o site-abstract -o top-eco -o top-eco1 -o
+signoff-site -o signoff-beside signoff`, no build step). Its recorded
+figures were committed as 94f584f, whose sources equal 49fd3d7's (only run
+records and documents changed between them), and the clone was moved to
+it for the top's `signoff run --release` and `make handoff
+HANDOFF_RUN=r17`. The record is "Run r17: release 1.1" in runs/, with the
+routed pictures, the sign-off output and the release bars' output in
+runs/r17/.
+
+- Signed off: `stx_site` (SIGNOFF PASS, recorded; `signoff run --release`:
+  SIGNOFF PASS, 30 checks) and `alanya_stx_eco1`, the ECO's top (SIGNOFF
+  PASS, 31 checks, recorded; `signoff run --release`: SIGNOFF PASS, 32 checks).
+- The release holds the hand-off views of `make handoff` (build/handoff/ of
+  that run) in the same set as release 1.0, the top's from the ECO's
+  database and the partition's those of release 1.0, together with the
+  sources of commit 94f584f.
+- The ECO changes the top's Metal2 on two nets and nothing else: no cell,
+  pin, outline, base layer or other layer (`[frozen]` of
+  `signoff/alanya_stx_eco1.toml`, 21 of 21 items).
+- Open items: the block size, as listed under Status.
+
+Run r17 in detail:
 
 - Release 1.0 rebuilt exactly: the routed pictures of both levels' release
   1.0 databases are byte for byte those of run r16, and the partition's
@@ -60,73 +187,8 @@ release 1.1" in runs/) gave:
   ECO's top, the partition's those of release 1.0; its list of blocked
   reserved tracks reads 0 at both levels.
 
-The release run took two passes of its sign-off stage: the first, with the
-build, ran past the end of a working session in the top's drc and was
-stopped there; the second ran the sign-off stage alone in the same clone on
-the same databases (the partition's sign-off, the simulations and the
-stricter deck of the first pass stand). `signoff/pending` is empty at
-release 1.1.
-
-Release 1.0 stays buildable: `make` builds its databases of both levels as
-before, and `make signoff-top-1.0` signs off its top alone with
-`signoff/alanya_stx.toml`; `TOP_RELEASE=eco TOP_SIGNOFF=alanya_stx` points
-the own scripts and the hand-off at it.
-
-The RTL is frozen (see the specification, section RTL freeze) at
-`TABLE_DEPTH` 8.
-
-Closed: the interface specification, the review table, the Murphi models of
-the tag and retire protocol, the RTL of both levels, the testbench with
-mutants and coverage at both levels, placement and clock trees, global and
-detailed routing, GDS of both levels, the partition's abstracts (one corner a
-session), the core clock's skew and insertion delay across both levels,
-setup, hold and electrical items at both levels, antenna and padding at both
-levels as `signoff` judges them, the top's clock trunk on its layers, the
-reserved tracks' signal and supply shapes, the top's IR drop with the supply
-fed where the chip feeds it, an ECO stage that converges, the hand-off views,
-sign-off of both levels from a clean checkout, release 1.0, the antenna
-ECO of release 1.1 and release 1.1.
-
-Open:
-
-- the whole release run no longer fits one working session on this
-  machine (about 7.3 hours to the end of the top's recorded sign-off in run
-  r17), so its sign-off stage ran in a second pass on the kept databases;
-- the block size, about 22% above the planned 80,000 cells.
-
-Figures name their run; runs r8 to r15 are recorded in the route records of
-runs/ ("Run r8" to "Run r14", and "Run r15: the first release run, failed
-on the top's drc"), run r16 in "Run r16: release 1.0", run r17 in "Run r17:
-release 1.1", trials t20 to t24 in "Runs t20 to t24: the antenna ECO's
-development", earlier runs in the other records of runs/.
-
-## Release 1.1
-
-Release 1.1 is commit 94f584f: release 1.0 with the metal-only antenna ECO
-of `eco/` on the top. The release run r17 was made from a fresh clone of
-commit 49fd3d7 with build/ empty, from 14:14 UTC on 2026-12-26 to 00:07 UTC
-on 2026-12-27: `make -j2 signoff`, stopped in the top's recorded drc at the
-end of a working session, then its sign-off stage once more alone on the
-same databases (`make -j2 -o site-abstract -o top-eco -o top-eco1 -o
-signoff-site -o signoff-beside signoff`, no build step). Its recorded
-figures were committed as 94f584f, whose sources equal 49fd3d7's (only run
-records and documents changed between them), and the clone was moved to
-it for the top's `signoff run --release` and `make handoff
-HANDOFF_RUN=r17`. The record is "Run r17: release 1.1" in runs/, with the
-routed pictures, the sign-off output and the release bars' output in
-runs/r17/.
-
-- Signed off: `stx_site` (SIGNOFF PASS, recorded; `signoff run --release`:
-  SIGNOFF PASS, 30 checks) and `alanya_stx_eco1`, the ECO's top (SIGNOFF
-  PASS, 31 checks, recorded; `signoff run --release`: SIGNOFF PASS, 32 checks).
-- The release holds the hand-off views of `make handoff` (build/handoff/ of
-  that run) in the same set as release 1.0, the top's from the ECO's
-  database and the partition's those of release 1.0, together with the
-  sources of commit 94f584f.
-- The ECO changes the top's Metal2 on two nets and nothing else: no cell,
-  pin, outline, base layer or other layer (`[frozen]` of
-  `signoff/alanya_stx_eco1.toml`, 21 of 21 items).
-- Open items: the block size, as listed under Status.
+The ECO stage (`eco/`) and its configuration `signoff/alanya_stx_eco1.toml`
+are those of commit 94f584f; main no longer holds them.
 
 ## Release 1.0
 
@@ -159,8 +221,8 @@ release bars' output in runs/r16/.
 | Response port to outstanding bit | 6 cycles at most | 3 cycles (RTL assertion) | bench, every run | 4f6f2c6 |
 | Line and branch coverage | 90% | top 100% and 100% (1,030 lines, 462 branches); site 100% and 100% (786, 349) | signoff coverage | 8a9042f |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; site 30 of 30 and 20 of 20 | signoff mutants | 654e21b |
-| Setup slack after the clock tree, slow, func | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
-| Setup slack of `scan_in` into the sites, 3.8 ns budget | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
+| Setup slack after the clock tree, slow, func (a trial target of the first netlist) | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
+| Setup slack of `scan_in` into the sites, 3.8 ns budget (a trial target of the first netlist) | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
 | Global-route overflow | 0 | site 0, top 0 | r16 | eff7cfd |
 | Router violations | 0 | site 0, top 0 (after the ECO stage) | r16 | eff7cfd |
 | Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns before the ECO round) | r16, r17 | eff7cfd, 49fd3d7 |
@@ -179,6 +241,9 @@ release bars' output in runs/r16/.
 | Same, on the antenna ECO's top (release 1.1) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most 10 places a layer (report's limit 250) | t22; r17, check-antenna-strict | 9c834bc; 49fd3d7 |
 | ECO's changes against release 1.0's top (`[frozen]`) | no cell added, removed, resized or moved; base layers and every layer but Metal2 kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 2; frozen PASS, 21 of 21 items | t23, signoff --only; r17, signoff --record | 9c834bc; 49fd3d7 |
 | Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, r17, check-rules, handoff | eff7cfd, 49fd3d7 (handoff 94f584f) |
+| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; release 1.2 not yet measured at sign-off (36.71 mW at the clock-tree stage against release 1.1's 49.94 mW there, t27) | r17; t27 | 49fd3d7; 56aa384 |
+| Power, block, four partitions included | 219.5 mW at most, from release 1.2 | 243.92 mW, release 1.1; release 1.2 not yet measured at sign-off | r17 | 49fd3d7 |
+| Power, top's own share (`power_mw - macro_power_mw`) | 27.0 mW at most, from release 1.2 | 29.99 mW, release 1.1; release 1.2 not yet measured at sign-off (11.21 mW at the clock-tree stage against release 1.1's 27.99 mW there, t26b) | r17; t26b | 49fd3d7; 56aa384 |
 | Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r16, r17 | eff7cfd, 49fd3d7 |
 | Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r16, r17, check-flat-timing | eff7cfd, 49fd3d7 |
 | Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions | r16, r17, check-utilization | eff7cfd, 49fd3d7 |
@@ -204,11 +269,13 @@ make ci
 This runs `signoff run signoff/alanya_stx.toml --only lock,design,bench,coverage,mutants`,
 the site flow through global placement with its own gate on unconstrained
 endpoints, unmatched constraints, illegal macros and unconnected supplies,
-`signoff run --early` on both levels, and the floorplan check script, and
-shows the gate and the check refusing their bad inputs. CI calls it from
-`.ci/run`.
+`signoff run --early` on both levels, the floorplan check script and the
+stricter antenna deck on its one-gate layouts, and shows the gate, the
+floorplan check and the deck's verdict refusing their bad inputs. CI calls
+it from `.ci/run`.
 
-`make -j2 signoff` builds both levels to GDS, runs the timing ECO, runs
+`make -j2 signoff` builds both levels to GDS, runs the timing ECO stage of
+each level (the top's with its antenna jumpers), runs
 `signoff` on the site and then on the top with `--record`, and then the own
 scripts. With `-j2` the top's flow runs beside the site's routing, the site's
 sign-off beside the top's ECO, and the simulations beside the top's sign-off;
@@ -226,8 +293,8 @@ a second sign-off beside it, two simulations ran out of their time limits.
 The release run r17 of release 1.1 took 5 hours 20 minutes to both levels
 through both ECOs (the site's detailed route 3 hours 56 minutes) and 2 hours
 1 minute for the top's sign-off stage run alone (its drc 6,901 s), longer
-than one working session in all: plan it as two passes, the second with the
-`-o` options of the section Release 1.1 on the kept build folder.
+than one working session in all: plan it in the passes of the section
+Release 1.2 on the kept build folder.
 
 ## Hand-off views
 
@@ -243,9 +310,9 @@ commit and run. It fails when a view is missing or empty, and
 `make handoff-fails` shows that. `make integration-pins INTEGRATION_RUN=rNN`
 writes the pin table of doc/integration_pins.rst. The notes for the chip team
 are in doc/integration.rst. The top's views come from the database and
-sign-off run that `TOP_RELEASE` and `TOP_SIGNOFF` name: by default the ECO's
-top of release 1.1 (`eco1`, `alanya_stx_eco1`); `TOP_RELEASE=eco
-TOP_SIGNOFF=alanya_stx` gives release 1.0's.
+sign-off run that `TOP_RELEASE` and `TOP_SIGNOFF` name, by default the top's
+ECO stage (`eco`) and `alanya_stx`. The views of releases 1.0 and 1.1 come
+from their own commits.
 
 ## Required tools
 
