@@ -95,8 +95,7 @@ response then waits in a two-entry queue for the next response cycle, reads
 the expected data, registers the SRAM outputs with no logic in front, XORs
 them with the response data, and writes the raw difference into the reorder
 buffer in the next issue cycle. The tag's difference flag is set when any bit
-differs. Only a read that differs is written, because retire reads the
-reorder buffer only for a flagged tag.
+differs.
 
 A response whose tag is not outstanding is dropped and counted as a protocol
 error. A response for an outstanding tag is never dropped: one that finds the
@@ -250,10 +249,9 @@ setup slack is within 5% of the period at both levels, the bench passes with
 full line and branch coverage, and the failures that remain lie in the
 floorplan and the flow. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit. Release 1.2 changed the RTL
-twice for power, each for a row of the power breakdown of release 1.1: the
-reorder buffer's write enable (the SRAM row of the partition) and the fail
-merger's clock gates (the fail merger's flip-flops at the top). Neither
-changes a port or what is seen at the ports.
+once for power, for a row of the power breakdown of release 1.1: the fail
+merger's clock gates (the fail merger's flip-flops at the top). It changes
+no port and nothing that is seen at the ports.
 
 .. list-table:: Frozen sizes
    :header-rows: 1

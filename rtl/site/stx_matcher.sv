@@ -290,6 +290,11 @@ module stx_matcher (
         end
     end
 
+    // Write the raw difference at the matched tag
+    assign reorder_write_enable  = write_hit;
+    assign reorder_write_address = write_tag;
+    assign reorder_write_data    = difference_q;
+
     // Clear the flags of a retired tag a cycle late to keep the retire decision off the 512 flag inputs.
     // No stage can set a flag of that tag before it is issued again.
     logic           retired;
@@ -313,12 +318,6 @@ module stx_matcher (
     assign retired_select = 256'd1 << retired_tag;
     assign write_select   = 256'd1 << write_tag;
     assign write_differs  = write_hit & (any_low | any_high);
-
-    // Write the raw difference at the matched tag, only where it differs. Retire reads the reorder
-    // buffer only for a tag whose difference flag is set, so a clean tag needs no write.
-    assign reorder_write_enable  = write_differs;
-    assign reorder_write_address = write_tag;
-    assign reorder_write_data    = difference_q;
 
     // Update the per-tag flags.
     // Each flag uses its own outstanding bit and not the selected one, so that the 256-way select stays off the flag inputs.
