@@ -235,7 +235,16 @@ pin and 2.3 ns from there to the registers and SRAM clocks, within the limit of
 the north-west.
 
 The flow builds the trees with the stock tree builder, at most eight sinks a
-cluster because of the cells' fanout limit. Before the tree, ``pre_cts.tcl``
+cluster because of the cells' fanout limit. Left to choose, it put
+``sg13g2_buf_16`` at every leaf, and the trees took 35% of the site's power
+and half of the top's own (power breakdown of run r17). In the site it may
+therefore use only ``sg13g2_buf_4`` at the leaves and ``sg13g2_buf_8`` above
+them, and builds no dummy loads; the weaker leaves add about 0.09 ns to the
+site's insertion delay and skew (trials t25a and t25c). At the top, whose
+registers lie farther apart, the leaves are ``sg13g2_buf_8`` with
+``sg13g2_buf_16`` above them, which spread the top's registers over 0.182 ns
+against 0.227 ns with the site's cells (trials t26b and t26c). The
+hand-placed trunk buffers stay ``sg13g2_buf_16``. Before the tree, ``pre_cts.tcl``
 sets the estimated clock wire to the trunk's layer (Metal4 in the site,
 Metal5 at the top), since the platform's clock wire is about four times as
 resistive. Repeaters stand 200 um apart in the site and 600 um apart at the

@@ -343,10 +343,10 @@ The clock is gated where registers load rarely: every configuration word and
 table entry in the register bank, and the data registers of the fail
 merger. Each gate is an ``sg13g2_slgcp_1`` behind the clock-gate wrapper,
 with ``scan_en`` on its test enable, and synthesis adds none of its own. An
-SRAM's chip enable is high only on a cycle that reads or writes it. Both
-levels' clock trees are built from ``sg13g2_buf_4`` leaves and
-``sg13g2_buf_8`` above them, which the trees' fanout of eight lets the
-leaves drive with sharp edges.
+SRAM's chip enable is high only on a cycle that reads or writes it. The
+partition's clock tree is built from ``sg13g2_buf_4`` leaves and
+``sg13g2_buf_8`` above them, and the top's register trees from
+``sg13g2_buf_8`` leaves, in place of ``sg13g2_buf_16`` at every leaf.
 
 Throughput
 ----------

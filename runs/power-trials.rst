@@ -164,6 +164,45 @@ against 31 and 13 in r17). The gates replace 1,365 hold multiplexers, so the
 top has 3,931 cells and 50,808 um2 less. The new worst setup path ends at the
 enable of the spare beat's gate, with +0.101 ns.
 
+Global routing of the partition
+-------------------------------
+
+Trial t28 took t27 on through the partition's flow (placement repair and the
+clock tree again at 8 threads, then global routing), and trial t29 built the
+partition from an empty folder at 8 threads, as the release run does. Both
+stopped in global routing with the same congestion, which shows that the
+flow repeats exactly at either thread count:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          238230        113063           47.46%             0 /  1 /  2
+   Metal3          352911        153184           43.41%             1 /  0 / 19
+   Metal5          168236         26690           15.86%             1 /  0 / 17
+   Total          1036978        348271           33.59%             2 /  1 / 38
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The 38 gcells lie at the east ends of the SRAM rows, where the band between
+``u_exp_hi`` and ``u_rob_hi`` meets the spine (x = 770 to 785 um, y = 626 to
+778 um), and a few at x = 698 um in the lowest bands. The reorder-buffer
+change moved no wire there by itself; it changed the netlist enough that
+global placement spread the logic differently between the bands, and 101
+more nets crossed from one band to another (914 spine repeaters against 813
+in run r17), each with its repeater in the spine. Release 1.1's placement
+under the new clock tree (trial t25c, global routing alone) routed with no
+overflow and less demand than run r17:
+
+::
+
+   Total          1036978        333774           32.19%             0 /  0 /  0
+
+The reorder buffer's write therefore stays as in release 1.1, and the
+partition's RTL is that of release 1.1: its netlist synthesizes
+identically, apart from the source paths in its attributes (trial t31), so
+the release run places it as run r17 did. The change's saving of 2.03 mW on
+site 0 is left for a release that can hold the band assignment of the
+partition's logic, for example by a region for each band.
+
 Function and scan on the trial netlists
 ---------------------------------------
 

@@ -64,10 +64,11 @@ export CLOCK_MATCH_TCL = $(FLOW_SCRIPTS)/top_clock_match.tcl
 export CLOCK_WIRE_LAYER = Metal5
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 600
-# Build the register trees from sg13g2_buf_4 leaves and sg13g2_buf_8 above them, as in the partition.
-# The builder's own choice, sg13g2_buf_16 throughout, took half of the top's own power (run r17).
-export CTS_BUF_LIST ?= sg13g2_buf_4 sg13g2_buf_8
-export CTS_LEAF_BUFFER ?= sg13g2_buf_4
+# Build the register trees from sg13g2_buf_8 leaves. The builder's own choice, sg13g2_buf_16 at every
+# leaf, took half of the top's own power (run r17). The partition's sg13g2_buf_4 leaves spread the top's
+# sparser registers over 0.227 ns against 0.182 ns with sg13g2_buf_8 (trials t26b and t26c).
+export CTS_BUF_LIST ?= sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_BUFFER ?= sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE = $(PROJECT_ROOT)/constraints/alanya_stx.flow.sdc
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
