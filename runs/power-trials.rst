@@ -153,6 +153,15 @@ Top
      - 2.665
      - 0.227
      - 20,764, 437,570
+   * - t26c
+     - t26b with ``sg13g2_buf_8`` leaves and ``sg13g2_buf_16`` above
+     - 13.10
+     - -14.89
+     - +0.077
+     - +0.043
+     - 2.749
+     - 0.182
+     - 20,784, 460,166
 
 The partition clock pins see the clock at 1.079 ns in every top trial, as in
 r17. In t26b the fail merger's flip-flops fell from 8.54 to 0.94 mW (0.60
@@ -163,6 +172,13 @@ matched them with the others (83 own delay buffers and 12 common in t26a,
 against 31 and 13 in r17). The gates replace 1,365 hold multiplexers, so the
 top has 3,931 cells and 50,808 um2 less. The new worst setup path ends at the
 enable of the spare beat's gate, with +0.101 ns.
+
+With the partition's leaf cells the top's registers spread over 0.288 ns
+(t26a) and 0.227 ns (t26b), against 0.147 ns in r17, since the top's
+registers lie far apart and a weak leaf's delay follows its wire. With
+``sg13g2_buf_8`` leaves (t26c) they spread over 0.182 ns for 1.89 mW more
+than t26b, and the top keeps those cells: the goal of 27.0 mW leaves room,
+and the skew across both levels had 0.225 ns to spare in release 1.1.
 
 Global routing of the partition
 -------------------------------
@@ -195,6 +211,11 @@ overflow and less demand than run r17:
 ::
 
    Total          1036978        333774           32.19%             0 /  0 /  0
+
+Trial t30 then built the partition from an empty folder at 8 threads with
+release 1.1's RTL and the new clock tree, as the release run will, and
+routed it globally with the same figures as t25c (812 spine repeaters, no
+overflow, 32.19% of the resources).
 
 The reorder buffer's write therefore stays as in release 1.1, and the
 partition's RTL is that of release 1.1: its netlist synthesizes

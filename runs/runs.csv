@@ -53,3 +53,8 @@ t25c,2026-12-27,fab67f7,stx_site,4_cts (t25a without dummy loads),-1.818,,,,,398
 t27,2026-12-27,56aa384,stx_site,4_cts (t25c with the reorder buffer written only where the read differs; from synthesis),-0.167,,,,,398803,,24496,36.71,49.94,0.015,0.401,1.457
 t26a,2026-12-27,fab67f7,alanya_stx,4_cts (register trees of buf_4 leaves and buf_8 above; release 1.1 RTL; own share),-0.547,,,,,465410,,24732,21.23,27.99,0.074,0.288,2.735
 t26b,2026-12-27,56aa384,alanya_stx,4_cts (t26a with the fail merger clock gates; own share),0.101,,,,,437570,,20764,11.21,27.99,0.047,0.227,2.665
+t26c,2026-12-27,2dd8fe2,alanya_stx,4_cts (t26b with buf_8 leaves and buf_16 above; own share),0.077,,,,,460166,,20784,13.10,27.99,0.043,0.182,2.749
+t28,2026-12-27,56aa384,stx_site,5_1_grt (t27 continued at 8 threads; GRT-0116 with 38 gcells over at the spine; 914 spine repeaters),,,,38,,,,,,,,,
+t29,2026-12-27,56aa384,stx_site,5_1_grt (t27 sources from an empty folder at 8 threads; the same 38 gcells as t28),,,,38,,,,,,,,,
+t25c-grt,2026-12-27,fab67f7,stx_site,5_1_grt (t25c routed globally; 812 spine repeaters),,,,0,,,,,,,,,
+t30,2026-12-27,eb3761c,stx_site,5_1_grt (release 1.1 RTL and the new tree from an empty folder at 8 threads; as t25c),,,,0,,,,,,,,,

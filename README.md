@@ -40,8 +40,8 @@ sign-off figure yet. What main holds:
   configuration are no longer on main.
 
 The RTL is frozen (see the specification, section RTL freeze) at
-`TABLE_DEPTH` 8; release 1.2 changes it twice, each for a row of the power
-breakdown.
+`TABLE_DEPTH` 8; release 1.2 changes it once, in the top's fail merger, for a
+row of the power breakdown.
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
@@ -86,16 +86,23 @@ sign-off).
 
 | Change | Breakdown row | Level | Before | After | Cost at the clock-tree stage |
 |---|---|---|---|---|---|
-| Clock trees from `sg13g2_buf_4` leaves and `sg13g2_buf_8` above them, in place of `sg13g2_buf_16` throughout, and no dummy loads in the partition (flow) | clock tree buffers; dummy loads | site | 49.94 mW | 38.63 mW (t25c) | level skew 0.333 to 0.426 ns, insertion 1.367 to 1.457 ns, fast hold +0.062 to +0.030 ns; 21,000 um2 less |
-| Same, in the top's register trees (flow) | clock tree buffers | top, own | 27.99 mW | 21.23 mW (t26a) | level skew 0.147 to 0.288 ns |
-| Reorder buffer written only for a read that differs (RTL, `stx_matcher`) | SRAMs | site | 38.63 mW | 36.71 mW (t27, with the above) | none seen; SRAMs 9.08 to 7.04 mW |
-| Fail merger's skid data registers and spare beat behind clock gates (RTL, `stx_skid_buffer`, `stx_fail_merger`) | fail merger flip-flops | top, own | 21.23 mW | 11.21 mW (t26b, with the above) | level skew 0.227 ns; 3,931 cells and 50,808 um2 less |
+| Partition's clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8` above them, in place of `sg13g2_buf_16` throughout, and no dummy loads (flow) | clock tree buffers; dummy loads | site | 49.94 mW | 38.63 mW (t25c) | level skew 0.333 to 0.426 ns, insertion 1.367 to 1.457 ns, fast hold +0.062 to +0.030 ns; 21,000 um2 less |
+| Top's register trees from `sg13g2_buf_8` leaves and `sg13g2_buf_16` above them (flow) | clock tree buffers | top, own | 27.99 mW | 13.10 mW (t26c, with the next change) | level skew 0.147 to 0.182 ns |
+| Fail merger's skid data registers and spare beat behind clock gates (RTL, `stx_skid_buffer`, `stx_fail_merger`) | fail merger flip-flops | top, own | (in the row above) | | 3,911 cells and 28,212 um2 less |
 
-The RTL changes pass the bench on the RTL (`signoff run --only
-lock,design,bench`, read rate 8,512 Mb/s) and the workload on each trial's
-gate-level netlist, with coverage of 100% of lines and branches and 30 of
-30 and 20 of 20 mutants caught in the partition. Scan shift through every
-chain and the reset simulation pass on the trial netlists of t27 and t26b.
+Trial t26a measured the tree alone at the top with the partition's cells
+(27.99 to 21.23 mW, level skew 0.288 ns), and t26b both top changes with
+them (11.21 mW, skew 0.227 ns); the top keeps `sg13g2_buf_8` leaves for the
+smaller skew. A third change, the reorder buffer written only for a read
+that differs, saved 2.03 mW on site 0 at the clock-tree stage (t27), but the
+partition placed with it overflowed global routing at the spine (t28, t29),
+so the partition's RTL stays that of release 1.1. Release 1.1's placement
+under the new tree routes globally with no overflow (t25c, t30).
+
+The RTL change passes the bench's workload on each trial's gate-level
+netlist; the bench, coverage and mutants on the final RTL are in the trial
+record. Scan shift through every chain and the reset simulation pass on the
+trial netlists of t27 and t26b.
 The breakdown's other candidates (clock gates in the matcher and retire, and
 on the top's register-access path) were not taken; the record says why.
 
@@ -241,9 +248,9 @@ release bars' output in runs/r16/.
 | Same, on the antenna ECO's top (release 1.1) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most 10 places a layer (report's limit 250) | t22; r17, check-antenna-strict | 9c834bc; 49fd3d7 |
 | ECO's changes against release 1.0's top (`[frozen]`) | no cell added, removed, resized or moved; base layers and every layer but Metal2 kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 2; frozen PASS, 21 of 21 items | t23, signoff --only; r17, signoff --record | 9c834bc; 49fd3d7 |
 | Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, r17, check-rules, handoff | eff7cfd, 49fd3d7 (handoff 94f584f) |
-| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; release 1.2 not yet measured at sign-off (36.71 mW at the clock-tree stage against release 1.1's 49.94 mW there, t27) | r17; t27 | 49fd3d7; 56aa384 |
+| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; release 1.2 not yet measured at sign-off (38.63 mW at the clock-tree stage against release 1.1's 49.94 mW there, t25c) | r17; t25c | 49fd3d7; fab67f7 |
 | Power, block, four partitions included | 219.5 mW at most, from release 1.2 | 243.92 mW, release 1.1; release 1.2 not yet measured at sign-off | r17 | 49fd3d7 |
-| Power, top's own share (`power_mw - macro_power_mw`) | 27.0 mW at most, from release 1.2 | 29.99 mW, release 1.1; release 1.2 not yet measured at sign-off (11.21 mW at the clock-tree stage against release 1.1's 27.99 mW there, t26b) | r17; t26b | 49fd3d7; 56aa384 |
+| Power, top's own share (`power_mw - macro_power_mw`) | 27.0 mW at most, from release 1.2 | 29.99 mW, release 1.1; release 1.2 not yet measured at sign-off (13.10 mW at the clock-tree stage against release 1.1's 27.99 mW there, t26c) | r17; t26c | 49fd3d7; 2dd8fe2 |
 | Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r16, r17 | eff7cfd, 49fd3d7 |
 | Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r16, r17, check-flat-timing | eff7cfd, 49fd3d7 |
 | Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions | r16, r17, check-utilization | eff7cfd, 49fd3d7 |
