@@ -449,16 +449,20 @@ its lines and of its branches, both arms of each ``if`` and ``?:`` and each
      - Covered
      - Share
    * - Lines
-     - 1,030 of 1,030
+     - 1,019 of 1,019
      - 100%
    * - Branches
-     - 462 of 462
+     - 455 of 455
      - 100%
+
+These are the figures of the RTL of release 1.2, whose skid registers in
+the fail merger load through clock gates (1,030 lines and 462 branches in
+release 1.1).
 
 No code is excluded, so ``signoff/alanya_stx.toml`` has no
 ``[[coverage.exclude]]`` entry. The test-mode arm of the reset synchronizers
 is reached only by the core reset in test mode in ``resets``. Without it the
-runs reach 461 of 462 branches.
+runs reach one branch fewer.
 
 Not checked
 -----------

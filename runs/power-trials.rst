@@ -229,3 +229,16 @@ Function and scan on the trial netlists
 
 The check's workload simulation passed on each trial netlist (``BENCH
 PASS``, 1,536 fail records from site 1, read rate 8,512 Mb/s).
+
+The first trial netlists, t27's partition and t26b's top written from their
+clock-tree databases, went through the project's own scan and reset
+simulations (``make check-scan check-reset`` with ``SCAN_SITE_NETLIST`` and
+``SCAN_TOP_NETLIST`` set to them). Scan shift passed through both partition
+chains (1,578 and 1,577 flip-flops) and all ten chains of the top with the
+partition under it, chain 8 now 4,280 flip-flops with the fail merger's
+gated registers among them, with 0 wrong bits. The 21 new gates pass the
+clock in shift mode because their test enable is on ``scan_en``. The reset
+simulation passed on the RTL and on both netlists (``RESET PASS`` in every
+run). The partition's netlist of t27 holds the reorder-buffer change that
+release 1.2 then left out; its scan chains are otherwise those of release
+1.1's netlist.
