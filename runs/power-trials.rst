@@ -242,3 +242,28 @@ simulation passed on the RTL and on both netlists (``RESET PASS`` in every
 run). The partition's netlist of t27 holds the reorder-buffer change that
 release 1.2 then left out; its scan chains are otherwise those of release
 1.1's netlist.
+
+The sources of release 1.2 (commit eb3761c, the partition's RTL that of
+release 1.1) then passed ``signoff run --only
+lock,design,bench,coverage,mutants`` with both configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines
+     - Branches
+     - Mutants
+   * - ``alanya_stx``
+     - 16 of 16, 8,512 Mb/s
+     - 1,019 of 1,019
+     - 455 of 455
+     - 30 of 30, control 19 of 20 (``bank_timer`` never reset, as in
+       release 1.1)
+   * - ``stx_site``
+     - 15 of 15, 8,512 Mb/s
+     - 778 of 778
+     - 344 of 344
+     - 30 of 30, control 20 of 20
+

@@ -99,9 +99,12 @@ partition placed with it overflowed global routing at the spine (t28, t29),
 so the partition's RTL stays that of release 1.1. Release 1.1's placement
 under the new tree routes globally with no overflow (t25c, t30).
 
-The RTL change passes the bench's workload on each trial's gate-level
-netlist; the bench, coverage and mutants on the final RTL are in the trial
-record. Scan shift through every chain and the reset simulation pass on the
+The RTL change passes the bench on the RTL at both levels (read rate 8,512
+Mb/s) and the bench's workload on each trial's gate-level netlist. Coverage
+is 100% of lines and branches at both levels, and the mutants check catches
+30 of 30 and 19 of 20 at the top and 30 of 30 and 20 of 20 in the partition;
+the one survivor is the known one of the bank timers' reset (see the
+verification document). Scan shift through every chain and the reset simulation pass on the
 trial netlists of t27 and t26b.
 The breakdown's other candidates (clock gates in the matcher and retire, and
 on the top's register-access path) were not taken; the record says why.
@@ -226,8 +229,8 @@ release bars' output in runs/r16/.
 |---|---|---|---|---|
 | Read rate of the lowest site | 8,500 Mb/s or more | 8,512 Mb/s | bench `test=workload`, signoff goals | 4f6f2c6 |
 | Response port to outstanding bit | 6 cycles at most | 3 cycles (RTL assertion) | bench, every run | 4f6f2c6 |
-| Line and branch coverage | 90% | top 100% and 100% (1,030 lines, 462 branches); site 100% and 100% (786, 349) | signoff coverage | 8a9042f |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; site 30 of 30 and 20 of 20 | signoff mutants | 654e21b |
+| Line and branch coverage | 90% | top 100% and 100% (1,019 lines, 455 branches); site 100% and 100% (778, 344); release 1.1: 1,030 and 462, 786 and 349 | signoff coverage on the sources of release 1.2 (trial record t25 to t29); release 1.1 | eb3761c; 8a9042f |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20; site 30 of 30 and 20 of 20 (release 1.1: top 29 of 30) | signoff mutants on the sources of release 1.2; release 1.1 | eb3761c; 654e21b |
 | Setup slack after the clock tree, slow, func (a trial target of the first netlist) | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget (a trial target of the first netlist) | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
 | Global-route overflow | 0 | site 0, top 0 | r16 | eff7cfd |
