@@ -224,6 +224,63 @@ the release run places it as run r17 did. The change's saving of 2.03 mW on
 site 0 is left for a release that can hold the band assignment of the
 partition's logic, for example by a region for each band.
 
+The partition routed (trial t30)
+--------------------------------
+
+Trial t30 went on through detailed routing (2 hours 22 minutes at 8 threads,
+with the top's trial routing beside it; 0 violations after the antenna
+rounds) and the flow's finish, and ``signoff run --only
+power,slack,clocks,goals`` judged its final database before the ECO stage.
+The power check, the one that signs the release, reads 42.12 mW against
+53.48 mW in run r17 (21% less), within the goal of 48.1 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r17 (release 1.1, after its ECO)
+     - t30 (before the ECO stage)
+   * - ``power_mw``
+     - 53.48
+     - 42.12
+   * - ``clock_power_mw``
+     - 20.16
+     - 8.97
+   * - ``sequential_power_mw``
+     - 18.63
+     - 18.44
+   * - ``combinational_power_mw``
+     - 5.62
+     - 5.64
+   * - ``macro_power_mw``
+     - 9.08
+     - 9.08
+   * - Setup, slow (ns)
+     - +0.065
+     - -0.297 (4 endpoints at ``u_matcher/head_flags``), output -0.048 (2)
+   * - Hold, fast (ns)
+     - +0.069
+     - +0.072
+   * - ``clock_latency_ns``, slow
+     - 1.472
+     - 1.581
+   * - ``clock_skew_ns``
+     - 0.257
+     - 0.308
+   * - ``port_skew_ns``
+     - 0.159
+     - 0.193
+   * - ``clock_slew_ps``, typical
+     - 46.6
+     - 90.8
+
+Release 1.1's partition read -0.202 ns of setup at the same point and its
+ECO round took it to +0.065 ns (run r14); the ECO stage of t30 is in
+``runs/t30/``. The clock check passed, with the port registers within their
+window and the slowest clock edge at 91 ps against the limit of 150 ps. The
+output of the check is ``runs/t30/stx_site_signoff_partial.txt`` and the
+routed picture ``runs/t30/stx_site_routed.png``.
+
 Function and scan on the trial netlists
 ---------------------------------------
 

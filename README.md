@@ -90,6 +90,12 @@ sign-off).
 | Top's register trees from `sg13g2_buf_8` leaves and `sg13g2_buf_16` above them (flow) | clock tree buffers | top, own | 27.99 mW | 13.10 mW (t26c, with the next change) | level skew 0.147 to 0.182 ns |
 | Fail merger's skid data registers and spare beat behind clock gates (RTL, `stx_skid_buffer`, `stx_fail_merger`) | fail merger flip-flops | top, own | (in the row above) | | 3,911 cells and 28,212 um2 less |
 
+The partition with the new tree, built from an empty folder as the release
+run builds it and routed (trial t30), reads **42.12 mW** by the sign-off's
+power check before its ECO stage, against 53.48 mW in release 1.1 and the
+goal of 48.1 mW; its setup there is -0.297 ns on 4 endpoints, where release
+1.1's read -0.202 ns before its ECO round, and its fast hold +0.072 ns.
+
 Trial t26a measured the tree alone at the top with the partition's cells
 (27.99 to 21.23 mW, level skew 0.288 ns), and t26b both top changes with
 them (11.21 mW, skew 0.227 ns); the top keeps `sg13g2_buf_8` leaves for the
