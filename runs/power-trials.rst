@@ -281,6 +281,46 @@ window and the slowest clock edge at 91 ps against the limit of 150 ps. The
 output of the check is ``runs/t30/stx_site_signoff_partial.txt`` and the
 routed picture ``runs/t30/stx_site_routed.png``.
 
+The top routed (trial t26c)
+---------------------------
+
+Trial t26c went on from synthesis through the top's flow to its final
+database, against run r17's partition views (detailed route 2 hours 26
+minutes beside t30's, 0 violations after the antenna rounds; global route
+with no overflow). ``signoff run --only power,goals`` on that database,
+before the ECO stage, reads the top's own share at **14.96 mW** against
+29.996 mW on release 1.1's top, within the goal of 27.0 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - r17 (release 1.1)
+     - t26c (before the ECO stage)
+   * - ``own_power_mw`` (``power_mw - macro_power_mw``)
+     - 29.996
+     - 14.959
+   * - ``clock_power_mw``
+     - 15.89
+     - 8.53
+   * - ``sequential_power_mw``
+     - 13.13
+     - 5.52
+   * - ``combinational_power_mw``
+     - 0.97
+     - 0.91
+   * - ``power_mw``
+     - 243.92
+     - 228.89
+
+The check counts each partition with the figure of the partition's own
+sign-off run, which in this build folder is run r17's 53.48 mW, so its
+``power_mw`` goal fails there at 228.89 mW. With t30's partition at 42.12
+mW the block would read 4 x 42.12 + 14.96 = 183.4 mW, an estimate that joins
+two trials, against the goal of 219.5 mW. The output is
+``runs/t26/alanya_stx_signoff_partial.txt`` and the routed picture
+``runs/t26/alanya_stx_routed.png``.
+
 Function and scan on the trial netlists
 ---------------------------------------
 

@@ -59,3 +59,4 @@ t29,2026-12-27,56aa384,stx_site,5_1_grt (t27 sources from an empty folder at 8 t
 t25c-grt,2026-12-27,fab67f7,stx_site,5_1_grt (t25c routed globally; 812 spine repeaters),,,,0,,,,,,,,,
 t30,2026-12-27,eb3761c,stx_site,5_1_grt (release 1.1 RTL and the new tree from an empty folder at 8 threads; as t25c),,,,0,,,,,,,,,
 t30,2026-12-27,eb3761c,stx_site,"6_final base (detailed route 2 h 22 min, 0 violations; sign-off power, slack and clocks before the ECO stage)",-0.297,,,,0,,,,42.12,53.48,0.072,0.308,1.581
+t26c,2026-12-27,2dd8fe2,alanya_stx,"6_final base (against r17 partition views; detailed route 2 h 26 min, 0 violations; sign-off power before the ECO stage; own share)",,,,0,0,,,,14.96,30.00,,,

@@ -96,6 +96,12 @@ power check before its ECO stage, against 53.48 mW in release 1.1 and the
 goal of 48.1 mW; its setup there is -0.297 ns on 4 endpoints, where release
 1.1's read -0.202 ns before its ECO round, and its fast hold +0.072 ns.
 
+The top with both of its changes, routed against release 1.1's partition
+views (trial t26c), reads **14.96 mW** for its own share by the same check
+before its ECO stage, against 29.996 mW in release 1.1 and the goal of
+27.0 mW. Joined with t30's partition, the block would read about 183 mW
+against the goal of 219.5 mW (an estimate across two trials).
+
 Trial t26a measured the tree alone at the top with the partition's cells
 (27.99 to 21.23 mW, level skew 0.288 ns), and t26b both top changes with
 them (11.21 mW, skew 0.227 ns); the top keeps `sg13g2_buf_8` leaves for the
