@@ -275,8 +275,7 @@ The power check, the one that signs the release, reads 42.12 mW against
      - 90.8
 
 Release 1.1's partition read -0.202 ns of setup at the same point and its
-ECO round took it to +0.065 ns (run r14); the ECO stage of t30 is in
-``runs/t30/``. The clock check passed, with the port registers within their
+ECO round took it to +0.065 ns (run r14). The clock check passed, with the port registers within their
 window and the slowest clock edge at 91 ps against the limit of 150 ps. The
 output of the check is ``runs/t30/stx_site_signoff_partial.txt`` and the
 routed picture ``runs/t30/stx_site_routed.png``.
@@ -320,6 +319,28 @@ mW the block would read 4 x 42.12 + 14.96 = 183.4 mW, an estimate that joins
 two trials, against the goal of 219.5 mW. The output is
 ``runs/t26/alanya_stx_signoff_partial.txt`` and the routed picture
 ``runs/t26/alanya_stx_routed.png``.
+
+ECO stages of the routed trials
+-------------------------------
+
+Both routed trials then entered their level's ECO stage (``make -o
+site-final site-eco`` and ``make -o top-final -o site-abstract top-eco`` in
+the trials' build folders), and neither had ended when this record was
+written:
+
+- t30's repair round estimated setup +0.036 ns and hold +0.068 ns after
+  sizing and buffering, and rerouted 143 nets to 0 violations, with 29
+  diodes on 8 nets in its antenna pass. It then did not end within the
+  stage's 45-minute limit, and ``eco_run.sh`` started it again with 3
+  router passes and 4 retries; that attempt's first reroute left 18
+  violations on 14 nets, which it was routing again.
+- t26c's stage, with no repair round, was routing its trunk again after 40
+  minutes, with 50 violations left at its fifth pass.
+
+So no ECO-stage figure of release 1.2 exists yet: the partition's setup
+after its round, the jumper step on a rebuilt top and the stricter antenna
+deck on it were not run. Both trials ran beside each other and beside the
+other trials, unlike the release run.
 
 Function and scan on the trial netlists
 ---------------------------------------
