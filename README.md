@@ -27,10 +27,12 @@ sign-off figure yet. What main holds:
   power check (record "Power breakdown of release 1.1 (run r17)", `make
   power-breakdown`): the partition's 53.48 mW and the top's own 29.99 mW,
   of 243.92 mW for the block, by unit and kind of cell.
-- Three changes, each for a row of that breakdown and each measured at the
-  clock-tree stage against release 1.1's own database of that stage (record
-  "Runs t25 to t29: power trials of release 1.2"). The section Release 1.2
-  lists them with their savings.
+- Changes for rows of that breakdown, each measured at the clock-tree stage
+  against release 1.1's own database of that stage (record "Runs t25 to
+  t29: power trials of release 1.2"): the clock trees' cells at both levels
+  and clock gates in the top's fail merger. The section Release 1.2 lists
+  them with their savings, and the routed trials of both levels meet their
+  power goals by the sign-off's power check before their ECO stages.
 - Power goals in both sign-off configurations (partition at most 48.1 mW,
   block at most 219.5 mW, the top's own share `power_mw - macro_power_mw`
   at most 27.0 mW). On run r17's top the two goals of the top fail, at
@@ -120,8 +122,8 @@ Mb/s) and the bench's workload on each trial's gate-level netlist. Coverage
 is 100% of lines and branches at both levels, and the mutants check catches
 30 of 30 and 19 of 20 at the top and 30 of 30 and 20 of 20 in the partition;
 the one survivor is the known one of the bank timers' reset (see the
-verification document). Scan shift through every chain and the reset simulation pass on the
-trial netlists of t27 and t26b.
+verification document). Scan shift through every chain and the reset
+simulation pass on the trial netlists of t27 and t26b.
 The breakdown's other candidates (clock gates in the matcher and retire, and
 on the top's register-access path) were not taken; the record says why.
 
