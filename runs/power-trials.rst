@@ -335,7 +335,14 @@ written:
   router passes and 4 retries; that attempt's first reroute left 18
   violations on 14 nets, which it was routing again.
 - t26c's stage, with no repair round, was routing its trunk again after 40
-  minutes, with 50 violations left at its fifth pass.
+  minutes, with 50 violations left at its fifth pass. It too passed the
+  45-minute limit and started again with 3 router passes and 4 retries.
+- The partition's second attempt left 38 violations on 20 nets after its
+  second reroute, and was routing them again.
+
+Neither level's ECO stage passed its time limit in runs r16 and r17. Why it
+did here, whether from the new trees' cells or from the trials running side
+by side, is not yet known, and the release run has to be watched there.
 
 So no ECO-stage figure of release 1.2 exists yet: the partition's setup
 after its round, the jumper step on a rebuilt top and the stricter antenna

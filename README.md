@@ -63,10 +63,11 @@ Open:
   sources, the power goals, the flat skew and hold across both levels, the
   stricter antenna deck on a top whose ECO stage drew the jumpers, and the
   hand-off views of 1.2;
-- the ECO stages of release 1.2's routed trials had not ended: the
-  partition's first attempt passed its 45-minute limit and ran again with
-  fewer router passes, and the top's was still rerouting its trunk (record
-  "Runs t25 to t29: power trials of release 1.2");
+- the ECO stages of release 1.2's routed trials had not ended: at both
+  levels the first attempt passed its 45-minute limit and ran again with
+  fewer router passes, which neither level did in runs r16 and r17, for a
+  cause not yet known (record "Runs t25 to t29: power trials of release
+  1.2");
 - the whole release run does not fit one working session on this machine
   (about 7.3 hours to the end of the top's recorded sign-off in run r17), so
   it is planned in passes on a kept build folder (section Release 1.2);
