@@ -87,20 +87,23 @@ again only once it has retired, and issue stops while no tag is free.
 Response matcher
 ~~~~~~~~~~~~~~~~
 
-The matcher registers the response port in the south band and carries the tag
-to the north band in a second register. There it checks the tag against the
-256 outstanding-read bits and clears the bit in the same cycle. The bit is
-clear 3 cycles after the response was on the port, against a limit of 6. The
-response then waits in a two-entry queue for the next response cycle, reads
-the expected data, registers the SRAM outputs with no logic in front, XORs
-them with the response data, and writes the raw difference into the reorder
-buffer in the next issue cycle. The tag's difference flag is set when any bit
+The matcher registers the response port in the south band, where every
+response enters a two-entry queue, also one whose tag is not outstanding. A
+second register carries the tag to the north band. There, a cycle after the
+queue has taken the response, the tag is checked against the 256
+outstanding-read bits and its bit is cleared in the same cycle. The bit is
+clear 3 cycles after the response was on the port, against a limit of 6. A
+mirror of the queue in the north band records whether each queued response
+matched. The head of the queue leaves in the next response cycle, reads the
+expected data, registers the SRAM outputs with no logic in front, XORs them
+with the response data, and writes the raw difference into the reorder buffer
+in the next issue cycle. The tag's difference flag is set when any bit
 differs.
 
-A response whose tag is not outstanding is dropped and counted as a protocol
-error. A response for an outstanding tag is never dropped: one that finds the
-queue full is not compared, and its tag is marked unchecked. The matcher never
-stalls.
+A response whose tag is not outstanding is counted as a protocol error and
+leaves the queue in its turn without a comparison. A response for an
+outstanding tag is never dropped: one that finds the queue full is not
+compared, and its tag is marked unchecked. The matcher never stalls.
 
 The outstanding, difference and unchecked flags are 768 flip-flops. The
 one-cycle check and clear of 256 bits, the oldest-tag check and the SRAM read
@@ -153,8 +156,15 @@ The register port runs on ``regport_clk``. It takes a request, holds it, and
 answers with a one-cycle ``reg_ack`` with ``reg_rdata`` and ``reg_err``. The
 request crosses to ``core_clk`` by a four-phase handshake through two-stage
 synchronizers, with the address and data held stable while the core side
-samples them. The holding registers are not reset by ``regport_rst_n``, so an
-access cut by that reset takes effect once or not at all. The core side's read
+samples them. The holding registers load only when the port accepts a
+request, never while ``regport_rst_n`` holds the port, and that reset does not
+clear them. A request sampled in the two cycles in which the reset
+synchronizer still holds the port after ``regport_rst_n`` ends is kept in a
+second set of registers and moves to the holding registers when the port
+accepts it. The core side can capture a request up to three ``core_clk`` edges
+after a reset has withdrawn it, and it then finds the fields of that request,
+so an access cut by ``regport_rst_n`` takes effect once or not at all and a
+request presented during the reset has no effect. The core side's read
 data and error registers are not reset either. They are loaded before the
 acknowledge rises and held until the next request, so the register side never
 samples data that a core reset has just cleared. While the core domain is in

@@ -99,7 +99,7 @@ reason = "four-phase acknowledge and the core domain's end of reset, sampled by 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.hold_we", "u_regport.hold_addr", "u_regport.hold_wdata"]
-reason = "held from before the request rises until the acknowledge returns; the core side loads them only after its synchronizer has seen the request"
+reason = "loaded only when the register side accepts a request out of reset, which needs none pending, so never while the request is high; the core side loads them only at a capture, within three core_clk edges of its synchronizer seeing the request; a request that regport_rst_n withdraws can still be captured within those edges, and the next request is accepted only after that reset, at least 12 regport_clk cycles later"
 
 [[crossing]]
 scheme = "qualified"

@@ -22,16 +22,20 @@ module stx_regport (
     input  logic        core_ready
 );
 
-    logic       pending;
-    logic       started;
-    logic [1:0] early_request;
-    logic       accept;
-    logic       acknowledge_seen;
-    logic       core_running;
-    logic       answer_core;
-    logic       answer_local;
-    logic       answer;
-    logic       raise;
+    logic        pending;
+    logic        started;
+    logic [1:0]  early_request;
+    logic        accept;
+    logic        acknowledge_seen;
+    logic        core_running;
+    logic        answer_core;
+    logic        answer_local;
+    logic        answer;
+    logic        raise;
+    logic        take_early;
+    logic        early_we;
+    logic [11:0] early_addr;
+    logic [31:0] early_wdata;
 
     // Synchronize the acknowledge and the core's reset state.
     // These stages have no reset, so they show the true state as soon as regport_rst_n ends.
@@ -59,13 +63,27 @@ module stx_regport (
     // Accept a request when none is pending
     assign accept = ~pending & (reg_req | (~started & (|early_request)));
 
-    // Hold the request for the core side. regport_rst_n leaves these alone, so an access cut
-    // by that reset takes effect once or not at all.
+    // Keep the fields of the last request sampled, reset or not, for a request that the state
+    // machine accepts from early_request at its first edge out of reset
     always_ff @(posedge regport_clk) begin
-        if (reg_req && !pending) begin
-            hold_we <= reg_we;
-            hold_addr <= reg_addr;
-            hold_wdata <= reg_wdata;
+        if (reg_req) begin
+            early_we <= reg_we;
+            early_addr <= reg_addr;
+            early_wdata <= reg_wdata;
+        end
+    end
+
+    // Hold the request for the core side. They load only for a request that the state machine
+    // accepts, never while regport_rst_n holds it. The core side can still capture them for up
+    // to three core_clk edges after a reset has withdrawn the request, and regport_rst_n leaves
+    // them alone, so an access cut by that reset takes effect once or not at all.
+    assign take_early = ~started & (|early_request);
+
+    always_ff @(posedge regport_clk) begin
+        if (accept && regport_reset_n) begin
+            hold_we <= take_early ? early_we : reg_we;
+            hold_addr <= take_early ? early_addr : reg_addr;
+            hold_wdata <= take_early ? early_wdata : reg_wdata;
         end
     end
 
