@@ -46,7 +46,10 @@ sources=(
 mkdir -p "$build"
 echo "run_bench: building with Verilator, $threads threads"
 start=$(date +%s.%N)
-if ! TMPDIR=/tmp verilator --binary --timing -j "$threads" +define+FUNCTIONAL \
+# Compile without optimization. The testbench becomes one C++ file of about 28 MB, which the compiler
+# takes over 30 minutes to optimize, against under 2 minutes unoptimized for runs 8 times slower.
+if ! TMPDIR=/tmp verilator --binary --timing -j "$threads" -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
+        -MAKEFLAGS OPT_GLOBAL=-O0 +define+FUNCTIONAL \
         -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
         --top-module alanya_stx_tb -Mdir "$build" -o alanya_stx_tb "${sources[@]}" > "$build/build.log" 2>&1; then
     tail -n 30 "$build/build.log"
