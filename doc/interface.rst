@@ -24,7 +24,9 @@ Clocks and resets
      - Core clock, 133 MHz (7.518 ns). Everything except the register side of
        the register port runs on it.
    * - ``regport_clk``
-     - Register-port clock, 50 MHz, asynchronous to ``core_clk``.
+     - Register-port clock, 50 MHz, asynchronous to ``core_clk``. It may
+       stop between accesses while the sites run, and the next access is
+       answered normally once it runs again.
    * - ``core_rst_n``
      - Core reset, active low, asserted asynchronously, released through a
        two-stage synchronizer on ``core_clk``.
@@ -252,8 +254,10 @@ change while the site runs.
      - Table entry ``i``, for ``i`` below ``TABLE_DEPTH``
 
 A site is busy from an accepted start until its run has ended, and from an
-abort or a core reset until its drain has ended. ``SITE_STATUS.draining`` is 1
-during the drain. ``done`` rises when a run ends normally and falls at the
+abort or a core reset until its drain has ended. After an abort during a fail
+record, ``busy`` stays 1 until that record has left the site, even when the
+drain has ended earlier. ``SITE_STATUS.draining`` is 1 for the drain's length
+only. ``done`` rises when a run ends normally and falls at the
 next start. ``error`` is 1 while ``PROTO_ERRORS`` is not 0. A start clears the
 counters. The counters and ``error`` are registered behind the events that
 they count, so a count reaches its register up to three ``core_clk`` cycles
@@ -465,7 +469,9 @@ the port.
 activate of that bank, so you include the device's read-to-precharge or
 write-recovery time, its precharge time and any wait for its active time in
 them. The timers keep counting between runs, so a new run meets these rules
-against the end of the previous one.
+against the end of the previous one. Each timer counts down the ``TIMING``
+value that was in force when its command loaded it, so a new value takes
+effect at each bank's next command.
 
 Tags
 ~~~~
@@ -503,7 +509,8 @@ edges from the edge at which the read command is sampled on the command port
 to the edge at which its response is sampled on the response port. The
 formatter keeps ``4 <= L <= MAX_LATENCY`` and sends at most one response in
 any two consecutive cycles. The site handles responses that break the second
-rule as described below.
+rule as described below. ``rsp_tag`` and ``rsp_data`` are ignored while
+``rsp_valid`` is 0.
 
 Matching and retire
 ~~~~~~~~~~~~~~~~~~~
@@ -514,12 +521,15 @@ is compared with the expected data of the read, and the read can retire. The
 outstanding bit of a tag is clear at most 6 cycles after its response is on
 the port.
 
-Responses wait for a comparison slot in a two-entry queue. A response that
-arrives while two earlier ones are waiting and neither leaves the queue in
-that cycle is not compared, and its read retires as unchecked. A response for an outstanding tag is never dropped.
-Responses that keep the formatter's rule are never unchecked, and the first
-three responses of a burst in consecutive cycles are always compared. Which of
-the later ones are unchecked depends on the phase at which the burst starts.
+Every response waits for a comparison slot in a two-entry queue, also one
+whose tag is not outstanding. That one leaves the queue in its turn without a
+comparison, so it can still take the place of a later response. A response
+that arrives while two earlier ones are waiting and neither leaves the queue in
+that cycle is not compared, and its read retires as unchecked. A response for
+an outstanding tag is never dropped. Responses that keep the formatter's rule
+are never unchecked, and the first three responses of a burst in consecutive
+cycles that finds the queue empty are always compared or dropped. Which of the
+later ones are unchecked depends on the phase at which the burst starts.
 
 Reads retire in tag order. Each retired read takes the next sequence number,
 starting at ``SEQ_BASE`` and counting modulo 2^32. A read retires with a fail
@@ -629,10 +639,13 @@ Starting and stopping a run
 3. The run ends when every entry has been issued, every read has retired and
    every record has left the site. ``busy`` falls and ``done`` rises.
 
-An abort stops issue within two cycles of reaching the site and discards the reads that have not retired,
-without records, except that a record whose header has already been offered
-on the site's fail port completes through its last beat. The site then
-drains. Starting again is refused until the drain has ended.
+An abort stops issue within two cycles of reaching the site and discards the
+reads that have not retired, without records, except that a record whose
+header has already been offered on the site's fail port completes through its
+last beat. The site then drains. Starting again is refused until the drain has
+ended. ``LOST`` and ``UNCHECKED`` count a read when retire takes it, which can
+be long before its record is offered while ``fail_ready`` is low. After an
+abort they can therefore count reads whose records the abort discarded.
 
 Drain
 ~~~~~
@@ -677,7 +690,7 @@ Where requests meet
      - Queued. A response that finds two waiting is unchecked
    * - Response during a drain
      - Dropped, not counted
-   * - Response on the port up to 2 cycles before the read command that
+   * - Response on the port up to 3 cycles before the read command that
        takes its tag
      - May be matched to that read, whose own response then counts as a
        protocol error. The formatter never sends a response before its
@@ -704,7 +717,9 @@ Where requests meet
      - Answered with the true result if the access completed before the reset,
        otherwise with ``reg_err``. The register bank is reset
    * - Request while the core is in reset
-     - Answered with ``reg_err``
+     - Answered with ``reg_err``. The register side sees ``core_rst_n`` up to
+       3 ``regport_clk`` cycles late, so a request in the last cycles of a core
+       reset may be performed once the core leaves reset instead
    * - Request in the first cycle after ``regport_rst_n`` ends
      - Accepted and answered, after any access cut by the reset has finished
        its handshake

@@ -211,7 +211,7 @@ What the models check
        and never under legal traffic
    * - Queue
      - Legal traffic never fills the queue. The first three responses of a
-       burst are always compared, and so is the fourth when the first reached
+       burst that finds the queue empty are always compared, and so is the fourth when the first reached
        the tag check in an issue cycle
    * - Pipeline
      - At most one access per SRAM per cycle, the reorder buffer is written
@@ -240,6 +240,10 @@ What the models leave out
   register stops at 5. The margins found hold for any larger value because
   they count cycles after the register value.
 * A core reset takes no time, which is the worst case for its drain.
+* The model drops a stray at the tag check, before the queue. In the RTL
+  every response enters the queue first, and a stray leaves it without a
+  comparison, so a stray can take the place of a later response, whose read
+  then retires as unchecked.
 * A response that comes after its read was reported lost, and a second
   response for a tag that has been reissued, are not generated. The site
   cannot tell either from a real response.
@@ -339,8 +343,11 @@ A response is judged outstanding or not at the tag check, 2 cycles after the
 port, and the outstanding bit is set at the end of the issue cycle. A
 response whose tag has no read when it is on the port is therefore taken as
 the response of the read that takes the tag, if that read is issued in the
-same cycle or the next. At the ports, such a stray is sampled 1 or 2 cycles
-before the read's command. The pipeline model gives this trace.
+same cycle or the next. In the RTL the read's command reaches the port through
+the command stage and the port register, 2 cycles after the issue cycle, so
+such a stray is sampled 1 to 3 cycles before the read's command. The pipeline
+model puts the command on the port 1 cycle after the issue cycle, where the
+window is 1 or 2 cycles. The pipeline model gives this trace.
 
 1. The site is idle after its drain, and a response with tag 0 is on the
    response port in cycle ``p``.
@@ -350,13 +357,10 @@ before the read's command. The pipeline model gives this trace.
    data, and its own response will be dropped as a protocol error.
 
 No design change can tell such a stray from a very early response, so the
-interface should state the window. The model keeps strays out of it and
-checks that every other stray is dropped without effect. The testbench's
-reading that a stray can take a place in the queue does not hold, since the
-tag check comes before the queue. Covered by bench run: protocol, extended
-with strays sampled 1, 2 and 3 cycles before the command of their tag. Expect
-the first two to stand in for the read's response, with the real response
-counted in ``PROTO_ERRORS``, and the third to be dropped and counted.
+interface states the window. The model keeps strays out of it and checks that
+every other stray is dropped without effect. The bench's protocol run sends a
+response for a tag that was never issued and a second response for one tag.
+No bench run sends a stray inside the window or just outside it.
 
 Lost record one cycle early
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,7 +388,7 @@ Queue burst
 With a queue that counts itself full from its registered fill, a one-entry
 queue overflows under legal traffic, and the third response of a burst is
 unchecked. With the rule above, the first three responses of a burst in
-consecutive cycles are compared. When the burst starts with an empty queue,
+consecutive cycles that finds the queue empty are compared. When the burst starts with an empty queue,
 the fourth is unchecked if the first was on the response port in a cycle in
 which read commands are on the command port, and is compared otherwise. Covered by bench run: protocol, extended with
 bursts of four at both phases, expecting exactly one unchecked record at one
