@@ -49,6 +49,7 @@
       "+test=protocol",
       "+test=resets",
       "+test=reset_min",
+      "+test=regport_reset",
       "+test=table_depth",
       "+test=bank_rows",
       "+test=march +seed=2",

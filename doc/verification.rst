@@ -230,6 +230,19 @@ Runs
        reset in each of the first 12 cycles of a read (true data or
        ``reg_err``).
      - R7, Minimum reset lengths
+   * - ``+test=regport_reset``
+     - A write to ``SCRATCH`` cut by a register-port reset of minimum length,
+       45 times. The reset is asserted 0.9 ns after the first ``core_clk``
+       edge that follows one of the first five ``regport_clk`` edges of the
+       write (R0 to R4), and that core edge falls in each third of the
+       ``core_clk`` period three times for each of these edges. In the first
+       cycle of the reset the host makes a second write, to ``SCRATCH`` or
+       to a site's ``PATTERN`` or table entry. After the release ``SCRATCH``
+       must hold the cut write or its old value, the second write must have
+       no effect, and neither write may be answered. The run prints how many
+       cuts followed a core edge 5 ns or more after the ``regport_clk`` edge,
+       and fails when one of the five edges has none.
+     - R7, Where requests meet
    * - ``+test=table_depth``
      - Every table entry up to ``TABLE_DEPTH`` on all sites, entries without
        operations, op code 3, reads and writes in one entry, random reserved
@@ -332,6 +345,9 @@ reading below.
   refusal and an abort.
 * The first cycle after a reset ends is the first rising edge of the clock of
   that side after the release at the port.
+* A request that ``regport_clk`` samples while ``regport_rst_n`` is asserted
+  is never performed and gets no answer, because a port in reset accepts no
+  transfer.
 * The two-stage synchronizer releases the flip-flops two ``core_clk`` edges
   after the release at the port. With ``test_mode`` at 1 they leave reset at
   the release itself, so everything that counts from the end of the reset,

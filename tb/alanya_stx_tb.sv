@@ -184,6 +184,7 @@ module alanya_stx_tb;
     longint      host_request_core_cycle;
     longint      host_answer_core_cycle;
     int          register_accesses;
+    int          reg_ack_count;
 
     initial begin
         regport_cycle = 0;
@@ -196,6 +197,7 @@ module alanya_stx_tb;
         host_answer_err = 0;
         host_answer_data = 0;
         register_accesses = 0;
+        reg_ack_count = 0;
         forever begin
             @(posedge regport_clk);
             regport_cycle++;
@@ -208,6 +210,7 @@ module alanya_stx_tb;
                 end
                 if (reg_ack && previous_ack) report_failure("reg_ack high for two cycles");
                 if (reg_ack) begin
+                    reg_ack_count++;
                     if (!host_pending) report_failure("reg_ack with no access pending");
                     host_pending = 0;
                     host_answered = 1;
@@ -1977,6 +1980,188 @@ module alanya_stx_tb;
         check_sites_after("minimum resets");
     endtask
 
+    // Time from a point to the next rising edge of core_clk
+    function automatic real core_edge_delay(real at_ns);
+        real into_period;
+        into_period = at_ns - period_ns / 2.0;
+        into_period = into_period - period_ns * $floor(into_period / period_ns);
+        return period_ns - into_period;
+    endfunction
+
+    // Cut a write to SCRATCH with a register-port reset just after a core edge, and write again inside the reset
+    task automatic cut_write(input int cut_edge, input int phase_bin, input int target_kind, input int site,
+                             output real phase_ns, output bit took_effect);
+        logic [31:0] old_value;
+        logic [31:0] write_a;
+        logic [31:0] write_b;
+        logic [11:0] address_b;
+        logic [31:0] value_b;
+        logic [31:0] readback;
+        string       target_b;
+        string       cut;
+        string       outcome;
+        int          offset_b;
+        int          acks_before;
+        bit          answered;
+        bit          refused;
+        logic [31:0] data;
+
+        // Pick the values and the target of write B
+        old_value = $urandom;
+        write_a = $urandom;
+        while (write_a == old_value) write_a = $urandom;
+        case (target_kind)
+            0: offset_b = -1;
+            1: offset_b = REG_PATTERN;
+            default: offset_b = REG_TABLE + ($urandom % table_depth);
+        endcase
+        address_b = (offset_b < 0) ? ADDR_SCRATCH : site_address(site, offset_b);
+        value_b = (offset_b < 0) ? old_value : config_register_value(site_model[site].cfg, offset_b);
+        write_b = value_b;
+        while (write_b == value_b || write_b == old_value || write_b == write_a) begin
+            write_b = $urandom;
+            if (offset_b >= REG_TABLE) write_b &= 32'hFFFF_07FF;
+        end
+        target_b = (offset_b < 0) ? "SCRATCH"
+                 : (offset_b == REG_PATTERN) ? $sformatf("site %0d PATTERN", site)
+                 : $sformatf("site %0d TABLE[%0d]", site, offset_b - REG_TABLE);
+
+        // Write the old value
+        reg_write(ADDR_SCRATCH, old_value);
+
+        // Wait for a regport_clk edge whose next core edge falls in the chosen third of the period
+        for (int wait_cycles = 0; wait_cycles < 12; wait_cycles++) begin
+            real delay;
+            delay = core_edge_delay($realtime + REGPORT_PERIOD_NS / 2.0 + REGPORT_PERIOD_NS * cut_edge);
+            if (int'($floor(delay * 3.0 / period_ns)) == phase_bin) break;
+            @(negedge regport_clk);
+        end
+
+        // Write A, cut by the reset
+        took_effect = 0;
+        fork
+            register_access(1, ADDR_SCRATCH, write_a, 1, answered, refused, data);
+            begin
+                real edge_ns;
+                wait (host_pending);
+                wait (regport_cycle >= host_request_cycle + cut_edge);
+                edge_ns = $realtime;
+                @(posedge core_clk);
+                phase_ns = $realtime - edge_ns;
+                #(0.9);
+                acks_before = reg_ack_count;
+                fork
+                    pulse_resets(0, 1, minimum_reset_ns, 0);
+                    begin
+                        // Raise write B 1 ps after the falling edge. The host ends write A at that edge
+                        // when the reset follows R0, and would otherwise race with it.
+                        @(negedge regport_clk);
+                        #0.001;
+                        reg_req = 1;
+                        reg_we = 1;
+                        reg_addr = address_b;
+                        reg_wdata = write_b;
+                        @(negedge regport_clk);
+                        reg_req = 0;
+                        scramble_request();
+                    end
+                join
+            end
+        join
+
+        // Check that neither write was answered
+        cut = $sformatf("after edge R%0d with the core edge %0.3f ns later", cut_edge, phase_ns);
+        repeat (2) @(posedge regport_clk);
+        if (reg_ack_count != acks_before) begin
+            report_failure($sformatf("regport_reset: %0d reg_ack for the write cut %s and the write in reset",
+                                     reg_ack_count - acks_before, cut));
+        end
+
+        // Read SCRATCH two cycles after the release
+        register_access(0, ADDR_SCRATCH, 0, 0, answered, refused, readback);
+        if (!answered || refused) begin
+            report_failure($sformatf("regport_reset: read of SCRATCH after a reset %s answered %0d refused %0d",
+                                     cut, answered, refused));
+        end else if (readback == write_b) begin
+            report_failure($sformatf("regport_reset: write of %08h to %s in a reset %s took effect, SCRATCH reads %08h, expected %08h (write A) or %08h (old)",
+                                     write_b, target_b, cut, readback, write_a, old_value));
+        end else if (readback != write_a && readback != old_value) begin
+            report_failure($sformatf("regport_reset: write cut %s left SCRATCH %08h, neither %08h (write A) nor %08h (old)",
+                                     cut, readback, write_a, old_value));
+        end
+        if (answered && reg_ack_count != acks_before + 1) begin
+            report_failure($sformatf("regport_reset: %0d reg_ack from a reset %s to the answer of the read after it",
+                                     reg_ack_count - acks_before, cut));
+        end
+        took_effect = readback == write_a;
+        scratch_value = readback;
+
+        // Check the other register of write B
+        if (offset_b >= 0) begin
+            reg_read_check(address_b, value_b, $sformatf("%s after a write to it in a reset %s", target_b, cut));
+        end
+        if (took_effect) outcome = "write A";
+        else outcome = "old value";
+        $display("bench: regport_reset: reset after edge R%0d, core edge %0.3f ns after it, write to %s in reset, SCRATCH %08h (%s)",
+                 cut_edge, phase_ns, target_b, readback, outcome);
+    endtask
+
+    // Register-port reset after each of the first edges of a write, at every phase of core_clk
+    task automatic test_regport_reset();
+        localparam int  EDGES = 5;
+        localparam int  ROUNDS = 3;
+        localparam real WINDOW_NS = 5.0;
+        int  in_window[EDGES];
+        int  window_total;
+        int  cuts;
+        int  took_effect_total;
+        real lowest_in_window;
+        real highest_in_window;
+        string by_edge;
+        wait_drain(4'hF, "power-on reset");
+        $display("bench: regport_reset: minimum reset length %0.3f ns", minimum_reset_ns);
+
+        // Cut writes over edges, phases and targets
+        cuts = 0;
+        window_total = 0;
+        took_effect_total = 0;
+        lowest_in_window = period_ns;
+        highest_in_window = 0.0;
+        foreach (in_window[i]) in_window[i] = 0;
+        for (int round = 0; round < ROUNDS; round++) begin
+            for (int phase_bin = 0; phase_bin < 3; phase_bin++) begin
+                for (int cut_edge = 0; cut_edge < EDGES; cut_edge++) begin
+                    real phase_ns;
+                    bit took_effect;
+                    cut_write(cut_edge, phase_bin, (cut_edge + phase_bin + round) % 3, cuts % 4, phase_ns,
+                              took_effect);
+                    cuts++;
+                    if (took_effect) took_effect_total++;
+                    if (phase_ns >= WINDOW_NS) begin
+                        window_total++;
+                        in_window[cut_edge]++;
+                        if (phase_ns < lowest_in_window) lowest_in_window = phase_ns;
+                        if (phase_ns > highest_in_window) highest_in_window = phase_ns;
+                    end
+                end
+            end
+        end
+
+        // Report the phases reached
+        by_edge = "";
+        foreach (in_window[i]) by_edge = {by_edge, $sformatf(" R%0d %0d", i, in_window[i])};
+        $display("bench: regport_reset: %0d cut writes, %0d with the core edge %0.1f ns or more after the regport edge (%0.3f to %0.3f ns), by edge%s",
+                 cuts, window_total, WINDOW_NS, lowest_in_window, highest_in_window, by_edge);
+        $display("bench: regport_reset: write A took effect %0d times and had none %0d times", took_effect_total,
+                 cuts - took_effect_total);
+        foreach (in_window[i]) begin
+            if (in_window[i] == 0) begin
+                report_failure($sformatf("regport_reset: no reset after edge R%0d followed a core edge %0.1f ns or more after it",
+                                         i, WINDOW_NS));
+            end
+        end
+    endtask
+
     // Programs that use every table entry, with the sequence number wrapping
     task automatic test_table_depth();
         site_config_t value;
@@ -2306,16 +2491,17 @@ module alanya_stx_tb;
         $display("bench: test %s, seed %0d, regport_clk edge offset %0.3f ns", test_name, seed, regport_offset_ns);
         bench_start();
         case (test_name)
-            "workload":     test_workload();
-            "march":        test_march();
-            "backpressure": test_backpressure();
-            "registers":    test_registers();
-            "protocol":     test_protocol();
-            "resets":       test_resets();
-            "reset_min":    test_reset_min();
-            "table_depth":  test_table_depth();
-            "bank_rows":    test_bank_rows();
-            default:        report_failure($sformatf("unknown test %s", test_name));
+            "workload":      test_workload();
+            "march":         test_march();
+            "backpressure":  test_backpressure();
+            "registers":     test_registers();
+            "protocol":      test_protocol();
+            "resets":        test_resets();
+            "reset_min":     test_reset_min();
+            "regport_reset": test_regport_reset();
+            "table_depth":   test_table_depth();
+            "bank_rows":     test_bank_rows();
+            default:         report_failure($sformatf("unknown test %s", test_name));
         endcase
         drain_fail_stream();
         $display("bench: %0d core cycles, %0d register accesses, %0d fail records", core_cycle, register_accesses,
