@@ -179,9 +179,12 @@ clock gates to the registers and macros, and prints the tree's wire length by
 layer and its vias by cut layer (``core_clk`` at both levels and
 ``regport_clk`` at the top). It then takes the trunk of ``core_clk``:
 
-* in the site, the nets from the ``core_clk`` pin through single buffers or
-  inverters down to the first net that fans out, which feeds the first level of
-  the tree;
+* in the site, every net from the ``core_clk`` pin down the spine to the
+  input of each band's tap buffer (``core_clk_tap_N``): the pin's net, the
+  feed nets between the trunk buffers, and the nets of any buffer that the
+  flow put on them. The script counts the bands between the SRAM rows as the
+  site's clock script does, and fails when a band has no tap or a tap is not
+  fed from the pin;
 * at the top, the nets from the ``core_clk`` pin to the ``core_clk`` pin of
   each partition, one trunk for each partition.
 
@@ -190,7 +193,9 @@ the top. Pins of cells and partitions lie on Metal1 and Metal2, so a trunk
 needs some lower metal to reach them. The script allows 5 um of wire on other
 layers for each pin on the trunk's nets, and fails a trunk with more. It
 prints each trunk's length by layer with its share, the length off its layers
-and the allowance. A trunk net without routing fails.
+and the allowance. In the site it also lists each trunk net whose own wire
+off the layers exceeds 5 um for each of its own pins. A trunk net without
+routing fails.
 
 Padding
 ~~~~~~~
@@ -292,7 +297,8 @@ Failure cases
        ``bad_rules_trunk.tcl``, ``bad_rules_supply.tcl``
      - four copies of the site: a flip-flop moved to abut its east
        neighbour, 20 um of Metal5 on a reserved track added to a signal net,
-       300 um of Metal2 added to the net of the ``core_clk`` pin, and a 20 um
+       300 um of Metal3 added to the feed net in the middle of the spine,
+       which the pin's own net does not reach, and a 20 um
        VDD strap on Metal5 on a reserved track
    * - ``check-current-fails``
      - ``tests/cases/bad_current_rail.tcl``

@@ -79,8 +79,13 @@ Findings
        while the core side sampled them, so a mixed write could reach a
        running site.
      - The register side's holding registers are not reset by
-       ``regport_rst_n``.
-     - bench run ``test=reset_min`` (the reset in each cycle of a transfer)
+       ``regport_rst_n``, and they load only for a request that the port
+       accepts out of that reset, so a request made during the reset cannot
+       change them while the core side may still capture them.
+     - bench runs ``test=reset_min`` (the reset in each cycle of a transfer)
+       and ``test=regport_reset`` (the reset just after the first core edge
+       behind each of the first regport edges, with a write made inside the
+       reset)
    * - R8
      - medium
      - The top's rails and TopMetal2 both ran east to west, so the strip cells

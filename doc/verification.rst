@@ -358,8 +358,8 @@ Results
 -------
 
 The figures below come from ``tb/run_bench.sh`` on the RTL as it stood when
-this page was last updated, with Verilator 5.046. The last three runs repeat
-a run with ``+seed=2``.
+this page was last updated, with Verilator 5.046 and the testbench compiled
+without optimization. The last three runs repeat a run with ``+seed=2``.
 
 .. list-table::
    :header-rows: 1
@@ -373,64 +373,69 @@ a run with ``+seed=2``.
      - pass, ``FIGURE read_mbps 8512``
      - 17,913
      - 1,536
-     - 1.0
+     - 5.5
    * - ``+test=march``
      - pass
      - 20,009
      - 263
-     - 0.4
+     - 1.6
    * - ``+test=backpressure``
      - pass
      - 16,644
      - 490
-     - 0.4
+     - 1.6
    * - ``+test=registers``
      - pass
      - 15,354
      - 28
-     - 0.3
+     - 1.3
    * - ``+test=protocol``
      - pass
      - 16,016
      - 1,419
-     - 0.3
+     - 1.3
    * - ``+test=resets``
      - pass
      - 40,206
      - 1,108
-     - 0.6
+     - 3.5
    * - ``+test=reset_min``
      - pass
      - 13,630
      - 50
-     - 0.2
+     - 1.4
+   * - ``+test=regport_reset``
+     - pass
+     - 8,900
+     - 0
+     - 0.8
    * - ``+test=table_depth``
      - pass
      - 6,878
      - 17
-     - 0.1
+     - 0.5
    * - ``+test=bank_rows``
      - pass
      - 10,552
      - 82
-     - 0.2
+     - 1.0
    * - ``+test=march +seed=2``
      - pass
      - 20,201
      - 281
-     - 0.5
+     - 1.8
    * - ``+test=backpressure +seed=2``
      - pass
      - 16,232
      - 489
-     - 0.4
+     - 1.3
    * - ``+test=reset_min +seed=2``
      - pass
      - 13,527
      - 51
-     - 0.3
+     - 1.1
 
-The twelve runs took 4.7 s together at ``TABLE_DEPTH`` 8. In the workload
+The thirteen runs took 22.8 s together at ``TABLE_DEPTH`` 8. In the workload
 each site issued 4,096 reads in its window of 8,192 cycles, one read every
 15.036 ns or 8,512.9 Mb/s, the most that alternating issue and response
 cycles allow. In ``bank_rows`` every one-bank entry took exactly the model's
