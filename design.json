@@ -49,7 +49,6 @@
       "+test=protocol",
       "+test=resets",
       "+test=reset_min",
-      "+test=regport_reset",
       "+test=table_depth",
       "+test=bank_rows",
       "+test=march +seed=2",

@@ -228,10 +228,12 @@ Runs
        write takes effect or not, nothing else changes), a core reset alone
        and both together with an access in the first cycle after, and a core
        reset in each of the first 12 cycles of a read (true data or
-       ``reg_err``).
+       ``reg_err``). The run then goes on with the cuts of
+       ``+test=regport_reset``.
      - R7, Minimum reset lengths
    * - ``+test=regport_reset``
-     - A write to ``SCRATCH`` cut by a register-port reset of minimum length,
+     - Also the second half of ``+test=reset_min``, since sign-off takes at
+       most twelve runs. A write to ``SCRATCH`` cut by a register-port reset of minimum length,
        45 times. The reset is asserted 0.9 ns after the first ``core_clk``
        edge that follows one of the first five ``regport_clk`` edges of the
        write (R0 to R4), and that core edge falls in each third of the
@@ -401,14 +403,9 @@ without optimization. The last three runs repeat a run with ``+seed=2``.
      - 3.5
    * - ``+test=reset_min``
      - pass
-     - 13,630
+     - 18,291
      - 50
-     - 1.4
-   * - ``+test=regport_reset``
-     - pass
-     - 8,900
-     - 0
-     - 0.8
+     - 1.9
    * - ``+test=table_depth``
      - pass
      - 6,878
@@ -431,11 +428,11 @@ without optimization. The last three runs repeat a run with ``+seed=2``.
      - 1.3
    * - ``+test=reset_min +seed=2``
      - pass
-     - 13,527
+     - 18,177
      - 51
-     - 1.1
+     - 1.7
 
-The thirteen runs took 22.8 s together at ``TABLE_DEPTH`` 8. In the workload
+The twelve runs took 23.1 s together at ``TABLE_DEPTH`` 8. In the workload
 each site issued 4,096 reads in its window of 8,192 cycles, one read every
 15.036 ns or 8,512.9 Mb/s, the most that alternating issue and response
 cycles allow. In ``bank_rows`` every one-bank entry took exactly the model's

@@ -2107,7 +2107,7 @@ module alanya_stx_tb;
     endtask
 
     // Register-port reset after each of the first edges of a write, at every phase of core_clk
-    task automatic test_regport_reset();
+    task automatic test_regport_reset(input bit after_power_on);
         localparam int  EDGES = 5;
         localparam int  ROUNDS = 3;
         localparam real WINDOW_NS = 5.0;
@@ -2118,7 +2118,7 @@ module alanya_stx_tb;
         real lowest_in_window;
         real highest_in_window;
         string by_edge;
-        wait_drain(4'hF, "power-on reset");
+        if (after_power_on) wait_drain(4'hF, "power-on reset");
         $display("bench: regport_reset: minimum reset length %0.3f ns", minimum_reset_ns);
 
         // Cut writes over edges, phases and targets
@@ -2497,8 +2497,12 @@ module alanya_stx_tb;
             "registers":     test_registers();
             "protocol":      test_protocol();
             "resets":        test_resets();
-            "reset_min":     test_reset_min();
-            "regport_reset": test_regport_reset();
+            // Follow the minimum resets with the register-port reset cuts, since sign-off takes at most twelve runs
+            "reset_min": begin
+                test_reset_min();
+                test_regport_reset(0);
+            end
+            "regport_reset": test_regport_reset(1);
             "table_depth":   test_table_depth();
             "bank_rows":     test_bank_rows();
             default:         report_failure($sformatf("unknown test %s", test_name));

@@ -9,7 +9,7 @@ cd "$root"
 build="build/bench/verilator"
 threads="${BENCH_THREADS:-3}"
 period_ns="7.518"
-all_tests=(workload march backpressure registers protocol resets reset_min regport_reset table_depth bank_rows
+all_tests=(workload march backpressure registers protocol resets reset_min table_depth bank_rows
            march@2 backpressure@2 reset_min@2)
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
