@@ -132,7 +132,8 @@ check-rules:
 	exit $$status
 
 # Show each rule failing on a copy of the site with one fault: an abutted flip-flop, a signal wire on a
-# reserved track, a clock trunk detour on Metal2 and a supply strap on a reserved track
+# reserved track, a clock trunk detour on Metal3 in the middle of the spine and a supply strap on a reserved
+# track
 check-rules-fails:
 	mkdir -p $(PHYS_CASES) $(PHYS_LOGS)
 	for fault in padding track trunk supply; do \
@@ -146,6 +147,7 @@ check-rules-fails:
 	grep -A1 '^rules: reserved-tracks FAIL' $(PHYS_LOGS)/rules_fails_track.log
 	grep -q '^rules:   core_clk trunk has .* um off Metal4 and Metal5' $(PHYS_LOGS)/rules_fails_trunk.log
 	grep '^rules:   core_clk trunk has' $(PHYS_LOGS)/rules_fails_trunk.log
+	grep '^rules:   core_clk_feed_[0-9]*: .* um off Metal4 and Metal5' $(PHYS_LOGS)/rules_fails_trunk.log
 	grep -q '^rules: reserved-tracks FAIL' $(PHYS_LOGS)/rules_fails_supply.log
 	grep -q '^rules:   VDD: strap on Metal5 .* on the track at y' $(PHYS_LOGS)/rules_fails_supply.log
 	grep '^rules: .* supply shapes on reserved\|^rules:   VDD: strap on Metal5' $(PHYS_LOGS)/rules_fails_supply.log

@@ -268,6 +268,62 @@ proc layer_text {lengths} {
   return [list $total [join $parts ", "]]
 }
 
+# Count the site's bands: the spans of core between SRAM rows that are over 20 um tall
+proc site_bands {} {
+  global block dbu
+  set core [$block getCoreArea]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [$box yMin] [$box yMax]]
+    }
+  }
+  set bottom [$core yMin]
+  set bands 0
+  foreach row [lsort -integer -index 0 $rows] {
+    lassign $row row_bottom row_top
+    if {$row_bottom - $bottom > round(20.0 * $dbu)} {
+      incr bands
+    }
+    set bottom [expr {max($bottom, $row_top)}]
+  }
+  return [expr {$bands + 1}]
+}
+
+# Signal inputs of an instance
+proc sinks_of_inst {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# List each trunk net with wire off the trunk's layers beyond its own pins' allowance
+proc trunk_nets_off {nets layers} {
+  global allowance
+  set listed 0
+  foreach net $nets {
+    lassign [layer_lengths [list $net]] lengths vias unrouted pins
+    set off 0
+    dict for {layer length} $lengths {
+      if {$layer ni $layers} {
+        incr off $length
+      }
+    }
+    if {$off > $allowance * $pins} {
+      if {$listed < 10} {
+        puts "rules:   [$net getName]: [um $off] um off [join $layers { and }] for $pins pins"
+      }
+      incr listed
+    }
+  }
+  puts "rules:   $listed trunk nets over their own allowance"
+}
+
 # Clock trees and trunks. A trunk is held to its layers except for pin access: below or above them it may
 # carry at most 5 um of wire for each pin on its nets.
 set problems {}
@@ -298,20 +354,58 @@ foreach port $clock_ports {
   }
   if {$port ne "core_clk"} continue
 
-  # Take the site's trunk from the pin through single repeaters to the first net that fans out, and the
-  # top's from the pin to each partition's clock pin
+  # Take the site's trunk from the pin down the spine to the input of each band's tap buffer: the
+  # pin's net, the trunk buffers, the feed nets and any buffer that the flow put on them. Each band
+  # between the SRAM rows must have its tap on the trunk.
   if {$level eq "stx_site"} {
-    set net $root
-    set path {}
-    while {1} {
-      lappend path $net
-      set loads [sinks $net]
-      if {[llength $loads] != 1 || ![is_repeater [[[lindex $loads 0] getInst] getMaster]]} break
-      set next [passed_on [lindex $loads 0]]
-      if {[llength $next] != 1 || [lindex $next 0] in $path} break
-      set net [lindex $next 0]
+    set bands [site_bands]
+    set taps {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^core_clk_tap_([0-9]+)$} [$inst getName] -> index]} {
+        dict set taps $index $inst
+      }
     }
-    lappend trunks [list "core_clk trunk" $path]
+    puts "rules: site trunk, [dict size $taps] band taps for $bands bands"
+    if {[dict size $taps] != $bands} {
+      lappend problems "[dict size $taps] band tap buffers (core_clk_tap_*) for $bands bands"
+    }
+    set path {}
+    foreach index [lsort -integer [dict keys $taps]] {
+      set tap [dict get $taps $index]
+      set inputs [sinks_of_inst $tap]
+      if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+        lappend problems "[$tap getName] has no single input net"
+        continue
+      }
+      set net [[lindex $inputs 0] getNet]
+      if {![dict exists $tree $net]} {
+        lappend problems "[$tap getName] is not fed from the core_clk pin"
+        continue
+      }
+      set depth 0
+      while {$net ne ""} {
+        incr depth
+        if {$net ni $path} {
+          lappend path $net
+        }
+        set net [dict get $tree $net]
+      }
+      puts "rules:   [$tap getName]: $depth trunk nets from the pin"
+    }
+    # List the trunk from the pin down
+    set ordered {}
+    foreach net $path {
+      set depth 0
+      for {set up $net} {$up ne ""} {set up [dict get $tree $up]} {
+        incr depth
+      }
+      lappend ordered [list $depth $net]
+    }
+    set path [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 1}]
+    if {[llength $path]} {
+      lappend trunks [list "core_clk trunk" $path]
+    }
+    trunk_nets_off $path $trunk_layers
   } else {
     set partitions 0
     foreach inst [$block getInsts] {

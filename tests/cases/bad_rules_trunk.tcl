@@ -5,11 +5,23 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Add a detour of 300 um on Metal2 to the net of the core_clk pin, as a router would on a crowded spine
-set net [[$block findBTerm core_clk] getNet]
-set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set x [expr {([$box xMin] + [$box xMax]) / 2}]
-set y [expr {[$box yMin] - 2 * $dbu}]
+# Pick the feed net in the middle of the spine, which the pin's own net does not reach
+set feeds {}
+foreach net [$block getNets] {
+  if {[regexp {^core_clk_feed_([0-9]+)$} [$net getName] -> index]} {
+    lappend feeds [list $index $net]
+  }
+}
+if {![llength $feeds]} {
+  puts "bad_rules_trunk: no core_clk_feed_* net"
+  exit 1
+}
+set feeds [lsort -integer -index 0 $feeds]
+set net [lindex $feeds [expr {[llength $feeds] / 2}] 1]
+
+# Add a detour of 300 um on Metal3 beside its driver, as a router would on a crowded spine
+set driver [$net getFirstOutput]
+lassign [$driver getAvgXY] found x y
 set wire [$net getWire]
 set encoder [odb::dbWireEncoder]
 if {$wire eq "NULL"} {
@@ -17,9 +29,9 @@ if {$wire eq "NULL"} {
 } else {
   $encoder append $wire
 }
-$encoder newPath [$tech findLayer Metal2] ROUTED
+$encoder newPath [$tech findLayer Metal3] ROUTED
 $encoder addPoint $x $y
-$encoder addPoint $x [expr {$y - 300 * $dbu}]
+$encoder addPoint [expr {$x + 300 * $dbu}] $y
 $encoder end
-puts "bad_rules_trunk: [$net getName] has 300 um more of Metal2"
+puts "bad_rules_trunk: [$net getName] has 300 um more of Metal3"
 write_db $::env(BAD_DB)
