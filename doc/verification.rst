@@ -467,15 +467,16 @@ its lines and of its branches, both arms of each ``if`` and ``?:`` and each
      - Covered
      - Share
    * - Lines
-     - 1,019 of 1,019
+     - 1,024 of 1,024
      - 100%
    * - Branches
-     - 455 of 455
+     - 463 of 463
      - 100%
 
 These are the figures of the RTL of release 1.2, whose skid registers in
-the fail merger load through clock gates (1,030 lines and 462 branches in
-release 1.1).
+the fail merger load through clock gates and whose register port takes a
+request made just after its reset through a second set of registers (1,030
+lines and 462 branches in release 1.1).
 
 No code is excluded, so ``signoff/alanya_stx.toml`` has no
 ``[[coverage.exclude]]`` entry. The test-mode arm of the reset synchronizers
