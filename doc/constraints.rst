@@ -356,14 +356,15 @@ A round that makes any figure worse is taken back. The partition runs one
 round, the top none.
 
 The stage bounds the router's passes but not their time. ``eco_run.sh``
-stops a stage that has not ended within 45 minutes (``ECO_TIME_LIMIT``) and
-runs it once more from the same input database with 3 router passes for
+stops a stage that has not ended within 100 minutes (``ECO_TIME_LIMIT``)
+and runs it once more from the same input database with 3 router passes for
 each routing of changed nets and 4 retries of the nets that the router
 names, the trunk keeping its 10 passes; a second time-out fails the stage.
 In trial t15 the diode step's router had stalled on one thread in its fourth
-pass for more than 10 minutes. In the release run r15 neither level reached
-the limit (partition about 20 minutes, top 23 minutes), so the second attempt has
-not run on a design.
+pass for more than 10 minutes. Each detailed route of the partition's stage
+takes 12 to 17 minutes, and with release 1.2's clock tree its round needs
+two antenna passes, three routes or more in all, which an earlier limit of
+45 minutes cut off while the stage was still converging.
 
 Last, on both levels, the stage moves every antenna diode that stands in a
 padded cell's free site (the router's own antenna repair places them without

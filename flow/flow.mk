@@ -117,8 +117,11 @@ STDCELL_FAST = $(STDCELL_LIB)_fast_1p32V_m40C.lib
 STDCELL_SLOW = $(STDCELL_LIB)_slow_1p08V_125C.lib
 # The router's result depends on its thread count, so the ECO runs at a fixed count
 ECO_CORES ?= 5
-# The stage runs under a time limit, with one slower attempt after a time-out (flow/scripts/eco_run.sh)
-ECO_TIME_LIMIT ?= 45m
+# The stage runs under a time limit, with one slower attempt after a time-out (flow/scripts/eco_run.sh).
+# Each detailed route of the partition's stage takes 12 to 17 minutes, and its round with two antenna
+# passes routes three times or more, so 45 minutes stopped a stage that was still converging (release
+# 1.2's partition: 0 violations after the first antenna pass, 32 minutes in).
+ECO_TIME_LIMIT ?= 100m
 ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) \
 	bash flow/scripts/eco_run.sh openroad -no_init -threads $(ECO_CORES) -exit flow/scripts/eco.tcl
 

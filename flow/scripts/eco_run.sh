@@ -5,7 +5,7 @@
 # stopped and runs once more from the same input database, with three passes for each routing of
 # changed nets and four retries of the nets that the router names (the trunk keeps its passes).
 # The second attempt has the same limit, and a second time-out fails the stage.
-limit=${ECO_TIME_LIMIT:-45m}
+limit=${ECO_TIME_LIMIT:-100m}
 if [ $# -eq 0 ]; then
   echo "eco_run: no command given" >&2
   exit 2
