@@ -477,7 +477,10 @@ proc run_repairs {before} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  # Keep a fifth of each limit in hand, since the routed wire can exceed the global route's estimate.
+  # At a margin of 10% a buffer that release 1.2's round put on a spine net drove 0.302 pF once
+  # extracted, against a limit of 0.3.
+  repair_design -slew_margin 20 -cap_margin 20
   if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
@@ -600,6 +603,56 @@ proc route_changed {changed label} {
   route_bounded $label
 }
 
+# Key of a pin as the antenna report names it, without escapes
+proc pin_key {iterm} {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Check every net of the level, since the router also reroutes neighbours of the changed nets, and
+# return the nets over the ratio with the gates that break it. Release 1.2's round left three such
+# nets that it had not changed, each into a spine repeater.
+proc antenna_violations {report} {
+  set block [ord::get_db_block]
+  file delete $report
+  set count [check_antennas -report_file $report]
+  set nets {}
+  set gates [dict create]
+  if {$count == 0} {
+    return [list $nets $gates]
+  }
+  if {![file readable $report]} {
+    error "eco: check_antennas found $count violations and wrote no report"
+  }
+  set net ""
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        close $file
+        error "eco: the antenna report names a net $name that the database does not hold"
+      }
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+      set pin [string map {\\ ""} $name]
+    } elseif {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} {
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+      dict set gates $pin 1
+    }
+  }
+  close $file
+  if {![llength $nets]} {
+    error "eco: check_antennas found $count violations and its report names none ($report)"
+  }
+  return [list $nets $gates]
+}
+
 # Repair the antenna ratio of the rerouted nets. Each gate on a net over the ratio gets a diode at its
 # own place, and legalization with every other cell locked moves only the diodes. The nets keep their
 # wires, and the router joins the diodes. The kit's repair_antennas crashed here (signal 11 in
@@ -610,16 +663,12 @@ proc repair_routed_antennas {label changed} {
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set first 0
   for {set pass 1} {$pass <= 3} {incr pass} {
-    set violating {}
-    foreach net [dict values $changed] {
-      if {[check_antennas -net [$net getName]] > 0} {
-        lappend violating $net
-      }
-    }
+    lassign [antenna_violations $out_root.$label.antenna_check$pass.rpt] violating gates
     if {$pass == 1} {
       set first [llength $violating]
     }
-    puts "eco: $label antenna pass $pass finds [llength $violating] nets over the ratio"
+    puts "eco: $label antenna pass $pass finds [llength $violating] nets over the ratio:\
+      [join [lmap net $violating {$net getName}] { }]"
     if {[llength $violating] == 0} break
 
     set locked {}
@@ -634,6 +683,7 @@ proc repair_routed_antennas {label changed} {
       foreach iterm [$net getITerms] {
         set gate [$iterm getInst]
         if {![$iterm isInputSignal] || [is_diode $gate] || [[$gate getMaster] isBlock]} continue
+        if {![dict exists $gates [pin_key $iterm]]} continue
         lassign [$iterm getAvgXY] found x
         set inst [odb::dbInst_create $block $diode "${label}_diode_${pass}_$added"]
         $inst setLocation $x [lindex [$gate getLocation] 1]
