@@ -60,3 +60,7 @@ t25c-grt,2026-12-27,fab67f7,stx_site,5_1_grt (t25c routed globally; 812 spine re
 t30,2026-12-27,eb3761c,stx_site,5_1_grt (release 1.1 RTL and the new tree from an empty folder at 8 threads; as t25c),,,,0,,,,,,,,,
 t30,2026-12-27,eb3761c,stx_site,"6_final base (detailed route 2 h 22 min, 0 violations; sign-off power, slack and clocks before the ECO stage)",-0.297,,,,0,,,,42.12,53.48,0.072,0.308,1.581
 t26c,2026-12-27,2dd8fe2,alanya_stx,"6_final base (against r17 partition views; detailed route 2 h 26 min, 0 violations; sign-off power before the ECO stage; own share)",,,,0,0,,,,14.96,30.00,,,
+r18,2026-12-27,947b3e9,stx_site,"5_1_grt (release run of 1.2, empty folder, 8 threads)",,,,0,,,,,,,,,
+r18,2026-12-27,f1109de,stx_site,"6_final eco (third start of the ECO stage, one round kept; signoff FAIL on slack alone)",-0.203,-0.695,0.073,0,0,418520,57.3,25836,42.12,53.48,0.073,0.310,1.591
+r18,2026-12-27,8ce1854,alanya_stx,"5_route base (against the partition's clock-tree views; detailed route 2 h 20 min, 0 violations)",,,,0,0,,,,,,,,
+t32,2026-12-27,f1109de,stx_site,"eco with two rounds (round 1 as r18's third start; round 2 stopped with EST-0104)",-0.203,-0.693,0.073,,0,,,,,,,,

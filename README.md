@@ -19,9 +19,11 @@ are signed off.** Its figures are in the section Release 1.1 and in the
 targets table.
 
 **Main holds the sources of release 1.2, which is not yet released.**
-Release 1.2 lowers the power at the same clock, outline, pins, function and
-sign-off. Its release run has not been made, so none of its figures is a
-sign-off figure yet. What main holds:
+Release 1.2 lowers the power at the same clock, outline, pins and sign-off,
+and mends the register port's handling of a request made during
+`regport_rst_n`. Its first release run, r18, has built both levels but not
+signed them off (section Release 1.2), so none of its figures is a release
+figure yet. What main holds:
 
 - The power breakdown of release 1.1 at both levels from run r17's sign-off
   power check (record "Power breakdown of release 1.1 (run r17)", `make
@@ -38,12 +40,27 @@ sign-off figure yet. What main holds:
   at most 27.0 mW). On run r17's top the two goals of the top fail, at
   243.92 and 29.996 mW (`runs/r17/alanya_stx_power_goals.txt`).
 - The top's antenna jumpers as a step of its own ECO stage, so that the
-  rebuilt top needs no ECO of its own. Release 1.1's ECO stage and its
-  configuration are no longer on main.
+  rebuilt top needs no ECO of its own. Release 1.1's ECO and its
+  configuration stay in `eco/`, outside the build and CI, and run at commit
+  94f584f.
+- The register port loads its holding registers only for a request that it
+  accepts out of reset (specification, section Register port). Before, a
+  write presented only while `regport_rst_n` was asserted could take effect
+  unanswered. The bench's `reset_min` runs now end with 45 such cuts at
+  moving clock phases, which fail on release 1.1's register port and pass
+  on main's.
+- The rules report judges the partition's whole clock trunk, from the pin
+  along every feed net and trunk buffer to each band's tap, where it
+  stopped at the pin's first buffer before (layout checks document, section
+  Clock trunks).
+- The ECO stage's time limit is 100 minutes, and its repair round keeps 20%
+  of the slew and capacitance limits in hand and repairs antennas on every
+  net of the level at the failing gates (record "Run r18: first release
+  run of 1.2").
 
 The RTL is frozen (see the specification, section RTL freeze) at
-`TABLE_DEPTH` 8; release 1.2 changes it once, in the top's fail merger, for a
-row of the power breakdown.
+`TABLE_DEPTH` 8; release 1.2 changes it in the top's fail merger, for a row
+of the power breakdown, and in the register port, for the reset fault above.
 
 Closed: the interface specification, the review table, the Murphi models of
 the tag and retire protocol, the RTL of both levels, the testbench with
@@ -59,15 +76,13 @@ the power breakdown of release 1.1.
 
 Open:
 
-- release 1.2: its release run, and with it every sign-off figure of its
-  sources, the power goals, the flat skew and hold across both levels, the
-  stricter antenna deck on a top whose ECO stage drew the jumpers, and the
-  hand-off views of 1.2;
-- the ECO stages of release 1.2's routed trials had not ended: at both
-  levels the first attempt passed its 45-minute limit and ran again with
-  fewer router passes, which neither level did in runs r16 and r17, for a
-  cause not yet known (record "Runs t25 to t29: power trials of release
-  1.2");
+- release 1.2: a release run that signs off both levels, and with it the
+  top's sign-off figures, the top's power goals, the flat skew and hold
+  across both levels, the stricter antenna deck on a top whose ECO stage
+  drew the jumpers, and the hand-off views of 1.2;
+- the partition's setup after its ECO stage: run r18's partition signs off
+  in every check but `slack`, at -0.203 ns on 4 endpoints in the matcher
+  (section Release 1.2);
 - the whole release run does not fit one working session on this machine
   (about 7.3 hours to the end of the top's recorded sign-off in run r17), so
   it is planned in passes on a kept build folder (section Release 1.2);
@@ -79,6 +94,7 @@ on the top's drc"), run r16 in "Run r16: release 1.0", run r17 in "Run r17:
 release 1.1", trials t20 to t24 in "Runs t20 to t24: the antenna ECO's
 development", the power breakdown in "Power breakdown of release 1.1 (run
 r17)", trials t25 to t29 in "Runs t25 to t29: power trials of release 1.2",
+run r18 and trials t32 and t33 in "Run r18: first release run of 1.2",
 earlier runs in the other records of runs/.
 
 ## Release 1.2 (not yet released)
@@ -96,6 +112,13 @@ sign-off).
 | Partition's clock tree from `sg13g2_buf_4` leaves and `sg13g2_buf_8` above them, in place of `sg13g2_buf_16` throughout, and no dummy loads (flow) | clock tree buffers; dummy loads | site | 49.94 mW | 38.63 mW (t25c) | level skew 0.333 to 0.426 ns, insertion 1.367 to 1.457 ns, fast hold +0.062 to +0.030 ns; 21,000 um2 less |
 | Top's register trees from `sg13g2_buf_8` leaves and `sg13g2_buf_16` above them (flow) | clock tree buffers | top, own | 27.99 mW | 13.10 mW (t26c, with the next change) | level skew 0.147 to 0.182 ns |
 | Fail merger's skid data registers and spare beat behind clock gates (RTL, `stx_skid_buffer`, `stx_fail_merger`) | fail merger flip-flops | top, own | (in the row above) | | 3,911 cells and 28,212 um2 less |
+
+One change of release 1.2 is no power change: the register port's holding
+registers load only for a request that the port accepts out of reset, and a
+request sampled in the two cycles in which the reset synchronizer still
+holds the port after `regport_rst_n` ends waits in 45 more flip-flops
+(`stx_regport`). It adds no exception; the crossing's reason in
+`signoff/alanya_stx.toml` states the new rule.
 
 The partition with the new tree, built from an empty folder as the release
 run builds it and routed (trial t30), reads **42.12 mW** by the sign-off's
@@ -128,19 +151,35 @@ simulation pass on the trial netlists of t27 and t26b.
 The breakdown's other candidates (clock gates in the matcher and retire, and
 on the top's register-access path) were not taken; the record says why.
 
-The release run is planned in passes, each started at the start of a
-working session with nothing heavy beside it, on a kept build folder of a
-fresh clone:
+Run r18, the first release run of 1.2, was made in a fresh clone with
+build/ empty on 2026-12-27 (record "Run r18: first release run of 1.2",
+`runs/r18/`): the partition from commit 947b3e9 and the top, with the
+register port's mend, from 8ce1854, each at 8 threads.
 
-1. Pass 1: `make -j2 top-eco signoff-site`, which builds both levels
-   through their ECO stages and signs off the partition with `--record`.
-2. Pass 2: `make -j2 -o site-abstract -o top-eco -o signoff-site signoff`,
-   which signs off the top with `--record` beside the simulations and the
-   stricter deck, then runs the own scripts.
-3. Then `runs/signoff.csv` is committed, and only then `signoff run
-   --release` runs on both levels and `make handoff`, since the `record`
-   check compares with the committed figures and power moves by more than
-   its 2% band.
+- Partition: routed with 0 overflow and 0 violations (detailed route 1 hour
+  41 minutes). Its ECO stage took three starts: a 45-minute limit cut off a
+  converging stage, and a round that mended setup (+0.027 ns) was taken
+  back for one buffer 2 fF over its capacitance limit, with three unchanged
+  nets left over the antenna ratio. With the round's margins and antenna
+  passes mended (commits 490a401 and f1109de), the round was kept at
+  **-0.203 ns** setup on 4 endpoints of the matcher.
+- Partition sign-off (`signoff run signoff/stx_site.toml --record` in the
+  clone, not committed): SIGNOFF FAIL, 28 checks passed and `slack`
+  failed; **power_mw 42.12** against the goal of 48.1, hold +0.073 ns,
+  static IR drop 0.18%, drc and lvs pass. The rules report passes with the
+  whole trunk judged (37.50 um off Metal4 and Metal5 against 95.00 um).
+- Top: routed with 0 overflow and 0 violations (detailed route 2 hours 20
+  minutes) against the partition's clock-tree views.
+- Not run: the top's sign-off, the own scripts on the top and across both
+  levels, `--release` and the hand-off views.
+
+A second repair round in the same session stops with the tool's error
+EST-0104, so the next step is the partition's ECO stage run once more, in a
+session of its own, on its own result (trial t33 in the record), and then
+the release run again from a fresh clone: `make -j2 top-eco signoff-site`,
+then `make -j2 -o site-abstract -o top-eco -o signoff-site signoff`, then
+`runs/signoff.csv` committed, `signoff run --release` on both levels and
+`make handoff`.
 
 Releases 1.0 and 1.1 stay buildable and signable from their own commits:
 clone commit eff7cfd (release 1.0) or 94f584f (release 1.1) and follow that
@@ -216,8 +255,9 @@ Run r17 in detail:
   ECO's top, the partition's those of release 1.0; its list of blocked
   reserved tracks reads 0 at both levels.
 
-The ECO stage (`eco/`) and its configuration `signoff/alanya_stx_eco1.toml`
-are those of commit 94f584f; main no longer holds them.
+The ECO's scripts and its configuration stay in `eco/`, outside the build
+and CI; they run at commit 94f584f, where the configuration stands as
+`signoff/alanya_stx_eco1.toml` (`eco/README.rst`).
 
 ## Release 1.0
 
@@ -248,13 +288,13 @@ release bars' output in runs/r16/.
 |---|---|---|---|---|
 | Read rate of the lowest site | 8,500 Mb/s or more | 8,512 Mb/s | bench `test=workload`, signoff goals | 4f6f2c6 |
 | Response port to outstanding bit | 6 cycles at most | 3 cycles (RTL assertion) | bench, every run | 4f6f2c6 |
-| Line and branch coverage | 90% | top 100% and 100% (1,019 lines, 455 branches); site 100% and 100% (778, 344); release 1.1: 1,030 and 462, 786 and 349 | signoff coverage on the sources of release 1.2 (trial record t25 to t29); release 1.1 | eb3761c; 8a9042f |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20; site 30 of 30 and 20 of 20 (release 1.1: top 29 of 30) | signoff mutants on the sources of release 1.2; release 1.1 | eb3761c; 654e21b |
+| Line and branch coverage | 90% | top 100% and 100% (1,024 lines, 463 branches); site 100% and 100% (778, 344); release 1.1: 1,030 and 462, 786 and 349 | signoff coverage on the top's sources; r18 partition sign-off; release 1.1 | 423d1aa; 947b3e9; 8a9042f |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20; site 30 of 30 and 20 of 20 (release 1.1: top 29 of 30) | signoff mutants on the top's sources; r18 partition sign-off; release 1.1 | 423d1aa; 947b3e9; 654e21b |
 | Setup slack after the clock tree, slow, func (a trial target of the first netlist) | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget (a trial target of the first netlist) | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
 | Global-route overflow | 0 | site 0, top 0 | r16 | eff7cfd |
 | Router violations | 0 | site 0, top 0 (after the ECO stage) | r16 | eff7cfd |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | +0.065 ns (-0.202 ns before the ECO round) | r16, r17 | eff7cfd, 49fd3d7 |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | release 1.1: +0.065 ns (-0.202 ns before the ECO round); release 1.2: **-0.203 ns** on 4 endpoints after the ECO round (-0.297 ns before), not met | r16, r17; r18 | eff7cfd, 49fd3d7; f1109de |
 | Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r16, r17 | eff7cfd, 49fd3d7 |
 | Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
 | Hold slack at sign-off, top | 0 ns or better | +0.054 ns, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
@@ -264,13 +304,13 @@ release bars' output in runs/r16/.
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
 | Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels | r16, r17, check-clocks | eff7cfd, 49fd3d7 |
 | Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r16, r17, check-clocks | eff7cfd, 49fd3d7 |
-| Clock trunk off its layers | 5 um a pin (125 um for a top trunk, 25 um in the site) | top 91.9, 92.6, 81.1 and 84.7 um, site 1.0 um | r16, r17, check-rules | eff7cfd, 49fd3d7 |
+| Clock trunk off its layers | 5 um a pin (125 um for a top trunk; 95 um for the site's whole trunk of 19 pins) | top 91.9, 92.6, 81.1 and 84.7 um (release 1.1); site 37.50 um over the whole trunk, pin to every band tap (release 1.2's partition; release 1.1's figure of 1.0 um covered the pin's first two nets only) | r16, r17; r18, check-rules | eff7cfd, 49fd3d7; 59a45d5 |
 | Padding violations | 0 | site 0, top 0 | r16, r17, check-rules | eff7cfd, 49fd3d7 |
 | Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | release 1.0: 2 gates above, `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t19 (release top, ECO stage) | eff7cfd |
 | Same, on the antenna ECO's top (release 1.1) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most 10 places a layer (report's limit 250) | t22; r17, check-antenna-strict | 9c834bc; 49fd3d7 |
 | ECO's changes against release 1.0's top (`[frozen]`) | no cell added, removed, resized or moved; base layers and every layer but Metal2 kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 2; frozen PASS, 21 of 21 items | t23, signoff --only; r17, signoff --record | 9c834bc; 49fd3d7 |
 | Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, r17, check-rules, handoff | eff7cfd, 49fd3d7 (handoff 94f584f) |
-| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; release 1.2 not yet measured at sign-off (38.63 mW at the clock-tree stage against release 1.1's 49.94 mW there, t25c) | r17; t25c | 49fd3d7; fab67f7 |
+| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; **42.12 mW**, release 1.2's partition, goal passed in a sign-off that fails on setup | r17; r18 | 49fd3d7; f1109de |
 | Power, block, four partitions included | 219.5 mW at most, from release 1.2 | 243.92 mW, release 1.1; release 1.2 not yet measured at sign-off | r17 | 49fd3d7 |
 | Power, top's own share (`power_mw - macro_power_mw`) | 27.0 mW at most, from release 1.2 | 29.99 mW, release 1.1; release 1.2 not yet measured at sign-off (13.10 mW at the clock-tree stage against release 1.1's 27.99 mW there, t26c) | r17; t26c | 49fd3d7; 2dd8fe2 |
 | Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r16, r17 | eff7cfd, 49fd3d7 |
@@ -309,7 +349,7 @@ each level (the top's with its antenna jumpers), runs
 scripts. With `-j2` the top's flow runs beside the site's routing, the site's
 sign-off beside the top's ECO, and the simulations beside the top's sign-off;
 `make signoff` without `-j2` runs the same steps one after another. The ECO
-stage runs under a 45-minute limit and, after a time-out, once more with
+stage runs under a 100-minute limit and, after a time-out, once more with
 fewer router passes (`flow/scripts/eco_run.sh`). The own scripts are:
 scan shift, reset simulation, flat timing, insertion delay and skew,
 utilization, the manufacturability report and current density
