@@ -142,8 +142,21 @@ stopped at its start:
    eco: round 2 stopped: EST-0104
 
 A round after another in one session therefore does not run on this
-OpenROAD. Trial t33 runs the stage a second time, in a session of its own,
-on the third start's final database.
+OpenROAD. Trial t33 ran the stage a second time, in a session of its own,
+on the third start's final database, whose finishing session had added
+diodes. It read the same figures and stopped as its round began:
+
+::
+
+   eco: round 1, as read             setup  -0.203 ns  TNS   -0.695 ns  hold   0.073 ns
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_addr_gen/_2032_/Y'
+   and net 'u_addr_gen/_0443_' at grid (428400, 1227600): found route to 1 pins, expected 2
+
+So neither a second round nor a second stage on the stage's own output runs
+as the flow stands. What is left to try is the round itself: repair buffers
+that the estimate sizes too weakly for their routed wire (``wire3883``), for
+example by sizing each new buffer for the longest wire that the global
+route gives it, or by a larger setup margin in the round.
 
 Top
 ---
@@ -152,3 +165,36 @@ The top was synthesized with the mended register port and built against the
 partition's clock-tree views. Global routing 0 overflow, worst setup
 -0.47 ns at global route with its repair. Detailed routing took 2 hours 20
 minutes to 0 violations.
+
+The top's ECO stage (no repair round, as in every release) then redrew the
+12 trunk nets on their Metal5 runs and routed them and 62 nets under them
+again. After 10 passes and 39.6 minutes 6 shorts were left, all within
+x 2,029 to 2,117 um and y 1,697 to 1,706 um of the north strip, where the
+runs of ``core_clk_h1_west_mid_net``, ``core_clk_h0_net`` and
+``core_clk_trunk_2`` to ``5`` lie 1.68 um apart at y 1,701.00 to
+1,709.40 um above the fail merger:
+
+::
+
+   violation type: Short  srcs: net:u_fail_merger/_0612_ net:fanout_tree_1920_net  on Layer Metal3
+   violation type: Short  srcs: net:net2293 net:net2296  on Layer Metal5
+   violation type: Short  srcs: net:net2296 net:net2302  on Layer Metal5
+   trunk: 6 router violations left, 39.6 minutes
+   Error: eco.tcl, 863 trunk: 6 router violations left after drawing the trunk
+
+The stage stops there, as it must, so the top has no ECO database, no
+jumpers and no sign-off in this run. In trial t26c the same step was still
+at 50 violations after its fifth pass. Release 1.1's top never left the
+step with a violation, so the crowding comes with release 1.2's top, whose
+fail merger and register trees changed in this strip; it is not yet
+diagnosed further.
+
+Not run
+-------
+
+The top's sign-off, the simulations of scan shift and reset on the new
+netlists, the stricter antenna deck, flat timing and the clock check across
+both levels, utilization and current density, ``--release`` on either level
+and the hand-off views. The partition's recorded figures stay in the clone
+and are not committed, since its sign-off failed.
+

@@ -64,3 +64,5 @@ r18,2026-12-27,947b3e9,stx_site,"5_1_grt (release run of 1.2, empty folder, 8 th
 r18,2026-12-27,f1109de,stx_site,"6_final eco (third start of the ECO stage, one round kept; signoff FAIL on slack alone)",-0.203,-0.695,0.073,0,0,418520,57.3,25836,42.12,53.48,0.073,0.310,1.591
 r18,2026-12-27,8ce1854,alanya_stx,"5_route base (against the partition's clock-tree views; detailed route 2 h 20 min, 0 violations)",,,,0,0,,,,,,,,
 t32,2026-12-27,f1109de,stx_site,"eco with two rounds (round 1 as r18's third start; round 2 stopped with EST-0104)",-0.203,-0.693,0.073,,0,,,,,,,,
+t33,2026-12-27,f1109de,stx_site,"eco stage again on r18's partition ECO database (round stopped at its start with RSZ-0074)",-0.203,-0.695,0.073,,,,,,,,,,
+r18,2026-12-27,f1109de,alanya_stx,"eco (trunk step left 6 shorts after 10 passes and 39.6 min; stage stopped)",,,,,6,,,,,,,,

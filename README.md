@@ -83,6 +83,8 @@ Open:
 - the partition's setup after its ECO stage: run r18's partition signs off
   in every check but `slack`, at -0.203 ns on 4 endpoints in the matcher
   (section Release 1.2);
+- the top's ECO stage on release 1.2's top, whose trunk step left 6 shorts
+  in run r18, so the top has no sign-off of release 1.2;
 - the whole release run does not fit one working session on this machine
   (about 7.3 hours to the end of the top's recorded sign-off in run r17), so
   it is planned in passes on a kept build folder (section Release 1.2);
@@ -169,17 +171,22 @@ register port's mend, from 8ce1854, each at 8 threads.
   static IR drop 0.18%, drc and lvs pass. The rules report passes with the
   whole trunk judged (37.50 um off Metal4 and Metal5 against 95.00 um).
 - Top: routed with 0 overflow and 0 violations (detailed route 2 hours 20
-  minutes) against the partition's clock-tree views.
+  minutes) against the partition's clock-tree views. Its ECO stage stopped:
+  after redrawing the 12 trunk nets on Metal5 and 10 router passes (39.6
+  minutes) it left **6 shorts** in a patch of the north strip above the fail
+  merger, where six trunk runs lie 1.68 um apart.
 - Not run: the top's sign-off, the own scripts on the top and across both
   levels, `--release` and the hand-off views.
 
 A second repair round in the same session stops with the tool's error
-EST-0104, so the next step is the partition's ECO stage run once more, in a
-session of its own, on its own result (trial t33 in the record), and then
-the release run again from a fresh clone: `make -j2 top-eco signoff-site`,
-then `make -j2 -o site-abstract -o top-eco -o signoff-site signoff`, then
-`runs/signoff.csv` committed, `signoff run --release` on both levels and
-`make handoff`.
+EST-0104 (trial t32), and a second ECO stage on the stage's own output with
+RSZ-0074 (trial t33). Release 1.2 therefore waits for two mends, both listed
+as open: the partition's round must size its repair buffers for their routed
+wires, and the top's trunk step must leave room in the north strip. The
+release run then starts again from a fresh clone: `make -j2 top-eco
+signoff-site`, then `make -j2 -o site-abstract -o top-eco -o signoff-site
+signoff`, then `runs/signoff.csv` committed, `signoff run --release` on both
+levels and `make handoff`.
 
 Releases 1.0 and 1.1 stay buildable and signable from their own commits:
 clone commit eff7cfd (release 1.0) or 94f584f (release 1.1) and follow that
