@@ -70,9 +70,11 @@ session), the core clock's skew and insertion delay across both levels,
 setup, hold and electrical items at both levels, antenna and padding at both
 levels as `signoff` judges them, the top's clock trunk on its layers, the
 reserved tracks' signal and supply shapes, the top's IR drop with the supply
-fed where the chip feeds it, an ECO stage that converges, the hand-off views,
-sign-off of both levels from a clean checkout, releases 1.0 and 1.1, and
-the power breakdown of release 1.1.
+fed where the chip feeds it, an ECO stage that converges (releases 1.0 and
+1.1), the hand-off views, sign-off of both levels from a clean checkout,
+releases 1.0 and 1.1, the power breakdown of release 1.1, the register
+port's reset fault in the RTL and its test, and the rules report's judgement
+of the partition's whole trunk.
 
 Open:
 
