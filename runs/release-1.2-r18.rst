@@ -153,10 +153,23 @@ diodes. It read the same figures and stopped as its round began:
    and net 'u_addr_gen/_0443_' at grid (428400, 1227600): found route to 1 pins, expected 2
 
 So neither a second round nor a second stage on the stage's own output runs
-as the flow stands. What is left to try is the round itself: repair buffers
-that the estimate sizes too weakly for their routed wire (``wire3883``), for
-example by sizing each new buffer for the longest wire that the global
-route gives it, or by a larger setup margin in the round.
+as the flow stands.
+
+Trial t34 ran the third start's stage with a setup margin of 0.3 ns in
+place of 0.1 (``ECO_SETUP_MARGIN``). Its round still estimated +0.036 ns,
+rerouted 400 nets, put 17, 6 and 1 diodes in three antenna passes, and read
+-0.017 ns (TNS -0.034 ns) once extracted, but a capacitance miss appeared
+again and the round was taken back:
+
+::
+
+   eco: round 1, extracted after     setup  -0.017 ns  TNS   -0.034 ns  hold   0.073 ns  slew 0  cap 1  fanout 0
+   u_retire/reorder_q[43]$_DFF_PN0_/Q      0.3000    0.3103   -0.0103 (VIOLATED)
+
+Every start so far has ended on a net that the round changed and the
+estimate put under its limit, while the routed wire put it over: the round
+needs capacitance and slew headroom judged on the routed wires, or a sizing
+pass after its extraction, before the next release run.
 
 Top
 ---

@@ -66,3 +66,4 @@ r18,2026-12-27,8ce1854,alanya_stx,"5_route base (against the partition's clock-t
 t32,2026-12-27,f1109de,stx_site,"eco with two rounds (round 1 as r18's third start; round 2 stopped with EST-0104)",-0.203,-0.693,0.073,,0,,,,,,,,
 t33,2026-12-27,f1109de,stx_site,"eco stage again on r18's partition ECO database (round stopped at its start with RSZ-0074)",-0.203,-0.695,0.073,,,,,,,,,,
 r18,2026-12-27,f1109de,alanya_stx,"eco (trunk step left 6 shorts after 10 passes and 39.6 min; stage stopped)",,,,,6,,,,,,,,
+t34,2026-12-27,5246c77,stx_site,"eco with ECO_SETUP_MARGIN 0.3 (400 nets rerouted; round taken back for u_retire/reorder_q[43] at 0.3103 pF against 0.3)",-0.017,-0.034,0.073,,0,,,,,,,,

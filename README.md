@@ -98,7 +98,7 @@ on the top's drc"), run r16 in "Run r16: release 1.0", run r17 in "Run r17:
 release 1.1", trials t20 to t24 in "Runs t20 to t24: the antenna ECO's
 development", the power breakdown in "Power breakdown of release 1.1 (run
 r17)", trials t25 to t29 in "Runs t25 to t29: power trials of release 1.2",
-run r18 and trials t32 and t33 in "Run r18: first release run of 1.2",
+run r18 and trials t32 to t34 in "Run r18: first release run of 1.2",
 earlier runs in the other records of runs/.
 
 ## Release 1.2 (not yet released)
@@ -182,7 +182,9 @@ register port's mend, from 8ce1854, each at 8 threads.
 
 A second repair round in the same session stops with the tool's error
 EST-0104 (trial t32), and a second ECO stage on the stage's own output with
-RSZ-0074 (trial t33). Release 1.2 therefore waits for two mends, both listed
+RSZ-0074 (trial t33). A setup margin of 0.3 ns in the round reached -0.017
+ns once extracted, but the round was taken back for a register output at
+0.3103 pF against 0.3 (trial t34). Release 1.2 therefore waits for two mends, both listed
 as open: the partition's round must size its repair buffers for their routed
 wires, and the top's trunk step must leave room in the north strip. The
 release run then starts again from a fresh clone: `make -j2 top-eco
