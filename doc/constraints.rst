@@ -340,8 +340,9 @@ short of ``cmd_addr[0]``).
 
 A repair round starts from the level's own extraction, and after each edit
 times the nets that changed on their global routes, with the extraction of
-every other net kept. It sizes cells in place first, then repairs slew,
-capacitance, setup (to a margin of 0.1 ns in the partition) and hold. It
+every other net kept. It sizes cells in place first, then repairs slew and
+capacitance with 20% of each limit in hand, then setup (to a margin of 0.1
+ns in the partition) and hold. It
 legalizes with every unchanged cell locked except those within 10 um of a new
 or resized cell that no clock reaches, which may give way by a site or two,
 and takes back any new or resized cell whose nearest legal site lies more than
@@ -349,8 +350,10 @@ and takes back any new or resized cell whose nearest legal site lies more than
 destroys the wires of only those nets, and routes them with a bounded number
 of router passes (10). When violations are left, the nets that the router
 names are routed again, twice at most, and any violation left after that stops
-the stage with an error. It then puts a diode beside each gate of a changed
-net over the antenna ratio, and writes one line for each round with its time,
+the stage with an error. It then checks every net of the level for the
+antenna ratio, since the router also reroutes neighbours of the changed nets,
+puts a diode beside each gate that the check marks as violating and routes
+again, up to three passes, and writes one line for each round with its time,
 its changed nets and cells, its largest move and its figures before and after.
 A round that makes any figure worse is taken back. The partition runs one
 round, the top none.
