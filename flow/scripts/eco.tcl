@@ -29,7 +29,9 @@ read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use $dont_use
+source $::env(FLOW_SCRIPTS)/size_extracted.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -42,6 +44,7 @@ set router_retries [expr {[info exists ::env(ECO_ROUTER_RETRIES)] ? $::env(ECO_R
 set trunk_passes [expr {[info exists ::env(ECO_TRUNK_PASSES)] ? $::env(ECO_TRUNK_PASSES) : $router_passes}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
 set release_radius [expr {[info exists ::env(ECO_RELEASE_RADIUS)] ? $::env(ECO_RELEASE_RADIUS) : 0.0}]
+set sizing [expr {[info exists ::env(ECO_SIZING)] ? $::env(ECO_SIZING) : 1}]
 set held {}
 puts "eco: up to $rounds repair rounds, cells move at most $max_move um, $router_passes router passes and $router_retries retries, $trunk_passes for the trunk"
 
@@ -110,8 +113,9 @@ proc read_unchanged {name changed} {
         set keep [expr {![dict exists $changed $net]}]
       } elseif {$section eq "CAP" && [regexp {^(\d+) (\S+) (\S+) (\S+)$} $line -> index node other value]} {
         # Ground each coupling capacitance at this net's node, as the timer does with it anyway,
-        # since the node at the other end can belong to a net or a cell that the round removed
-        if {[string match $key:* $other]} {
+        # since the node at the other end can belong to a net or a cell that the round removed. The
+        # key is compared as a prefix, not a pattern, since its leading * would match any node.
+        if {[string first $key: $other] == 0} {
           set node $other
         }
         set line "$index $node $value"
@@ -469,10 +473,18 @@ proc release_held {} {
   set held {}
 }
 
-# Repair setup by sizing in place first, then slew, capacitance and fanout, then what setup and hold
-# still need
+# Repair setup by sizing in place on the extracted wires first (flow/scripts/size_extracted.tcl).
+# Only what that leaves goes to the resizer's repairs: sizing in place, then slew, capacitance and
+# fanout, then what setup and hold still need, judged on the global route's estimates.
 proc run_repairs {before} {
-  global setup_margin
+  global setup_margin sizing dont_use
+  if {$sizing && [dict get $before setup] < $setup_margin} {
+    size_extracted $setup_margin 0.03 $dont_use
+    set before [figures "sized on extracted wires"]
+    if {![needs_repair $before]} {
+      return
+    }
+  }
   if {[dict get $before setup] < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
       -skip_buffering -skip_gate_cloning -skip_buffer_removal
