@@ -871,7 +871,7 @@ if {[info exists ::env(ECO_ROUTE_REPORT)] && $::env(ECO_ROUTE_REPORT) ne ""} {
 # filled TopMetal1, and the detailed router took short Metal2 to Metal4 pieces to the buffers' pins.
 if {$::env(ECO_MAX_LAYER) eq "TopMetal1"} {
   source $::env(FLOW_SCRIPTS)/top_trunk_layers.tcl
-  trunk_redraw core_clk $trunk_passes $out_root.trunk.drc.rpt
+  trunk_redraw core_clk $trunk_passes $out_root.trunk.drc.rpt $router_retries
 }
 
 # Repair rounds. With none, the stage only names the port nets and writes the routed database. A

@@ -593,8 +593,8 @@ proc trunk_shield {plans} {
 }
 
 # Draw the trunk of a clock port, route again every other net that the new wires touch, and stop on
-# any violation that the router leaves
-proc trunk_redraw {port passes report} {
+# any violation that the router leaves after the retries
+proc trunk_redraw {port passes report {retries 0}} {
   set start [clock seconds]
   set block [ord::get_db_block]
   lassign [trunk_plan $port] trunk plans disturbed
@@ -624,14 +624,40 @@ proc trunk_redraw {port passes report} {
   }
   puts "trunk: [dict size $plans] nets drawn, $taken other nets to route again"
 
-  # Route the nets taken up within their guides from global routing
-  detailed_route -droute_end_iter $passes -verbose 1 -output_drc $report
-  set channel [open $report]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  puts "trunk: $violations router violations left, [format %.1f [expr {([clock seconds] - $start) / 60.0}]] minutes"
-  if {$violations > 0} {
-    error "trunk: $violations router violations left after drawing the trunk ($report)"
+  # Route the nets taken up within their guides from global routing. Where violations are left, the
+  # other nets that the report names lose their wires and are routed again, up to retries times: in
+  # release 1.2's top the first passes left 6 shorts between signal nets squeezed onto the two Metal5
+  # tracks below the runs of trunk_4, h0 and trunk_5 over the fail merger.
+  for {set attempt 0} {1} {incr attempt} {
+    set file [expr {$attempt == 0 ? $report : "[file rootname $report].retry$attempt.rpt"}]
+    detailed_route -droute_end_iter $passes -verbose 1 -output_drc $file
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    puts "trunk: attempt [expr {$attempt + 1}] leaves $violations router violations,\
+      [format %.1f [expr {([clock seconds] - $start) / 60.0}]] minutes"
+    if {$violations == 0} {
+      return $disturbed
+    }
+    set named {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "trunk: the router's report $file names $name, which the database does not hold"
+      }
+      if {[dict exists $trunk $name] || [$net getSigType] in {POWER GROUND} || $name in $named} continue
+      lappend named $name
+    }
+    if {$attempt >= $retries || [llength $named] == 0} {
+      error "trunk: $violations router violations left after drawing the trunk ($file)"
+    }
+    foreach name $named {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "trunk: routes [join $named { }] again"
   }
-  return $disturbed
 }
