@@ -592,99 +592,6 @@ proc trunk_shield {plans} {
   return [dict keys $touched]
 }
 
-# Move the other nets' Metal5 guides out of the gcell rows that the runs take. Global routing planned
-# those nets before the trunk was drawn, and a run with its two shield tracks takes three of the four
-# Metal5 tracks of its 1.68 um band: in release 1.2's top the runs of trunk_4, h0 and trunk_5 left the
-# register bank's long data nets, whose Metal5 guides lay in the same gcell row, too few tracks there
-# (6 shorts after 10 router passes, and more after routing the named nets again). Each Metal5 guide
-# that overlaps a run and its shields goes one row south or north, or two, to the nearest row with no
-# run over its span, and the Metal4 and TopMetal1 guides that join it stretch to the new row.
-proc trunk_lift_guides {names plans} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set metal5 [$tech findLayer Metal5]
-  set runs {}
-  dict for {name items} $plans {
-    foreach item $items {
-      lassign $item kind layer x0 y0 x1 y1
-      if {$kind eq "segment" && $layer eq "Metal5" && $y0 == $y1} {
-        lappend runs [list [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] $y0]
-      }
-    }
-  }
-  set lifted 0
-  set nets 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $plans $name]} continue
-    set guides [$net getGuides]
-    set gone [dict create]
-    set moved 0
-    foreach guide $guides {
-      if {[dict exists $gone $guide]} continue
-      if {[$guide getLayer] ne $metal5 || [$guide getViaLayer] ne $metal5} continue
-      set box [$guide getBox]
-      set x0 [$box xMin]
-      set x1 [$box xMax]
-      set y0 [$box yMin]
-      set y1 [$box yMax]
-      if {![trunk_row_has_run $runs $x0 $x1 $y0 $y1]} continue
-      set shift ""
-      set height [expr {$y1 - $y0}]
-      foreach rows {-1 1 -2 2} {
-        set low [expr {$y0 + $rows * $height}]
-        if {![trunk_row_has_run $runs $x0 $x1 $low [expr {$low + $height}]]} {
-          set shift [expr {$rows * $height}]
-          break
-        }
-      }
-      if {$shift eq ""} continue
-      set low [expr {$y0 + $shift}]
-      set high [expr {$y1 + $shift}]
-      odb::dbGuide_create $net $metal5 $metal5 [odb::new_Rect $x0 $low $x1 $high] 0
-      foreach end $guides {
-        if {[dict exists $gone $end] || $end eq $guide} continue
-        set layer [[$end getLayer] getName]
-        set via [[$end getViaLayer] getName]
-        if {$layer eq "Metal4" && $via eq "Metal5"} {
-          set joining [$tech findLayer Metal4]
-        } elseif {$layer eq "Metal5" && $via eq "TopMetal1"} {
-          set joining [$tech findLayer TopMetal1]
-        } else {
-          continue
-        }
-        set end_box [$end getBox]
-        if {[$end_box xMax] <= $x0 || [$end_box xMin] >= $x1 || [$end_box yMax] <= $y0 || [$end_box yMin] >= $y1} continue
-        set ex0 [$end_box xMin]
-        set ex1 [$end_box xMax]
-        odb::dbGuide_create $net $joining $joining \
-          [odb::new_Rect $ex0 [expr {min($low, $y0)}] $ex1 [expr {max($high, $y1)}]] 0
-        odb::dbGuide_create $net [$end getLayer] [$end getViaLayer] [odb::new_Rect $ex0 $low $ex1 $high] 0
-        dict set gone $end 1
-        odb::dbGuide_destroy $end
-      }
-      dict set gone $guide 1
-      odb::dbGuide_destroy $guide
-      incr lifted
-      set moved 1
-    }
-    incr nets $moved
-  }
-  puts "trunk: $lifted Metal5 guides of $nets other nets moved out of the runs' gcell rows"
-  return $lifted
-}
-
-# Whether a run, with its shield tracks, lies inside the box's rows over part of its span
-proc trunk_row_has_run {runs x0 x1 y0 y1} {
-  foreach run $runs {
-    lassign $run left right y
-    if {$right > $x0 && $left < $x1 && $y + 640 > $y0 && $y - 640 < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Draw the trunk of a clock port, route again every other net that the new wires touch, and stop on
 # any violation that the router leaves after the retries
 proc trunk_redraw {port passes report {retries 0}} {
@@ -716,10 +623,11 @@ proc trunk_redraw {port passes report {retries 0}} {
     }
   }
   puts "trunk: [dict size $plans] nets drawn, $taken other nets to route again"
-  trunk_lift_guides $disturbed $plans
 
-  # Route the nets taken up within their guides. Where violations are left, the other nets that the
-  # report names lose their wires and are routed again, up to retries times.
+  # Route the nets taken up within their guides from global routing. Where violations are left, the
+  # other nets that the report names lose their wires and are routed again, up to retries times: in
+  # release 1.2's top the first passes left 6 shorts between signal nets squeezed onto the two Metal5
+  # tracks below the runs of trunk_4, h0 and trunk_5 over the fail merger.
   for {set attempt 0} {1} {incr attempt} {
     set file [expr {$attempt == 0 ? $report : "[file rootname $report].retry$attempt.rpt"}]
     detailed_route -droute_end_iter $passes -verbose 1 -output_drc $file
@@ -750,7 +658,6 @@ proc trunk_redraw {port passes report {retries 0}} {
         odb::dbWire_destroy $wire
       }
     }
-    trunk_lift_guides $named $plans
     puts "trunk: routes [join $named { }] again"
   }
 }
