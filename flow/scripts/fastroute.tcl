@@ -25,6 +25,7 @@ if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
   set_global_routing_layer_adjustment Metal3 0.0
   set_global_routing_layer_adjustment Metal5 0.0
   set_global_routing_layer_adjustment TopMetal1 0.15
+  source $::env(FLOW_SCRIPTS)/top_trunk_band.tcl
 }
 
 # Keep the clock trunk, every clock net that drives no register, on the layers of the rules
