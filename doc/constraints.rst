@@ -338,12 +338,22 @@ edge is moved one row away from the SRAM, because over that edge no via from
 Metal4 reaches the Metal5 tracks below the nearest reserved track (run r13's
 short of ``cmd_addr[0]``).
 
-A repair round starts from the level's own extraction, and after each edit
-times the nets that changed on their global routes, with the extraction of
-every other net kept. It sizes cells in place first, then repairs slew and
-capacitance with 20% of each limit in hand, then setup (to a margin of 0.1
-ns in the partition) and hold. It
-legalizes with every unchanged cell locked except those within 10 um of a new
+A repair round starts from the level's own extraction. It first swaps cells
+on the paths under the setup margin (0.1 ns in the partition) for another
+drive of the same function, judging each swap by the timer on the extracted
+wires, which a swap leaves as they are (``size_extracted.tcl``): a swap
+stands only if it gains its endpoint, the worst setup slack and the total
+negative slack do not fall, hold stays at 0.03 ns or above (or where it was,
+if lower), and no more pins miss the slew or capacitance limit. Delay cells and buffers count as one family, so a hold buffer
+on a setup path can become a faster cell where hold allows. Only where that
+leaves setup, hold, slew, capacitance or fanout short do the resizer's
+repairs run, which time each net that they make or change on its global
+route, with the extraction of every other net kept: sizing in place, slew
+and capacitance with 20% of each limit in hand, then setup and hold. Those
+estimates missed the routed wire in release 1.2's partition (run r18): a
+round that read +0.025 ns on them read -0.203 ns once routed and extracted,
+on a repair buffer driving 0.248 pF and a hold buffer of 0.64 ns ahead of
+it. The round legalizes with every unchanged cell locked except those within 10 um of a new
 or resized cell that no clock reaches, which may give way by a site or two,
 and takes back any new or resized cell whose nearest legal site lies more than
 5 um away. It takes the flow's antenna diodes off the nets that it changed,
@@ -380,7 +390,11 @@ step then joins a gate's diode on Metal2 wherever a partition's Metal2 wire
 would otherwise reach the gate alone over the antenna ratio (see the
 floorplan document, section Antenna jumpers).
 
-On run r13's routed partition the stage took 23 minutes at 5 threads (run
+On run r18's routed partition the round's sizing made 19 swaps on the
+extracted wires in 4.7 minutes, from -0.297 to +0.057 ns at the timer, and
+no other repair ran; the round rerouted 148 nets and read +0.045 ns setup and
++0.069 ns hold once extracted, which the partition's sign-off then read too
+(run r19). On run r13's routed partition the stage took 23 minutes at 5 threads (run
 r14). The round changed 71 nets, routed them to 0 violations and took setup
 from -0.202 ns to +0.077 ns at its own extraction, with hold at +0.084 ns and
 no slew, capacitance or fanout pin. The diode step moved 15 diodes by 7.6 um

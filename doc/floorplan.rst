@@ -289,8 +289,24 @@ of a gap between reserved tracks, with via stacks to its pins and TopMetal1
 for the drops, and puts an obstruction on the Metal5 track on each side of
 every run. Without those obstructions, signal wires on the neighbouring
 tracks added up to 0.11 pF to a 1 mm run and 0.14 to 0.19 ns to the
-partitions' clock. In run r14 the trunks ran 80 to 84 um off their layers
-(125 um allowed), and the partition pins saw the clock at 1.613 to
+partitions' clock. A run and its two shield tracks take three of the four
+Metal5 tracks of its band, and global routing, which comes first, would give
+those tracks to other nets. The top's global routing therefore holds back
+half of Metal5 over the trunk buffers' strip, from the westmost to the
+eastmost trunk buffer and from three bands and a shield below their rows to
+three bands and a shield above (``top_trunk_band.tcl``). Without it, the
+register bank's long data nets had their Metal5 guides in the gcell row of
+the runs of ``core_clk_trunk_4``, ``core_clk_h0`` and ``core_clk_trunk_5``
+above the fail merger, and the trunk step left 6 shorts after 10 router
+passes (run r18). The step routes the nets that the router names again, up
+to the stage's retries, which on r18's top left 20 (run r19, first start);
+moving their guides one
+row away at the ECO stage put them among the fail merger's own wires and left
+17 (run r19, second start; that move was taken out again). With the band
+held back, global routing from r18's clock-tree database has 0 overflow and
+11.3 mm of other nets' Metal5 guides in the two rows of the runs in place of
+29.8 mm (trial t41); the trunk step on a top routed so has not run yet.
+In run r14 the trunks ran 80 to 84 um off their layers (125 um allowed), and the partition pins saw the clock at 1.613 to
 1.628 ns at the slow corner, 0.15 to 0.26 ns earlier than before.
 
 Power grid

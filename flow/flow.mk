@@ -125,10 +125,11 @@ ECO_TIME_LIMIT ?= 100m
 ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts ECO_TIME_LIMIT=$(ECO_TIME_LIMIT) \
 	bash flow/scripts/eco_run.sh openroad -no_init -threads $(ECO_CORES) -exit flow/scripts/eco.tcl
 
-# Repair rounds of the partition's ECO. A round sizes in place first, lets the cells within 10 um of a
-# resized cell give way, keeps new buffers within 5 um of their place and reroutes only the nets that
-# it changed. On run r13's routed partition one round took 12 minutes, routed its 71 nets to 0
-# violations and took setup from -0.202 to +0.077 ns at its own extraction (run r14).
+# Repair rounds of the partition's ECO. A round sizes in place on the extracted wires first, and
+# repairs on estimates only what that leaves; it lets the cells within 10 um of a resized cell give
+# way, keeps new buffers within 5 um of their place and reroutes only the nets that it changed. On
+# run r18's routed partition one round took 19 minutes, swapped 19 cells, routed 148 nets to 0
+# violations and took setup from -0.297 to +0.045 ns at its own extraction (run r19).
 SITE_ECO_ROUNDS ?= 1
 
 site-eco: site-final

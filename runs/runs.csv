@@ -67,3 +67,7 @@ t32,2026-12-27,f1109de,stx_site,"eco with two rounds (round 1 as r18's third sta
 t33,2026-12-27,f1109de,stx_site,"eco stage again on r18's partition ECO database (round stopped at its start with RSZ-0074)",-0.203,-0.695,0.073,,,,,,,,,,
 r18,2026-12-27,f1109de,alanya_stx,"eco (trunk step left 6 shorts after 10 passes and 39.6 min; stage stopped)",,,,,6,,,,,,,,
 t34,2026-12-27,5246c77,stx_site,"eco with ECO_SETUP_MARGIN 0.3 (400 nets rerouted; round taken back for u_retire/reorder_q[43] at 0.3103 pF against 0.3)",-0.017,-0.034,0.073,,0,,,,,,,,
+r19,2026-12-27,b13cb0f,stx_site,"6_final eco (r18's routed partition; round sized 19 cells on the extracted wires, 148 nets rerouted, kept; signoff --record SIGNOFF PASS, 29 checks)",0.045,0.000,0.069,0,0,418588,57.3,25831,42.11,53.48,0.069,0.308,1.578
+r19,2026-12-27,0ec1888,alanya_stx,"eco on r18's routed top (trunk step with retries: 6 violations after 10 passes, 20 after the first retry; stopped by hand)",,,,,20,,,,,,,,
+r19,2026-12-27,aabbc9c,alanya_stx,"eco on r18's routed top (trunk step with the named nets' Metal5 guides moved out of the runs' rows: 17 violations after 10 passes; stopped by hand)",,,,,17,,,,,,,,
+t41,2026-12-27,d35d27b,alanya_stx,"5_1_grt from r18's 4_cts with half of Metal5 held back over the trunk strip (other nets' Metal5 guides in the runs' rows 11.3 mm, was 29.8 mm)",,,,0,,,,,,,,,

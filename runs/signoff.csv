@@ -31,15 +31,15 @@ alanya_stx_eco1,timed_endpoints,31542
 alanya_stx_eco1,wire_length_um,2.28721e+06
 stx_site,bench_cycles,13110
 stx_site,bench_read_mbps,8512
-stx_site,cell_area_um2,439493
+stx_site,cell_area_um2,418588
 stx_site,core_area_um2,1.50523e+06
 stx_site,die_area_um2,1.54374e+06
 stx_site,excepted_endpoints,0
 stx_site,exceptions,4
-stx_site,hold_slack_ns,0.069338
+stx_site,hold_slack_ns,0.068707
 stx_site,period_ns,7.518
-stx_site,power_mw,53.482
-stx_site,setup_slack_ns,0.064572
+stx_site,power_mw,42.1099
+stx_site,setup_slack_ns,0.045048
 stx_site,synth_cells,19661
 stx_site,timed_endpoints,20386
-stx_site,wire_length_um,2.50194e+06
+stx_site,wire_length_um,2.47567e+06

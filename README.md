@@ -21,9 +21,12 @@ targets table.
 **Main holds the sources of release 1.2, which is not yet released.**
 Release 1.2 lowers the power at the same clock, outline, pins and sign-off,
 and mends the register port's handling of a request made during
-`regport_rst_n`. Its first release run, r18, has built both levels but not
-signed them off (section Release 1.2), so none of its figures is a release
-figure yet. What main holds:
+`regport_rst_n`. Run r18 built both levels; run r19 took them through the
+mended ECO stages, and the partition is signed off (SIGNOFF PASS, setup
++0.045 ns, 42.11 mW against the goal of 48.1 mW). The top is not: its ECO
+stage stops at the trunk step, and its routing with the mend of that cause
+has to run again (section Release 1.2). None of release 1.2's figures is a
+release figure yet. What main holds:
 
 - The power breakdown of release 1.1 at both levels from run r17's sign-off
   power check (record "Power breakdown of release 1.1 (run r17)", `make
@@ -53,10 +56,20 @@ figure yet. What main holds:
   along every feed net and trunk buffer to each band's tap, where it
   stopped at the pin's first buffer before (layout checks document, section
   Clock trunks).
-- The ECO stage's time limit is 100 minutes, and its repair round keeps 20%
-  of the slew and capacitance limits in hand and repairs antennas on every
-  net of the level at the failing gates (record "Run r18: first release
-  run of 1.2").
+- The ECO stage's time limit is 100 minutes, and its repair round repairs
+  antennas on every net of the level at the failing gates (record "Run r18:
+  first release run of 1.2").
+- The repair round sizes cells in place on the extracted wires before any
+  repair on estimates (`size_extracted.tcl`; constraints document, section
+  Wire parasitics in the flow). On r18's routed partition it closed setup
+  from -0.297 to +0.045 ns with 19 swaps and no new buffer (record "Run
+  r19: ECO stages and sign-off of release 1.2").
+- The top's global routing holds back half of Metal5 over the trunk
+  buffers' strip, where the ECO stage later draws the trunk's runs and
+  their shields (`top_trunk_band.tcl`; floorplan document, section Clock
+  plan). Judged at global route only (trial t41); the top's trunk step
+  still reroutes the nets that the router names, up to the stage's
+  retries.
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8; release 1.2 changes it in the top's fail merger, for a row
@@ -74,7 +87,8 @@ fed where the chip feeds it, an ECO stage that converges (releases 1.0 and
 1.1), the hand-off views, sign-off of both levels from a clean checkout,
 releases 1.0 and 1.1, the power breakdown of release 1.1, the register
 port's reset fault in the RTL and its test, and the rules report's judgement
-of the partition's whole trunk.
+of the partition's whole trunk, and the partition of release 1.2 (run r19:
+SIGNOFF PASS).
 
 Open:
 
@@ -82,11 +96,14 @@ Open:
   top's sign-off figures, the top's power goals, the flat skew and hold
   across both levels, the stricter antenna deck on a top whose ECO stage
   drew the jumpers, and the hand-off views of 1.2;
-- the partition's setup after its ECO stage: run r18's partition signs off
-  in every check but `slack`, at -0.203 ns on 4 endpoints in the matcher
-  (section Release 1.2);
-- the top's ECO stage on release 1.2's top, whose trunk step left 6 shorts
-  in run r18, so the top has no sign-off of release 1.2;
+- the top's ECO stage on release 1.2's top: on r18's routed top its trunk
+  step left 6 shorts (run r18), 20 with the named nets routed again and 17
+  with their guides moved (run r19), so the top has no sign-off of release
+  1.2. The top is to be routed again with the trunk's Metal5 held back at
+  global routing, which has not yet been through detailed routing and the
+  trunk step;
+- `--release` on the partition (run in r19; see section Release 1.2) and
+  on the top;
 - the whole release run does not fit one working session on this machine
   (about 7.3 hours to the end of the top's recorded sign-off in run r17), so
   it is planned in passes on a kept build folder (section Release 1.2);
@@ -184,13 +201,38 @@ A second repair round in the same session stops with the tool's error
 EST-0104 (trial t32), and a second ECO stage on the stage's own output with
 RSZ-0074 (trial t33). A setup margin of 0.3 ns in the round reached -0.017
 ns once extracted, but the round was taken back for a register output at
-0.3103 pF against 0.3 (trial t34). Release 1.2 therefore waits for two mends, both listed
-as open: the partition's round must size its repair buffers for their routed
-wires, and the top's trunk step must leave room in the north strip. The
-release run then starts again from a fresh clone: `make -j2 top-eco
-signoff-site`, then `make -j2 -o site-abstract -o top-eco -o signoff-site
-signoff`, then `runs/signoff.csv` committed, `signoff run --release` on both
-levels and `make handoff`.
+0.3103 pF against 0.3 (trial t34).
+
+Run r19 took r18's routed databases, in r18's build folder, through the ECO
+stages again (record "Run r19: ECO stages and sign-off of release 1.2",
+`runs/r19/`). The sources up to detailed routing are unchanged since
+8ce1854, so those databases are what main builds to that stage.
+
+- Partition: the round now sizes cells in place on the extracted wires
+  before any repair on estimates (commit b13cb0f). It swapped 19 cells, no
+  buffer was added, and setup went from -0.297 to **+0.045 ns** once
+  routed and extracted, hold +0.069 ns. Sign-off (`make signoff-site`,
+  `--record`): **SIGNOFF PASS**, 29 checks, power_mw 42.11 against the goal
+  of 48.1, static IR drop 0.18%, drc (1,133 s) and lvs pass. The own
+  scripts that read the partition alone pass: scan shift, current
+  density, utilization (57.3%), the rules report (trunk 37.50 um off its
+  layers against 95.00 um) and its four failing cases.
+- Top: two starts of its ECO stage stopped at the trunk step, with 20
+  violations after routing the named nets again and with 17 after moving
+  their Metal5 guides out of the runs' rows. The cause is that global
+  routing gave the Metal5 tracks of the runs and their shields to the
+  register bank's long nets; the top's global routing now holds back half
+  of Metal5 over the trunk buffers' strip (commit d35d27b), which in trial
+  t41 left 0 overflow and 11.3 mm of other nets' Metal5 guides in the
+  runs' rows in place of 29.8 mm. The top is being routed again so (run
+  r20, started in the same folder); its ECO stage, the top's sign-off, the
+  own scripts across both levels, `--release` on the top and the hand-off
+  views of 1.2 come after it.
+
+Release 1.2's release run then goes on from run r20's routed top: `make
+-o top-route top-eco`, then `make -o site-abstract -o top-eco -o
+signoff-site signoff`, then `runs/signoff.csv` committed, `signoff run
+--release` on the top and `make handoff`.
 
 Releases 1.0 and 1.1 stay buildable and signable from their own commits:
 clone commit eff7cfd (release 1.0) or 94f584f (release 1.1) and follow that
@@ -305,11 +347,11 @@ release bars' output in runs/r16/.
 | Setup slack of `scan_in` into the sites, 3.8 ns budget (a trial target of the first netlist) | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
 | Global-route overflow | 0 | site 0, top 0 | r16 | eff7cfd |
 | Router violations | 0 | site 0, top 0 (after the ECO stage) | r16 | eff7cfd |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | release 1.1: +0.065 ns (-0.202 ns before the ECO round); release 1.2: **-0.203 ns** on 4 endpoints after the ECO round (-0.297 ns before), not met | r16, r17; r18 | eff7cfd, 49fd3d7; f1109de |
-| Hold slack at sign-off, site | 0 ns or better | +0.069 ns | r16, r17 | eff7cfd, 49fd3d7 |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | release 1.1: +0.065 ns (-0.202 ns before the ECO round); release 1.2: **+0.045 ns** after the ECO round that sizes on the extracted wires (-0.297 ns before; -0.203 ns in r18 with the round on estimates) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
+| Hold slack at sign-off, site | 0 ns or better | +0.069 ns (releases 1.1 and 1.2) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
 | Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
 | Hold slack at sign-off, top | 0 ns or better | +0.054 ns, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
-| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` | r16, r17 | eff7cfd, 49fd3d7 |
+| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` (release 1.1); release 1.2: 29 passed, SIGNOFF PASS (recorded) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
 | Sign-off checks passed, top of release 1.0 | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r16 | eff7cfd |
 | Sign-off checks passed, ECO's top of release 1.1 | every check | 31 passed, `frozen` included, SIGNOFF PASS (recorded); 32 with `--release` | r17 | 49fd3d7; `--release` 94f584f |
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
@@ -321,12 +363,12 @@ release bars' output in runs/r16/.
 | Same, on the antenna ECO's top (release 1.1) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most 10 places a layer (report's limit 250) | t22; r17, check-antenna-strict | 9c834bc; 49fd3d7 |
 | ECO's changes against release 1.0's top (`[frozen]`) | no cell added, removed, resized or moved; base layers and every layer but Metal2 kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 2; frozen PASS, 21 of 21 items | t23, signoff --only; r17, signoff --record | 9c834bc; 49fd3d7 |
 | Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, r17, check-rules, handoff | eff7cfd, 49fd3d7 (handoff 94f584f) |
-| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; **42.12 mW**, release 1.2's partition, goal passed in a sign-off that fails on setup | r17; r18 | 49fd3d7; f1109de |
+| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; **42.11 mW**, release 1.2's partition, SIGNOFF PASS | r17; r19 | 49fd3d7; b13cb0f |
 | Power, block, four partitions included | 219.5 mW at most, from release 1.2 | 243.92 mW, release 1.1; release 1.2 not yet measured at sign-off | r17 | 49fd3d7 |
 | Power, top's own share (`power_mw - macro_power_mw`) | 27.0 mW at most, from release 1.2 | 29.99 mW, release 1.1; release 1.2 not yet measured at sign-off (13.10 mW at the clock-tree stage against release 1.1's 27.99 mW there, t26c) | r17; t26c | 49fd3d7; 2dd8fe2 |
-| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% | r16, r17 | eff7cfd, 49fd3d7 |
+| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% (release 1.1); site 0.18% (release 1.2) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
 | Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r16, r17, check-flat-timing | eff7cfd, 49fd3d7 |
-| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions | r16, r17, check-utilization | eff7cfd, 49fd3d7 |
+| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions (release 1.1); site 57.3% (release 1.2) | r16, r17; r19, check-utilization | eff7cfd, 49fd3d7; b13cb0f |
 | DC current density | the kit's limits | worst 45.6% (Metal1, VDD, top) | r16, r17, check-current | eff7cfd, 49fd3d7 |
 | Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r16, r17, check-scan | eff7cfd, 49fd3d7 |
 | Control outputs after reset, gate level | none unknown | none unknown | r16, r17, check-reset | eff7cfd, 49fd3d7 |
