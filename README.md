@@ -116,6 +116,7 @@ release 1.1", trials t20 to t24 in "Runs t20 to t24: the antenna ECO's
 development", the power breakdown in "Power breakdown of release 1.1 (run
 r17)", trials t25 to t29 in "Runs t25 to t29: power trials of release 1.2",
 run r18 and trials t32 to t34 in "Run r18: first release run of 1.2",
+run r19 and trial t41 in "Run r19: ECO stages and sign-off of release 1.2",
 earlier runs in the other records of runs/.
 
 ## Release 1.2 (not yet released)
