@@ -12,7 +12,7 @@ their input databases, each ECO stage at 5 threads:
 
 ::
 
-   make -o site-final site-eco                                  # b13cb0f, 18:50 to 19:22
+   make -o site-final site-eco                                  # b13cb0f, 18:57 to 19:21
    make -o site-eco site-abstract
    make -o site-abstract signoff-site SIGNOFF_ARGS="--record -j 8"
    signoff run signoff/stx_site.toml --release -j 4 --out build/signoff/stx_site_release
