@@ -120,6 +120,13 @@ Sign-off of the partition (``runs/r19/stx_site_signoff.txt``):
      - pass, pass
      - pass, pass
 
+The same configuration with ``--release`` (``runs/r19/stx_site_release.txt``),
+into a folder of its own, on the same databases:
+
+::
+
+   SIGNOFF PASS stx_site: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The own scripts on the partition alone (``runs/r19/stx_site_own.txt``):
 ``make check-scan-site`` (3,155 scan flip-flops, all on the 2 chains, SCAN
 PASS), ``make check-current PHYS_LEVELS=stx_site`` (0 segments over the

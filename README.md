@@ -88,7 +88,7 @@ fed where the chip feeds it, an ECO stage that converges (releases 1.0 and
 releases 1.0 and 1.1, the power breakdown of release 1.1, the register
 port's reset fault in the RTL and its test, and the rules report's judgement
 of the partition's whole trunk, and the partition of release 1.2 (run r19:
-SIGNOFF PASS).
+SIGNOFF PASS, and with `--release`).
 
 Open:
 
@@ -102,8 +102,7 @@ Open:
   1.2. The top is to be routed again with the trunk's Metal5 held back at
   global routing, which has not yet been through detailed routing and the
   trunk step;
-- `--release` on the partition (run in r19; see section Release 1.2) and
-  on the top;
+- `--release` on the top;
 - the whole release run does not fit one working session on this machine
   (about 7.3 hours to the end of the top's recorded sign-off in run r17), so
   it is planned in passes on a kept build folder (section Release 1.2);
@@ -214,7 +213,8 @@ stages again (record "Run r19: ECO stages and sign-off of release 1.2",
   buffer was added, and setup went from -0.297 to **+0.045 ns** once
   routed and extracted, hold +0.069 ns. Sign-off (`make signoff-site`,
   `--record`): **SIGNOFF PASS**, 29 checks, power_mw 42.11 against the goal
-  of 48.1, static IR drop 0.18%, drc (1,133 s) and lvs pass. The own
+  of 48.1, static IR drop 0.18%, drc (1,133 s) and lvs pass; with
+  `--release`, SIGNOFF PASS with 30 checks. The own
   scripts that read the partition alone pass: scan shift, current
   density, utilization (57.3%), the rules report (trunk 37.50 um off its
   layers against 95.00 um) and its four failing cases.
@@ -352,7 +352,7 @@ release bars' output in runs/r16/.
 | Hold slack at sign-off, site | 0 ns or better | +0.069 ns (releases 1.1 and 1.2) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
 | Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
 | Hold slack at sign-off, top | 0 ns or better | +0.054 ns, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
-| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` (release 1.1); release 1.2: 29 passed, SIGNOFF PASS (recorded) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
+| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` (release 1.1); release 1.2: 29 passed, SIGNOFF PASS (recorded); 30 with `--release` | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
 | Sign-off checks passed, top of release 1.0 | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r16 | eff7cfd |
 | Sign-off checks passed, ECO's top of release 1.1 | every check | 31 passed, `frozen` included, SIGNOFF PASS (recorded); 32 with `--release` | r17 | 49fd3d7; `--release` 94f584f |
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
