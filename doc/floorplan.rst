@@ -305,7 +305,8 @@ row away at the ECO stage put them among the fail merger's own wires and left
 17 (run r19, second start; that move was taken out again). With the band
 held back, global routing from r18's clock-tree database has 0 overflow and
 11.3 mm of other nets' Metal5 guides in the two rows of the runs in place of
-29.8 mm (trial t41); the trunk step on a top routed so has not run yet.
+29.8 mm (trial t41). On the top routed so (run r20) the trunk step routed
+the 75 nets that the trunk touches to 0 violations at its first attempt.
 In run r14 the trunks ran 80 to 84 um off their layers (125 um allowed), and the partition pins saw the clock at 1.613 to
 1.628 ns at the slow corner, 0.15 to 0.26 ns earlier than before.
 

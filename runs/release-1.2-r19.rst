@@ -210,3 +210,51 @@ asked for about 21.6 tracks there, t41's for about 10.7. This is judged at
 global route only. The top's routing with the band held back (run r20) was
 started from r18's clock-tree database in the same build folder at 21:43;
 its ECO stage and the top's sign-off come after it.
+
+Run r20: the top routed again with the trunk's Metal5 held back
+---------------------------------------------------------------
+
+Run r20 routed the top again from r18's clock-tree database, in the same
+build folder, at commit d35d27b and 8 threads (its sources up to the tree
+are unchanged since 8ce1854):
+
+::
+
+   make -o top-cts top-route                          # 21:43 to 23:11
+   make -o top-route -o site-eco top-final            # 23:11 to 23:19
+   make -o top-final -o site-abstract top-eco         # from 23:19, 5 threads
+
+Global routing repeated trial t41 (0 overflow, 2,620,094 um). Detailed
+routing took 1 hour 24 minutes in all, against 2 hours 20 minutes in r18:
+the first route reached 0 violations at its 13th pass in 2,923 s, and the
+flow's antenna repair then put 171, 22 and 3 diodes in three rounds, each
+routed again to 0 violations.
+
+.. image:: r19/alanya_stx_r20_routed.png
+   :width: 500
+
+The top's ECO stage then ran to its end (``runs/r19/alanya_stx_r20_eco.txt``,
+``make`` exit 0 at 00:16 on 2026-12-28). The trunk step drew the 12 trunk
+nets and routed the 75 other nets that they touched again to **0
+violations** in its first attempt (49.4 minutes); no retry was needed. The
+diode step left 0 antenna rules broken and 0 padded cells without a site,
+and the jumper step joined 2 gates, with 0 markers in both boxes:
+
+::
+
+   trunk: 12 nets drawn, 75 other nets to route again
+   trunk: attempt 1 leaves 0 router violations, 49.4 minutes
+   diodes: 0 antenna rules broken and 0 padded cells without a free site left after 5.7 minutes
+   jumper-drc: PASS (2 boxes without a marker)
+
+The rules report on the top's ECO database (``make check-rules
+PHYS_LEVELS=alanya_stx``, ``runs/r19/alanya_stx_rules.txt``) passes: the
+trunk to each partition runs 93.52, 89.50, 88.36 and 88.12 um off Metal5
+and TopMetal1 against 125.00 um, 0 padding violations, 0 signal and 0
+supply shapes on reserved tracks.
+
+Not run in this session: the top's sign-off, the own scripts on the top
+and across both levels, ``--release`` on the top, the hand-off views and
+the power breakdown of release 1.2. The ECO database of the top stays in
+the kept build folder; the next pass starts at ``make -o site-abstract -o
+top-eco -o signoff-site signoff``.

@@ -71,3 +71,5 @@ r19,2026-12-27,b13cb0f,stx_site,"6_final eco (r18's routed partition; round size
 r19,2026-12-27,0ec1888,alanya_stx,"eco on r18's routed top (trunk step with retries: 6 violations after 10 passes, 20 after the first retry; stopped by hand)",,,,,20,,,,,,,,
 r19,2026-12-27,aabbc9c,alanya_stx,"eco on r18's routed top (trunk step with the named nets' Metal5 guides moved out of the runs' rows: 17 violations after 10 passes; stopped by hand)",,,,,17,,,,,,,,
 t41,2026-12-27,d35d27b,alanya_stx,"5_1_grt from r18's 4_cts with half of Metal5 held back over the trunk strip (other nets' Metal5 guides in the runs' rows 11.3 mm, was 29.8 mm)",,,,0,,,,,,,,,
+r20,2026-12-27,d35d27b,alanya_stx,"5_route from r18's 4_cts with half of Metal5 held back over the trunk strip (detailed route 1 h 24 min; antenna repair 171, 22 and 3 diodes)",,,,0,0,,,,,,,,
+r20,2026-12-28,d35d27b,alanya_stx,"eco (trunk step: 12 nets drawn, 75 other nets routed again to 0 violations at the first attempt in 49.4 min; 2 jumpers, 0 markers; not yet signed off)",,,,,0,,,,,,,,

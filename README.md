@@ -23,9 +23,10 @@ Release 1.2 lowers the power at the same clock, outline, pins and sign-off,
 and mends the register port's handling of a request made during
 `regport_rst_n`. Run r18 built both levels; run r19 took them through the
 mended ECO stages, and the partition is signed off (SIGNOFF PASS, setup
-+0.045 ns, 42.11 mW against the goal of 48.1 mW). The top is not: its ECO
-stage stops at the trunk step, and its routing with the mend of that cause
-has to run again (section Release 1.2). None of release 1.2's figures is a
++0.045 ns, 42.11 mW against the goal of 48.1 mW). The top, routed again with
+the trunk's Metal5 held back at global routing (run r20), passes its ECO
+stage with 0 router violations, but its sign-off has not run yet (section
+Release 1.2). None of release 1.2's figures is a
 release figure yet. What main holds:
 
 - The power breakdown of release 1.1 at both levels from run r17's sign-off
@@ -67,9 +68,11 @@ release figure yet. What main holds:
 - The top's global routing holds back half of Metal5 over the trunk
   buffers' strip, where the ECO stage later draws the trunk's runs and
   their shields (`top_trunk_band.tcl`; floorplan document, section Clock
-  plan). Judged at global route only (trial t41); the top's trunk step
-  still reroutes the nets that the router names, up to the stage's
-  retries.
+  plan). Routed so (run r20), the top's detailed routing took 1 hour 24
+  minutes, against 2 hours 20 minutes in r18, and its trunk step routed
+  the 75 nets that the trunk touches to 0 violations at its first attempt.
+  The step still reroutes the nets that the router names, up to the
+  stage's retries.
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8; release 1.2 changes it in the top's fail merger, for a row
@@ -96,12 +99,9 @@ Open:
   top's sign-off figures, the top's power goals, the flat skew and hold
   across both levels, the stricter antenna deck on a top whose ECO stage
   drew the jumpers, and the hand-off views of 1.2;
-- the top's ECO stage on release 1.2's top: on r18's routed top its trunk
-  step left 6 shorts (run r18), 20 with the named nets routed again and 17
-  with their guides moved (run r19), so the top has no sign-off of release
-  1.2. The top is to be routed again with the trunk's Metal5 held back at
-  global routing, which has not yet been through detailed routing and the
-  trunk step;
+- the top's sign-off of release 1.2, on run r20's ECO database, which is
+  built (trunk step 0 violations, rules report passing) but not yet judged
+  by `signoff`;
 - `--release` on the top;
 - the whole release run does not fit one working session on this machine
   (about 7.3 hours to the end of the top's recorded sign-off in run r17), so
@@ -115,7 +115,8 @@ release 1.1", trials t20 to t24 in "Runs t20 to t24: the antenna ECO's
 development", the power breakdown in "Power breakdown of release 1.1 (run
 r17)", trials t25 to t29 in "Runs t25 to t29: power trials of release 1.2",
 run r18 and trials t32 to t34 in "Run r18: first release run of 1.2",
-run r19 and trial t41 in "Run r19: ECO stages and sign-off of release 1.2",
+runs r19 and r20 and trial t41 in "Run r19: ECO stages and sign-off of
+release 1.2",
 earlier runs in the other records of runs/.
 
 ## Release 1.2 (not yet released)
@@ -225,15 +226,21 @@ stages again (record "Run r19: ECO stages and sign-off of release 1.2",
   register bank's long nets; the top's global routing now holds back half
   of Metal5 over the trunk buffers' strip (commit d35d27b), which in trial
   t41 left 0 overflow and 11.3 mm of other nets' Metal5 guides in the
-  runs' rows in place of 29.8 mm. The top is being routed again so (run
-  r20, started in the same folder); its ECO stage, the top's sign-off, the
-  own scripts across both levels, `--release` on the top and the hand-off
-  views of 1.2 come after it.
+  runs' rows in place of 29.8 mm.
+- Top, run r20 (same folder, commit d35d27b): routed again from r18's
+  clock-tree database with the band held back, 0 overflow, detailed
+  routing 1 hour 24 minutes to 0 violations. Its ECO stage ran to the end:
+  the trunk step routed the 75 nets that the trunk touches to **0
+  violations** at its first attempt (49.4 minutes), 0 antenna rules
+  broken, 2 jumpers with 0 markers. The rules report passes (trunks 88.12
+  to 93.52 um off Metal5 and TopMetal1 against 125.00 um).
+- Not run yet: the top's sign-off, the own scripts across both levels,
+  `--release` on the top, the hand-off views and power breakdown of 1.2.
 
-Release 1.2's release run then goes on from run r20's routed top: `make
--o top-route top-eco`, then `make -o site-abstract -o top-eco -o
-signoff-site signoff`, then `runs/signoff.csv` committed, `signoff run
---release` on the top and `make handoff`.
+Release 1.2's release run goes on from run r20's ECO database in the kept
+folder: `make -o site-abstract -o top-eco -o signoff-site signoff`, then
+`runs/signoff.csv` committed, `signoff run --release` on the top and `make
+handoff`.
 
 Releases 1.0 and 1.1 stay buildable and signable from their own commits:
 clone commit eff7cfd (release 1.0) or 94f584f (release 1.1) and follow that
@@ -358,7 +365,7 @@ release bars' output in runs/r16/.
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
 | Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels | r16, r17, check-clocks | eff7cfd, 49fd3d7 |
 | Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r16, r17, check-clocks | eff7cfd, 49fd3d7 |
-| Clock trunk off its layers | 5 um a pin (125 um for a top trunk; 95 um for the site's whole trunk of 19 pins) | top 91.9, 92.6, 81.1 and 84.7 um (release 1.1); site 37.50 um over the whole trunk, pin to every band tap (release 1.2's partition; release 1.1's figure of 1.0 um covered the pin's first two nets only) | r16, r17; r18, check-rules | eff7cfd, 49fd3d7; 59a45d5 |
+| Clock trunk off its layers | 5 um a pin (125 um for a top trunk; 95 um for the site's whole trunk of 19 pins) | top 91.9, 92.6, 81.1 and 84.7 um (release 1.1); top 93.52, 89.50, 88.36 and 88.12 um (release 1.2, ECO database not yet signed off); site 37.50 um over the whole trunk, pin to every band tap (release 1.2's partition; release 1.1's figure of 1.0 um covered the pin's first two nets only) | r16, r17; r20; r18, r19, check-rules | eff7cfd, 49fd3d7; d35d27b; 59a45d5, b13cb0f |
 | Padding violations | 0 | site 0, top 0 | r16, r17, check-rules | eff7cfd, 49fd3d7 |
 | Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | release 1.0: 2 gates above, `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t19 (release top, ECO stage) | eff7cfd |
 | Same, on the antenna ECO's top (release 1.1) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most 10 places a layer (report's limit 250) | t22; r17, check-antenna-strict | 9c834bc; 49fd3d7 |
