@@ -240,7 +240,8 @@ stages again (record "Run r19: ECO stages and sign-off of release 1.2",
 Release 1.2's release run goes on from run r20's ECO database in the kept
 folder: `make -o site-abstract -o top-eco -o signoff-site signoff`, then
 `runs/signoff.csv` committed, `signoff run --release` on the top and `make
-handoff`.
+handoff`. Where that folder is gone, the run starts again from an empty
+folder (`make -j2 signoff`), which takes longer than one working session.
 
 Releases 1.0 and 1.1 stay buildable and signable from their own commits:
 clone commit eff7cfd (release 1.0) or 94f584f (release 1.1) and follow that
