@@ -145,8 +145,11 @@ site-eco: site-final
 # free, so that shift paths get hold repair in the flow, and on the partition's final views they time
 # scan_en into each partition at the functional clock: -1.48 ns in run r12, a path that neither
 # sign-off mode has, and the repair spent its round there.
-# Repair rounds of the top's ECO, none until a partition round has passed sign-off.
-TOP_ECO_ROUNDS ?= 0
+# Repair rounds of the top's ECO. The top is routed against the partition's clock-tree-stage views, and
+# its round repairs on the final views: run r20's top, finished without a round, missed hold at the fast
+# corner by 0.063 ns on 11 paths from the partitions' fail_data outputs into the fail merger, and two
+# relay registers drove 302 fF against the limit of 300.
+TOP_ECO_ROUNDS ?= 1
 
 top-eco: top-final site-abstract
 	mkdir -p $(TOP_ECO)
