@@ -131,13 +131,16 @@ ECO = FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow/scripts ECO_TIME_LIMIT=
 # run r18's routed partition one round took 19 minutes, swapped 19 cells, routed 148 nets to 0
 # violations and took setup from -0.297 to +0.045 ns at its own extraction (run r19).
 SITE_ECO_ROUNDS ?= 1
+# The SRAMs' LEFs, whose inputs' own metal the stage's diode step adds to check_antennas' ratio
+SITE_MACRO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
 site-eco: site-final
 	mkdir -p $(SITE_ECO)
 	DESIGN_NAME=stx_site ECO_IN_DB=$(SITE_RESULTS)/6_final.odb \
 		ECO_SDC=$(CURDIR)/constraints/stx_site.flow.sdc ECO_OUT_DB=$(SITE_ECO)/6_1_fill.odb ECO_MAX_LAYER=Metal5 \
 		ECO_ROUTE_REPORT=$(SITE_REPORTS)/5_route_drc.rpt ECO_ROUNDS=$(SITE_ECO_ROUNDS) \
-		ECO_SETUP_MARGIN=0.1 ECO_RELEASE_RADIUS=10 \
+		ECO_SETUP_MARGIN=0.1 ECO_RELEASE_RADIUS=10 ECO_MACRO_LEFS="$(SITE_MACRO_LEFS)" \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW)" ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST)" $(ECO)
 	$(ORFS_SITE) FLOW_VARIANT=eco do-6_report do-gds
 

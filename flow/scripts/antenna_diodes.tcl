@@ -140,7 +140,8 @@ proc diode_row_orient {y} {
   return [lindex [lsearch -inline -exact -integer -index 0 $diode_rows $y] 3]
 }
 
-# Read the antenna report as {net pin layer ratio}
+# Read the antenna report as {net pin layer ratio}, with the macro inputs that break the rule once
+# their own metal counts
 proc antenna_violations {report} {
   check_antennas -report_file $report
   set violations {}
@@ -155,6 +156,134 @@ proc antenna_violations {report} {
     }
   }
   close $file
+  set named [lmap violation $violations {string map {\\ {}} [lindex $violation 1]}]
+  foreach violation [macro_pin_violations [file rootname $report].macro.rpt] {
+    if {[lindex $violation 1] ni $named} {
+      lappend violations $violation
+    }
+  }
+  return $violations
+}
+
+# check_antennas leaves out a macro input's own metal, which the macro's LEF gives as
+# ANTENNAPARTIALMETALAREA and the kit's deck finds in the layout: on the SRAMs' inputs up to 72 of the
+# cumulative ratio (A_ADDR[3], 14.47 um2 over a gate of 0.20085 um2). Release 1.2's partition passed
+# check_antennas with 182.8 at Metal3 on u_exp_lo/u_sram A_ADDR[6], where no diffusion joins the pin
+# below Metal4, and the stricter deck found 238.5 there against 200. Read each macro input's gate area
+# and partial metal from the LEFs that ECO_MACRO_LEFS names, as {MACRO/PIN {gate area metal {layer
+# area ...}}}.
+proc macro_pin_metal {} {
+  set table [dict create]
+  if {![info exists ::env(ECO_MACRO_LEFS)]} {
+    return $table
+  }
+  foreach path $::env(ECO_MACRO_LEFS) {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set macro ""
+    set pin ""
+    set pins 0
+    foreach line [split $text \n] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} continue
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        dict set table $macro/$pin [dict create gate 0.0 metal {}]
+        incr pins
+        continue
+      }
+      if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+        continue
+      }
+      if {$pin eq ""} continue
+      if {[regexp {ANTENNAPARTIALMETALAREA\s+([0-9.eE+-]+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+        dict with table $macro/$pin {
+          lappend metal $layer $area
+        }
+      } elseif {[regexp {ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+        dict with table $macro/$pin {
+          set gate [expr {$gate + $area}]
+        }
+      }
+    }
+    if {$pins == 0} {
+      error "diodes: the macro LEF $path holds no pin"
+    }
+  }
+  return $table
+}
+
+# Judge every macro input of ECO_MACRO_LEFS on its net's own antenna report, with the pin's partial
+# metal at and below each layer added to the cumulative ratio. Where a diffusion joins the pin at that
+# layer the limit is the diffusion's, as check_antennas gives it. Return {net pin layer ratio}.
+proc macro_pin_violations {report} {
+  set metal [macro_pin_metal]
+  if {![dict size $metal]} {
+    return {}
+  }
+  set tech [ord::get_db_tech]
+  set violations {}
+  set judged 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set key "[$master getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $metal $key]} {
+        error "diodes: the macro LEFs hold no pin $key"
+      }
+      set gate [dict get $metal $key gate]
+      if {$gate <= 0.0} continue
+      set pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      file delete $report
+      # The verbose check also writes its report to the log: keep it out
+      utl::redirectFileBegin $report.log
+      set failed [catch {check_antennas -net [$net getName] -verbose -report_file $report} message]
+      utl::redirectFileEnd
+      if {$failed} {
+        error "diodes: check_antennas on [$net getName]: $message"
+      }
+      if {![file readable $report]} {
+        error "diodes: check_antennas wrote no report for [$net getName]"
+      }
+      set file [open $report]
+      set current ""
+      set layer ""
+      set ratio ""
+      set worst {}
+      while {[gets $file line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+          set current [string map {\\ {}} $name]
+        } elseif {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} {
+          set ratio ""
+        } elseif {[regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+        } elseif {$current eq $pin && $ratio ne "" \
+            && [regexp {^\s*Required ratio:\s+([0-9.]+)\s+\(Cumulative area\)} $line -> limit]} {
+          set level [[$tech findLayer $layer] getRoutingLevel]
+          set own 0.0
+          foreach {metal_layer area} [dict get $metal $key metal] {
+            set metal_level [[$tech findLayer $metal_layer] getRoutingLevel]
+            if {$metal_level > 0 && $metal_level <= $level} {
+              set own [expr {$own + $area}]
+            }
+          }
+          set total [expr {$ratio + $own / $gate}]
+          if {$level > 0 && $limit > 0 && $total > $limit && (![llength $worst] || $total > [lindex $worst 3])} {
+            set worst [list [$net getName] $pin $layer [format %.2f $total]]
+          }
+          set ratio ""
+        }
+      }
+      close $file
+      incr judged
+      if {[llength $worst]} {
+        lappend violations $worst
+      }
+    }
+  }
+  puts "diodes: [llength $violations] of $judged macro inputs over the ratio with their own metal"
   return $violations
 }
 
@@ -331,7 +460,7 @@ proc add_antenna_diodes {violations label} {
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $net
     set site {}
-    if {$layer eq "Metal2"} {
+    if {$layer eq "Metal2" || [[$gate getMaster] isBlock]} {
       set site [diode_under_metal2 $net $iterm $master]
     }
     if {[llength $site]} {
@@ -341,6 +470,13 @@ proc add_antenna_diodes {violations label} {
       $inst setPlacementStatus LOCKED
       diode_take $name $x [expr {$x + $width}] $y
       puts "diodes: $name on [$net getName] for $pin ($layer), under its Metal2 wire"
+    } elseif {[[$gate getMaster] isBlock]} {
+      # At a macro's pin, for detailed placement to take to the nearest free site outside the macro
+      lassign [$iterm getAvgXY] found x y
+      $inst setOrient R0
+      $inst setLocation [expr {$x - $width / 2}] $y
+      $inst setPlacementStatus PLACED
+      puts "diodes: $name on [$net getName] for $pin ($layer), at the macro's pin"
     } else {
       lassign [$iterm getAvgXY] found x y
       lassign [$gate getLocation] gate_x gate_y
