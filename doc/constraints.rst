@@ -384,11 +384,29 @@ padded cell's free site (the router's own antenna repair places them without
 the padding) and adds a diode on every net that ``check_antennas`` still finds
 over the ratio. A gate reached by a long Metal2 wire gets its diode under that
 wire, since the router joins a diode beside the gate through Metal3, which
-leaves the Metal2 ratio as it was (``net3502`` in run r13, 402.9). The stage
-fails if an antenna net or a padding violation is left. At the top a last
+leaves the Metal2 ratio as it was (``net3502`` in run r13, 402.9). In the
+partition the step also judges each SRAM input on its own net's antenna
+report with the pin's partial metal from the SRAM's LEF added, which
+``check_antennas`` leaves out and the kit's deck finds in the layout (up to
+72 of the ratio, on ``A_ADDR[3]``); an input over the ratio so gets a diode
+at its pin. On run r19's partition ``check_antennas`` passed
+``u_exp_lo/u_sram`` ``A_ADDR[6]`` at 182.8 on Metal3, where no diffusion
+joins the pin below Metal4, and the stricter antenna deck found 238.5 in the
+top's GDS; the step names it at 237.30, and ``A_DIN[39]`` at 206.02, of
+1,346 inputs. The stage fails if an antenna net or a padding violation is
+left. At the top a last
 step then joins a gate's diode on Metal2 wherever a partition's Metal2 wire
 would otherwise reach the gate alone over the antenna ratio (see the
-floorplan document, section Antenna jumpers).
+floorplan document, section Antenna jumpers), and an electrical step, in a
+session of its own on that database, extracts the top and gives the driver
+of each pin over its slew or capacitance limit the narrowest wider drive of
+the same function that brings such pins down on the extracted wires without
+setup or hold falling; it legalizes with the cells within 10 um free, routes
+the changed nets again, extracts once more and fails if a pin is still over.
+The round judges the nets that it changes on the global route's estimate,
+and on run r20's top (run r21) it left one relay register's output at 0.31 pF
+against 0.3 once routed; the step took that register from
+``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``, whose output may drive 0.6 pF.
 
 On run r18's routed partition the round's sizing made 19 swaps on the
 extracted wires in 4.7 minutes, from -0.297 to +0.057 ns at the timer, and

@@ -835,6 +835,132 @@ proc round_outcome {before after} {
   return [expr {$gained ? "gained" : "kept"}]
 }
 
+# Electrical step: pins over their slew or capacitance limit once the stage's database is routed
+# and extracted. A round's repairs judge the nets that they change by the global route's estimate,
+# and run r21's top round left no such pin there, while one relay register's output read 0.31 pF
+# against 0.3 once routed. The step runs on the stage's finished database, in a session of its own
+# (ECO_STEP = electrical). It swaps the driver of each pin over its limit for the narrowest other
+# drive of the same function that brings the count of such pins down on the extracted wires, which
+# a swap leaves as they are, without setup or hold falling below zero or their value before. Then
+# it legalizes, routes the changed nets again and extracts, and fails if a pin is still over.
+proc electrical_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc electrical_drivers {pins} {
+  set wanted [dict create]
+  foreach pin $pins {
+    dict set wanted $pin 1
+  }
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set key [pin_key $iterm]
+      if {![dict exists $wanted $key]} continue
+      set driver ""
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+      }
+      if {$driver eq ""} {
+        error "eco: electrical: no cell drives $key"
+      }
+      dict set drivers [$driver getName] $driver
+      dict unset wanted $key
+    }
+  }
+  if {[dict size $wanted]} {
+    error "eco: electrical: the database holds no cell pin [join [dict keys $wanted] {, }]"
+  }
+  return [dict values $drivers]
+}
+
+proc mend_electrical {} {
+  global dbu dont_use out_root
+  extract_routed routed
+  set before [figures "electrical step, extracted"]
+  set pins [electrical_pins]
+  if {[dict get $before slew] + [dict get $before cap] > 0 && ![llength $pins]} {
+    error "eco: electrical: the timer counts [dict get $before slew] slew and [dict get $before cap] capacitance pins and names none"
+  }
+  puts "eco: electrical: [llength $pins] pins over their limit: [join $pins { }]"
+  if {![llength $pins]} {
+    return
+  }
+  remove_fillers
+  set ::refill 1
+  set signatures [net_signatures]
+  set places [cell_places]
+  set db [ord::get_db]
+  foreach inst [electrical_drivers $pins] {
+    if {[dont_touch_inst $inst]} {
+      error "eco: electrical: [$inst getName] drives a pin over its limit and may not change"
+    }
+    set now [size_figures]
+    set over [expr {[dict get $now slew] + [dict get $now cap]}]
+    set old [[$inst getMaster] getName]
+    set chosen ""
+    foreach candidate [size_family $old] {
+      if {$candidate eq $old || $candidate in $dont_use} continue
+      $inst swapMaster [$db findMaster $candidate]
+      set after [size_figures]
+      if {[dict get $after slew] + [dict get $after cap] < $over
+          && [dict get $after setup] >= min([dict get $now setup], 0.0)
+          && [dict get $after hold] >= min([dict get $now hold], 0.0)} {
+        set chosen $candidate
+        break
+      }
+      $inst swapMaster [$db findMaster $old]
+    }
+    if {$chosen eq ""} {
+      error "eco: electrical: no other drive of $old mends [$inst getName]"
+    }
+    puts [format "eco: electrical: %s %s -> %s, setup %.3f ns, hold %.3f ns, slew %d, cap %d" [$inst getName] \
+      $old $chosen [dict get $after setup] [dict get $after hold] [dict get $after slew] [dict get $after cap]]
+  }
+  legalize_changed $places
+  catch {check_placement -verbose} placement
+  puts "eco: placement check: $placement"
+  set largest 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} continue
+    lassign [dict get $places $name] master x y
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x) + abs($y1 - $y)) / double($dbu)}]
+    if {$distance > 0} {
+      puts [format "eco: electrical: %s moved %.2f um" $name $distance]
+      set largest [expr {max($largest, $distance)}]
+    }
+  }
+  set changed [changed_nets $signatures]
+  route_changed $changed electrical
+  extract_routed electrical
+  file delete $out_root.electrical.odb
+  set after [figures "electrical step, extracted after"]
+  if {[dict get $after slew] + [dict get $after cap] > 0 || [dict get $after fanout] > [dict get $before fanout]
+      || [dict get $after setup] < min([dict get $before setup], 0.0)
+      || [dict get $after hold] < min([dict get $before hold], 0.0)} {
+    error "eco: electrical: the step leaves [dict get $after slew] slew and [dict get $after cap] capacitance pins,\
+      setup [format %.3f [dict get $after setup]] ns and hold [format %.3f [dict get $after hold]] ns"
+  }
+  puts [format "eco: electrical: %d nets routed again, largest move %.2f um" [dict size $changed] $largest]
+}
+
 # Route with the level's own settings
 source $::env(FLOW_SCRIPTS)/padding.tcl
 set ::env(MIN_ROUTING_LAYER) Metal2
@@ -869,7 +995,11 @@ if {[info exists ::env(ECO_ROUTE_REPORT)] && $::env(ECO_ROUTE_REPORT) ne ""} {
 # Draw the top's core_clk trunk on Metal5 and TopMetal1, which the manufacturability rules hold it
 # to. Global routing gave the west branch's drop a Metal4 guide where the register trees' clock nets
 # filled TopMetal1, and the detailed router took short Metal2 to Metal4 pieces to the buffers' pins.
-if {$::env(ECO_MAX_LAYER) eq "TopMetal1"} {
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+if {$step ni {"" electrical}} {
+  error "eco: unknown ECO_STEP $step"
+}
+if {$::env(ECO_MAX_LAYER) eq "TopMetal1" && $step eq ""} {
   source $::env(FLOW_SCRIPTS)/top_trunk_layers.tcl
   trunk_redraw core_clk $trunk_passes $out_root.trunk.drc.rpt $router_retries
 }
@@ -922,6 +1052,10 @@ if {$fallback ne ""} {
     > $out_root.finish.log 2>@1
   puts "eco: wrote $::env(ECO_OUT_DB) from $fallback"
   exit 0
+}
+
+if {$step eq "electrical"} {
+  mend_electrical
 }
 
 # Move the antenna diodes off padded cells and put diodes on every net over the antenna ratio
