@@ -17,7 +17,7 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alanya_stx/config.mk SITE_VIEWS=
 	SITE_GDS=$(FLOW_WORK)/results/ihp-sg13g2/stx_site/eco/6_final.gds $(if $(TOP_RTL),TOP_RTL="$(TOP_RTL)")
 
 .PHONY: site-synth site-floorplan site-gpl site-place site-cts site-route site-final site-abstract site-cts-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final site-eco top-eco top-electrical top-jumpers top-jumpers-fails
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final site-eco top-eco top-jumpers top-jumpers-fails
 .PHONY: early check-floorplan check-floorplan-fails ci-gate-fails sram-views placed-images routed-images
 
 # SRAM timing views. The kit's files give the output pins' max_capacitance as "6.4e-14", farads in a
@@ -151,7 +151,11 @@ site-eco: site-final
 # Repair rounds of the top's ECO. The top is routed against the partition's clock-tree-stage views, and
 # its round repairs on the final views: run r20's top, finished without a round, missed hold at the fast
 # corner by 0.063 ns on 11 paths from the partitions' fail_data outputs into the fail merger, and two
-# relay registers drove 302 fF against the limit of 300.
+# relay registers drove 302 fF against the limit of 300. The round's database is then finished in a
+# session of its own whose electrical step gives the driver of each pin over its slew or capacitance
+# limit on the extracted wires a wider drive (ECO_ELECTRICAL; constraints document, section ECO stage):
+# run r21's round left one relay register at 314 fF once routed. Cells within 10 um of a changed cell
+# may give way in legalization.
 TOP_ECO_ROUNDS ?= 1
 
 top-eco: top-final site-abstract
@@ -159,24 +163,13 @@ top-eco: top-final site-abstract
 	DESIGN_NAME=alanya_stx ECO_IN_DB=$(TOP_RESULTS)/6_final.odb \
 		ECO_SDC=$(CURDIR)/constraints/alanya_stx.func.sdc ECO_OUT_DB=$(TOP_ECO)/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 \
 		ECO_ROUTE_REPORT=$(TOP_REPORTS)/5_route_drc.rpt ECO_ABSTRACT_LEF=$(SITE_VIEWS)/stx_site.lef ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
+		ECO_ELECTRICAL=10 \
 		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW) $(SITE_VIEWS)/stx_site_slow.lib" \
 		ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST) $(SITE_VIEWS)/stx_site_fast.lib" $(ECO)
 	mv -f $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.before_jumpers.odb
 	$(MAKE) --no-print-directory top-jumpers JUMPER_IN_DB=$(TOP_ECO)/6_1_fill.before_jumpers.odb \
 		JUMPER_OUT_DB=$(TOP_ECO)/6_1_fill.jumpers.odb
-	mv -f $(TOP_ECO)/6_1_fill.jumpers.odb $(TOP_ECO)/6_1_fill.before_electrical.odb
-	$(MAKE) --no-print-directory top-electrical
-
-# Electrical step of the top's ECO stage, in a session of its own on the jumpers' database: the driver
-# of each pin over its slew or capacitance limit on the extracted wires takes a wider drive of the same
-# function, and the changed nets are routed again (flow/scripts/eco.tcl, ECO_STEP). Run r21's round
-# left one relay register's output at 0.31 pF against 0.3 once routed.
-top-electrical:
-	DESIGN_NAME=alanya_stx ECO_STEP=electrical ECO_IN_DB=$(TOP_ECO)/6_1_fill.before_electrical.odb ECO_ABSTRACT_SWAPPED=1 \
-		ECO_SDC=$(CURDIR)/constraints/alanya_stx.func.sdc ECO_OUT_DB=$(TOP_ECO)/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 \
-		ECO_ABSTRACT_LEF=$(SITE_VIEWS)/stx_site.lef ECO_ROUNDS=0 ECO_RELEASE_RADIUS=10 \
-		ECO_SLOW_LIBS="$(STDCELL_SLOW) $(SRAM_SLOW) $(SITE_VIEWS)/stx_site_slow.lib" \
-		ECO_FAST_LIBS="$(STDCELL_FAST) $(SRAM_FAST) $(SITE_VIEWS)/stx_site_fast.lib" $(ECO)
+	mv -f $(TOP_ECO)/6_1_fill.jumpers.odb $(TOP_ECO)/6_1_fill.odb
 	$(ORFS_TOP) SITE_VIEWS=$(SITE_VIEWS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Antenna jumpers of the top, a step of its ECO stage. The stage moves the ECO's database aside, and

@@ -835,11 +835,10 @@ proc round_outcome {before after} {
   return [expr {$gained ? "gained" : "kept"}]
 }
 
-# Electrical step: pins over their slew or capacitance limit once the stage's database is routed
+# Electrical step: pins over their slew or capacitance limit once the round's database is routed
 # and extracted. A round's repairs judge the nets that they change by the global route's estimate,
-# and run r21's top round left no such pin there, while one relay register's output read 0.31 pF
-# against 0.3 once routed. The step runs on the stage's finished database, in a session of its own
-# (ECO_STEP = electrical). It swaps the driver of each pin over its limit for the narrowest other
+# and run r21's top round left one relay register's output at 0.31 pF against 0.3 once routed. The
+# step runs in the session that finishes the kept round's database (ECO_STEP = electrical). It swaps the driver of each pin over its limit for the narrowest other
 # drive of the same function that brings the count of such pins down on the extracted wires, which
 # a swap leaves as they are, without setup or hold falling below zero or their value before. Then
 # it legalizes, routes the changed nets again and extracts, and fails if a pin is still over.
@@ -1051,6 +1050,27 @@ if {$fallback ne ""} {
   exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $eco_script \
     > $out_root.finish.log 2>@1
   puts "eco: wrote $::env(ECO_OUT_DB) from $fallback"
+  exit 0
+}
+
+# With ECO_ELECTRICAL set, the kept round's database is finished in a session of its own that runs
+# the electrical step first. A session reads back the extraction of a database that it wrote through
+# DEF only in part (the timer names hundreds of its nets and pins as not found, and run r21's top
+# read 0.55 ns setup and no capacitance pin where sign-off read 0.23 ns and 314 fF), so the step
+# reads the round's own database, which keeps the netlist's hierarchy. ECO_ELECTRICAL gives the
+# radius in um within which unchanged cells may give way to a wider cell in that session.
+# A round that found nothing to repair writes no database, and the session goes on.
+if {[info exists ::env(ECO_ELECTRICAL)] && $rounds > 0 && $step eq "" && [file exists $kept]
+    && $kept ne $::env(ECO_IN_DB)} {
+  set ::env(ECO_RELEASE_RADIUS) $::env(ECO_ELECTRICAL)
+  set ::env(ECO_ABSTRACT_SWAPPED) 1
+  set ::env(ECO_IN_DB) $kept
+  set ::env(ECO_ROUNDS) 0
+  set ::env(ECO_STEP) electrical
+  puts "eco: finishing $kept in a session of its own, with the electrical step"
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $eco_script \
+    > $out_root.finish.log 2>@1
+  puts "eco: wrote $::env(ECO_OUT_DB) from $kept"
   exit 0
 }
 
