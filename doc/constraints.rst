@@ -397,16 +397,24 @@ top's GDS; the step names it at 237.30, and ``A_DIN[39]`` at 206.02, of
 left. At the top a last
 step then joins a gate's diode on Metal2 wherever a partition's Metal2 wire
 would otherwise reach the gate alone over the antenna ratio (see the
-floorplan document, section Antenna jumpers), and an electrical step, in a
-session of its own on that database, extracts the top and gives the driver
+floorplan document, section Antenna jumpers).
+
+At the top the round's database is finished in a session of its own that
+begins with an electrical step: it extracts the database and gives the driver
 of each pin over its slew or capacitance limit the narrowest wider drive of
 the same function that brings such pins down on the extracted wires without
-setup or hold falling; it legalizes with the cells within 10 um free, routes
-the changed nets again, extracts once more and fails if a pin is still over.
-The round judges the nets that it changes on the global route's estimate,
-and on run r20's top (run r21) it left one relay register's output at 0.31 pF
-against 0.3 once routed; the step took that register from
+setup or hold falling, legalizes with the unchanged cells within 10 um free to
+give way, routes the changed nets again, extracts once more and fails if a pin
+is still over. The round judges the nets that it changes on the global route's
+estimate, and on run r20's top (run r21) it left one relay register's output
+at 314 fF against 300 once routed; the step took that register from
 ``sg13g2_sdfrbpq_1`` to ``sg13g2_sdfrbpq_2``, whose output may drive 0.6 pF.
+The step reads the round's own database: a session reads back the extraction
+of a database that the stage wrote through DEF only in part (the timer names
+hundreds of its nets and pins as not found), and on run r21's finished top it
+read 0.548 ns setup and no capacitance pin where the sign-off's timing read
+0.236 ns and 314 fF. The same holds for the flow's own final report of the
+top, which reads that database: its figures are not sign-off's.
 
 On run r18's routed partition the round's sizing made 19 swaps on the
 extracted wires in 4.7 minutes, from -0.297 to +0.057 ns at the timer, and

@@ -73,3 +73,8 @@ r19,2026-12-27,aabbc9c,alanya_stx,"eco on r18's routed top (trunk step with the 
 t41,2026-12-27,d35d27b,alanya_stx,"5_1_grt from r18's 4_cts with half of Metal5 held back over the trunk strip (other nets' Metal5 guides in the runs' rows 11.3 mm, was 29.8 mm)",,,,0,,,,,,,,,
 r20,2026-12-27,d35d27b,alanya_stx,"5_route from r18's 4_cts with half of Metal5 held back over the trunk strip (detailed route 1 h 24 min; antenna repair 171, 22 and 3 diodes)",,,,0,0,,,,,,,,
 r20,2026-12-28,d35d27b,alanya_stx,"eco (trunk step: 12 nets drawn, 75 other nets routed again to 0 violations at the first attempt in 49.4 min; 2 jumpers, 0 markers; not yet signed off)",,,,,0,,,,,,,,
+r20,2026-12-28,c6c02e7,alanya_stx,"6_final eco (r20, no repair round; signoff --record SIGNOFF FAIL: slack, hold fast -0.063 ns on 11 endpoints; electrical, 2 pins at 302 fF; stricter antenna deck FAIL, SRAM input 238.5 on Metal3)",0.230,0.000,-0.063,0,0,494052,59.8,25244,182.62,243.92,-0.063,,
+r21,2026-12-28,847341b,stx_site,"6_final eco (r18's routed partition; round as in r19; diodes on 2 SRAM inputs over the ratio with their own metal; signoff --record SIGNOFF PASS, 29 checks; --release PASS, 30)",0.045,0.000,0.069,0,0,418598,57.3,25833,42.11,53.48,0.069,,
+r21,2026-12-28,146fc6d,alanya_stx,"eco on r20's routed top (trunk step 0 violations in 47.2 min; round: 20 hold buffers, 14 capacitance buffers, 114 nets rerouted, hold -0.064 to +0.036 ns, 1 capacitance pin left on a changed net)",0.234,0.000,0.036,,0,,,,,,0.036,,
+r21,2026-12-28,1136b28,alanya_stx,"electrical step on the finished top (timer read the extraction in part: no pin named); signoff --only timing: electrical FAIL, value[18] Q 314 fF",0.236,0.000,0.035,,,,,,,,0.035,,
+r21,2026-12-28,bc11e7a,alanya_stx,"6_final eco (round's database finished with the electrical step: value[18] to sg13g2_sdfrbpq_2, 6 nets rerouted; signoff --record SIGNOFF PASS, 30 checks; own scripts PASS)",0.236,0.000,0.035,0,0,494272,59.8,25204,182.62,243.92,0.035,0.655,3.655

@@ -1,0 +1,11 @@
+#!/bin/bash
+# Run r21: the session that eco.tcl (commit bc11e7a) execs after a kept round with
+# ECO_ELECTRICAL, run by hand on the round's database of the top's ECO stage, then the rest of make top-eco
+set -e
+cd /work/rel
+export DESIGN_NAME=alanya_stx ECO_IN_DB=/work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.round1.odb ECO_SDC=/work/rel/constraints/alanya_stx.func.sdc   ECO_OUT_DB=/work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.odb ECO_MAX_LAYER=TopMetal1 ECO_ROUTE_REPORT=/work/rel/build/orfs/reports/ihp-sg13g2/alanya_stx/base/5_route_drc.rpt   ECO_ABSTRACT_LEF=/work/rel/build/orfs/views/stx_site/stx_site.lef ECO_ROUNDS=0 ECO_ELECTRICAL=10 ECO_RELEASE_RADIUS=10 ECO_ABSTRACT_SWAPPED=1   ECO_STEP=electrical FLOW_HOME=/opt/orfs/flow FLOW_SCRIPTS=/work/rel/flow/scripts ECO_TIME_LIMIT=100m   ECO_SLOW_LIBS="/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib /work/rel/build/orfs/views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib /work/rel/build/orfs/views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib /work/rel/build/orfs/views/stx_site/stx_site_slow.lib"   ECO_FAST_LIBS="/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib /work/rel/build/orfs/views/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib /work/rel/build/orfs/views/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib /work/rel/build/orfs/views/stx_site/stx_site_fast.lib"
+openroad -no_init -no_splash -threads 5 -exit flow/scripts/eco.tcl > /work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.finish.log 2>&1
+mv -f /work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.odb /work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.before_jumpers.odb
+make --no-print-directory top-jumpers JUMPER_IN_DB=/work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.before_jumpers.odb JUMPER_OUT_DB=/work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.jumpers.odb
+mv -f /work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.jumpers.odb /work/rel/build/orfs/results/ihp-sg13g2/alanya_stx/eco/6_1_fill.odb
+make --no-print-directory --eval='top-eco-report: ; $(ORFS_TOP) SITE_VIEWS=$(SITE_VIEWS) FLOW_VARIANT=eco do-6_report do-gds' top-eco-report
