@@ -153,8 +153,8 @@ site-eco: site-final
 # corner by 0.063 ns on 11 paths from the partitions' fail_data outputs into the fail merger, and two
 # relay registers drove 302 fF against the limit of 300. The round's database is then finished in a
 # session of its own whose electrical step gives the driver of each pin over its slew or capacitance
-# limit on the extracted wires a wider drive (ECO_ELECTRICAL; constraints document, section ECO stage):
-# run r21's round left one relay register at 314 fF once routed. Cells within 10 um of a changed cell
+# limit on the extracted wires a wider drive (ECO_ELECTRICAL; constraints document, section Wire
+# parasitics in the flow): run r21's round left one relay register at 314 fF once routed. Cells within 10 um of a changed cell
 # may give way in legalization.
 TOP_ECO_ROUNDS ?= 1
 

@@ -25,9 +25,10 @@ share 14.18 mW against 27.0 mW, static IR drop 0.64%, setup +0.230 ns.
   gate inside ``u_exp_lo/u_sram`` of each partition: Ant.b on Metal3 238.5
   against 200, above the 220 that may stand.
 
-The scan shift and reset simulations of the same pass ran; the make was
-stopped after the stricter deck, before the checks across both levels,
-since the database was to change.
+The scan shift and reset simulations of the same pass ran and passed; the
+make was stopped after the stricter deck, before the checks across both
+levels, since the database was to change, and the sign-off command ran on
+to its end.
 
 Causes
 ------
@@ -36,8 +37,8 @@ The top is placed and routed against the partition's clock-tree-stage
 views, and its ECO stage ran no repair round (``TOP_ECO_ROUNDS`` was 0 until
 a partition round had passed sign-off, which run r19's did). Judged on the
 final views, the paths from the partitions' outputs into the fail merger
-were short of hold. The two capacitance pins are nets that the flow's own
-repairs judged on estimates.
+were short of hold. The flow's own repairs judge wires by estimates before
+extraction, and left the two capacitance pins.
 
 ``check_antennas`` passed the SRAM input at 182.8 (cumulative, Metal3),
 where no diffusion joins the pin below Metal4: it leaves out the pin's own
@@ -55,7 +56,8 @@ Mends
   (``TOP_ECO_ROUNDS`` = 1).
 - Commit 847341b: the partition's diode step judges each SRAM input with its
   own metal added and puts a diode at each pin over the ratio so
-  (``ECO_MACRO_LEFS``; constraints document, section ECO stage).
+  (``ECO_MACRO_LEFS``; constraints document, section Wire parasitics in the
+  flow).
 - Commit 1136b28: an electrical step swaps the driver of each pin over its
   slew or capacitance limit on the extracted wires to a wider drive, routes
   the changed nets again and fails if a pin is left. Commit bc11e7a moved it
@@ -70,8 +72,8 @@ threads for the ECO stage (``runs/r21/stx_site_r21.txt``). The repair round
 repeated run r19's exactly: setup -0.297 ns extracted, 19 swaps, 148 nets
 routed again, +0.045 ns setup and +0.069 ns hold once extracted. The diode
 step named the two SRAM inputs and put a diode on each; legalization placed
-them 13.8 um from the pins, in the fourth row above the SRAM, and the next
-pass found 0 SRAM inputs and 0 nets over the ratio.
+them 13.8 um from the pins, in a row 13.5 um above the SRAM's edge, and the
+next pass found 0 SRAM inputs and 0 nets over the ratio.
 
 The partition's views written after the stage differ from run r19's by at
 most 2.4 ps (fast) and 7.8 ps (slow), on the timing of a few pins
@@ -179,3 +181,29 @@ written from the partition's flow constraints, whose ``set_driving_cell`` on
 every input also drives the clock port, and a driving cell on the clock port
 counts into every clock-to-output arc of such a view: a likely cause of the
 difference, not measured in this run. The views' constraints are unchanged.
+
+Release, hand-off and power
+---------------------------
+
+``signoff run signoff/alanya_stx.toml --release`` (own ``--out``, 04:17 to
+04:24 UTC): **SIGNOFF PASS**, 31 checks, the ``record`` check comparing the
+figures of ``runs/signoff.csv`` as committed with this record
+(``runs/r21/alanya_stx_release.txt``). Its drc took 441 s: it left out the
+kit's extra rules, as the command does for a release of over 10,000 cells,
+which the ``--record`` run's drc (3,971 s) ran. Both read the partitions as
+black boxes, passed in their own runs, and neither checked density.
+
+``make handoff HANDOFF_RUN=r21``: 45 files, manifest PASS, 0 of 910 reserved
+tracks of the partition and 0 of 1,036 of the top blocked
+(``runs/r21/handoff.txt``). The manifest names the commit as bc11e7a with
+changes: ``runs/signoff.csv`` held the two ``--record`` runs' figures, which
+this record commits unchanged. ``make integration-pins
+INTEGRATION_RUN=r21`` wrote the pin table of the integration pins document,
+whose pins are those of run r17.
+
+``make power-breakdown POWER_RUN=r21`` grouped both levels' sign-off power
+(``runs/r21/power_stx_site.csv``, 28 groups, 42.109 mW;
+``runs/r21/power_alanya_stx.csv``, 42 groups, 182.621 mW). In the partition
+the matcher's free-running flip-flops (10.09 mW), the SRAMs (9.08 mW) and
+the clock tree's buffers (8.81 mW) lead; at the top the four partitions take
+168.44 mW (92.2%) and the clock tree's buffers 6.55 mW.

@@ -10,26 +10,29 @@ the sites' fail records onto one 64-bit stream. It is closed on IHP SG13G2 at
 hooks, in two levels: the site partition `stx_site`, placed four times, and
 the top `alanya_stx`.
 
-<img src="runs/r17/alanya_stx_eco1_routed.png" alt="Routed top level, release 1.1" width="480">
+<img src="runs/r21/alanya_stx_r21_routed.png" alt="Routed top level, release 1.2" width="480">
 
 ## Status
 
-**Release 1.1 (commit 94f584f, run r17) is the current release; both levels
-are signed off.** Its figures are in the section Release 1.1 and in the
-targets table.
-
-**Main holds the sources of release 1.2, which is not yet released.**
+**Release 1.2 (sources of commit bc11e7a, run r21) is the current release;
+both levels are signed off** (`signoff` SIGNOFF PASS with `--record` and with
+`--release` at both levels, and every own script passing, on 2026-12-28).
 Release 1.2 lowers the power at the same clock, outline, pins and sign-off,
 and mends the register port's handling of a request made during
-`regport_rst_n`. Run r18 built both levels; run r19 took them through the
-mended ECO stages, and the partition is signed off (SIGNOFF PASS, setup
-+0.045 ns, 42.11 mW against the goal of 48.1 mW). The top, routed again with
-the trunk's Metal5 held back at global routing (run r20), passes its ECO
-stage with 0 router violations, but its sign-off has not run yet (section
-Release 1.2). None of release 1.2's figures is a
-release figure yet. What main holds:
+`regport_rst_n`: the block reads **182.62 mW** against 243.92 mW in release
+1.1 (goal 219.5 mW), the partition 42.11 mW (goal 48.1 mW) and the top's own
+share 14.19 mW (goal 27.0 mW). Its figures are in the section Release 1.2 and
+in the targets table, and come from run r21 ("Run r21: the top's repair
+round, an electrical step and SRAM antenna diodes"), made at commit bc11e7a
+in passes on the build folder that run r18 began empty (section Release
+1.2).
 
-- The power breakdown of release 1.1 at both levels from run r17's sign-off
+Release 1.1 (commit 94f584f, run r17) stays buildable from its own commit
+(section Release 1.1). What release 1.2 holds against release 1.1:
+
+- The power breakdown of release 1.2 from run r21's sign-off power check
+  (`runs/r21/power_*.csv`, record "Run r21", section Hand-off and power), and
+  that of release 1.1 at both levels from run r17's sign-off
   power check (record "Power breakdown of release 1.1 (run r17)", `make
   power-breakdown`): the partition's 53.48 mW and the top's own 29.99 mW,
   of 243.92 mW for the block, by unit and kind of cell.
@@ -73,6 +76,18 @@ release figure yet. What main holds:
   the 75 nets that the trunk touches to 0 violations at its first attempt.
   The step still reroutes the nets that the router names, up to the
   stage's retries.
+- The top's ECO stage runs one repair round on the partition's final views
+  (the top is placed and routed against its clock-tree-stage views), and
+  finishes the round's database in a session of its own whose electrical
+  step gives the driver of each pin over its slew or capacitance limit on
+  the extracted wires a wider drive (constraints document, section Wire
+  parasitics in the flow). On run r20's top the round took fast hold from -0.064 to +0.036
+  ns, and the step mended one register output at 314 fF (run r21).
+- The partition's diode step judges each SRAM input with the pin's own
+  metal from the SRAM's LEF, which `check_antennas` leaves out, and puts a
+  diode at each input over the ratio so: two inputs of `u_exp_lo/u_sram`,
+  one of which the stricter antenna deck had found at 238.5 against 200
+  (run r21).
 
 The RTL is frozen (see the specification, section RTL freeze) at
 `TABLE_DEPTH` 8; release 1.2 changes it in the top's fail merger, for a row
@@ -84,28 +99,38 @@ mutants and coverage at both levels, placement and clock trees, global and
 detailed routing, GDS of both levels, the partition's abstracts (one corner a
 session), the core clock's skew and insertion delay across both levels,
 setup, hold and electrical items at both levels, antenna and padding at both
-levels as `signoff` judges them, the top's clock trunk on its layers, the
-reserved tracks' signal and supply shapes, the top's IR drop with the supply
-fed where the chip feeds it, an ECO stage that converges (releases 1.0 and
-1.1), the hand-off views, sign-off of both levels from a clean checkout,
-releases 1.0 and 1.1, the power breakdown of release 1.1, the register
-port's reset fault in the RTL and its test, and the rules report's judgement
-of the partition's whole trunk, and the partition of release 1.2 (run r19:
-SIGNOFF PASS, and with `--release`).
+levels as `signoff` judges them, the stricter antenna deck on the top's
+merged GDS, the top's clock trunk on its layers, the reserved tracks' signal
+and supply shapes, the top's IR drop with the supply fed where the chip
+feeds it, an ECO stage that converges, the hand-off views, sign-off of both
+levels from a clean checkout (releases 1.0 and 1.1), releases 1.0, 1.1 and
+1.2, the power goals of release 1.2 at both levels, the power breakdown of
+release 1.1, the register port's reset fault in the RTL and its test, and the
+rules report's judgement of the partition's whole trunk.
 
 Open:
 
-- release 1.2: a release run that signs off both levels, and with it the
-  top's sign-off figures, the top's power goals, the flat skew and hold
-  across both levels, the stricter antenna deck on a top whose ECO stage
-  drew the jumpers, and the hand-off views of 1.2;
-- the top's sign-off of release 1.2, on run r20's ECO database, which is
-  built (trunk step 0 violations, rules report passing) but not yet judged
-  by `signoff`;
-- `--release` on the top;
-- the whole release run does not fit one working session on this machine
-  (about 7.3 hours to the end of the top's recorded sign-off in run r17), so
-  it is planned in passes on a kept build folder (section Release 1.2);
+- release 1.2 was signed off in passes on one kept build folder (runs r18 to
+  r21), not by one `make -j2 signoff` from an empty folder: that takes
+  longer than one working session on this machine (about 7.3 hours to the
+  end of the top's recorded sign-off in run r17). In run r21 the session
+  that finishes the top's round was run by hand, with the environment that
+  `eco.tcl` gives it (`runs/r21/finish_r21.sh`), and the top's first ECO
+  session read the partition's views of run r19, which differ from run
+  r21's by at most 7.8 ps. A rebuild from committed files at commit bc11e7a
+  has not been run;
+- the flat fast hold across both levels is +0.006 ns, 29 ps less than the
+  top's sign-off reads on the partition's views for the same paths into
+  the fail merger (record "Run r21", section Sign-off); the views'
+  constraints are unchanged;
+- the flow's own final report of the top reads a database written through
+  DEF, whose extraction its timer reads back only in part, so its figures
+  are not sign-off's (constraints document, section Wire parasitics in the flow);
+- metal density: the top's drc notes that density was not checked, and
+  the top's `--release` run leaves out the kit's extra rules for a design
+  of over 10,000 cells (its `--record` run ran them), as the command
+  decides; the partitions are black boxes in the top's drc and pass their
+  own;
 - the block size, about 22% above the planned 80,000 cells.
 
 Figures name their run; runs r8 to r15 are recorded in the route records of
@@ -116,10 +141,11 @@ development", the power breakdown in "Power breakdown of release 1.1 (run
 r17)", trials t25 to t29 in "Runs t25 to t29: power trials of release 1.2",
 run r18 and trials t32 to t34 in "Run r18: first release run of 1.2",
 runs r19 and r20 and trial t41 in "Run r19: ECO stages and sign-off of
-release 1.2",
-earlier runs in the other records of runs/.
+release 1.2", run r21 and the top's sign-off of run r20 in "Run r21: the
+top's repair round, an electrical step and SRAM antenna diodes", earlier
+runs in the other records of runs/.
 
-## Release 1.2 (not yet released)
+## Release 1.2
 
 Release 1.2 is release 1.1 with less power. Each change names the row of
 the power breakdown that is its reason; its saving was measured at the
@@ -234,16 +260,44 @@ stages again (record "Run r19: ECO stages and sign-off of release 1.2",
   violations** at its first attempt (49.4 minutes), 0 antenna rules
   broken, 2 jumpers with 0 markers. The rules report passes (trunks 88.12
   to 93.52 um off Metal5 and TopMetal1 against 125.00 um).
-- Not run yet: the top's sign-off, the own scripts across both levels,
-  `--release` on the top, the hand-off views and power breakdown of 1.2.
+- Not run in run r19: the top's sign-off, the own scripts across both
+  levels, `--release` on the top, the hand-off views and power breakdown of
+  1.2; run r21 ran them.
 
-Release 1.2's release run goes on from run r20's ECO database in the kept
-folder: `make -o site-abstract -o top-eco -o signoff-site signoff`, then
-`runs/signoff.csv` committed, `signoff run --release` on the top and `make
-handoff`. Where that folder is gone, the run starts again from an empty
-folder (`make -j2 signoff`), which takes longer than one working session.
+Run r21 finished both levels in the same folder on 2026-12-28 (record "Run
+r21: the top's repair round, an electrical step and SRAM antenna diodes",
+`runs/r21/`). The top's sign-off of run r20's ECO database had failed on
+`slack` (fast hold -0.063 ns on 11 paths from the partitions' `fail_data`
+outputs into the fail merger) and `electrical` (two registers at 302 fF
+against 300), with drc, lvs and both power goals passing, and the stricter
+antenna deck had found an SRAM input of each partition at 238.5 against 200.
 
-Releases 1.0 and 1.1 stay buildable and signable from their own commits:
+- Partition (`make -o site-final signoff-site`, commit 847341b): the ECO
+  stage repeated run r19's round, and its diode step put a diode on two
+  SRAM inputs over the ratio once their own metal counts. **SIGNOFF PASS**,
+  29 checks, power_mw 42.11, setup +0.045 ns, hold +0.069 ns; with
+  `--release`, SIGNOFF PASS, 30 checks.
+- Top (`make -o top-final -o site-abstract top-eco` from run r20's routed
+  top, commit 146fc6d, then the round's finishing session by hand at commit
+  bc11e7a): trunk step 0 violations at its first attempt (47.2 minutes); the
+  round put 20 hold buffers and 14 buffers on nets over capacitance and
+  rerouted 114 nets, fast hold -0.064 to +0.036 ns; the electrical step gave
+  one relay register a wider drive (314 fF against 300 once routed) and
+  rerouted 6 nets; 2 jumpers, 0 markers.
+- Sign-off stage (`make -j2 -o site-abstract -o top-eco -o signoff-site
+  signoff`, commit bc11e7a, 1 hour 10 minutes, exit 0): the top **SIGNOFF
+  PASS**, 30 checks, setup +0.236 ns, hold +0.035 ns, power_mw **182.62**
+  (goal 219.5), own share 14.19 mW (goal 27.0), IR drop 0.64%, drc 3,971 s;
+  scan shift, reset simulation, the stricter antenna deck (no gate above
+  220; two at 200.5 and 200.3), flat timing (slow setup +0.045 ns, slow
+  hold +0.131 ns, fast hold +0.006 ns), clocks (insertion 3.655 ns, skew
+  0.655 ns), utilization, rules report and current density all pass.
+- `signoff run signoff/alanya_stx.toml --release`: SIGNOFF PASS, 31 checks.
+
+Release 1.2's sources are those of commit bc11e7a, which main keeps: `make
+-j2 signoff` builds both levels from them and signs them off, but that
+rebuild from an empty folder has not been run (see Open in the section
+Status). Releases 1.0 and 1.1 stay buildable and signable from their own commits:
 clone commit eff7cfd (release 1.0) or 94f584f (release 1.1) and follow that
 commit's README. There `make -j2 signoff` builds the release's databases and
 signs them off (release 1.1's top is the flow variant `eco1`, signed off by
@@ -354,33 +408,35 @@ release bars' output in runs/r16/.
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20; site 30 of 30 and 20 of 20 (release 1.1: top 29 of 30) | signoff mutants on the top's sources; r18 partition sign-off; release 1.1 | 423d1aa; 947b3e9; 654e21b |
 | Setup slack after the clock tree, slow, func (a trial target of the first netlist) | -0.38 ns or better | site -0.16 ns, top -0.03 ns | r8 | 1b162fc |
 | Setup slack of `scan_in` into the sites, 3.8 ns budget (a trial target of the first netlist) | 0 ns or better | +0.55 ns (was -0.89 ns in r5) | r8 | 1b162fc |
-| Global-route overflow | 0 | site 0, top 0 | r16 | eff7cfd |
-| Router violations | 0 | site 0, top 0 (after the ECO stage) | r16 | eff7cfd |
-| Setup slack at sign-off, site, slow, func | 0 ns or better | release 1.1: +0.065 ns (-0.202 ns before the ECO round); release 1.2: **+0.045 ns** after the ECO round that sizes on the extracted wires (-0.297 ns before; -0.203 ns in r18 with the round on estimates) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
-| Hold slack at sign-off, site | 0 ns or better | +0.069 ns (releases 1.1 and 1.2) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
-| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
-| Hold slack at sign-off, top | 0 ns or better | +0.054 ns, release 1.0 and the ECO's top | r16, r17 | eff7cfd, 49fd3d7 |
-| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` (release 1.1); release 1.2: 29 passed, SIGNOFF PASS (recorded); 30 with `--release` | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
+| Global-route overflow | 0 | site 0, top 0 (releases 1.0 and 1.2) | r16; r18, r20 | eff7cfd; 947b3e9, d35d27b |
+| Router violations | 0 | site 0, top 0 (after the ECO stage; releases 1.0 and 1.2) | r16; r21 | eff7cfd; bc11e7a |
+| Setup slack at sign-off, site, slow, func | 0 ns or better | release 1.1: +0.065 ns (-0.202 ns before the ECO round); release 1.2: **+0.045 ns** after the ECO round that sizes on the extracted wires (-0.297 ns before; -0.203 ns in r18 with the round on estimates) | r16, r17; r19, r21 | eff7cfd, 49fd3d7; b13cb0f, 847341b |
+| Hold slack at sign-off, site | 0 ns or better | +0.069 ns (releases 1.1 and 1.2) | r16, r17; r21 | eff7cfd, 49fd3d7; 847341b |
+| Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views, release 1.0 and the ECO's top; release 1.2: **+0.236 ns** | r16, r17; r21 | eff7cfd, 49fd3d7; bc11e7a |
+| Hold slack at sign-off, top | 0 ns or better | +0.054 ns, release 1.0 and the ECO's top; release 1.2: **+0.035 ns** fast (-0.063 ns on run r20's top without a repair round) | r16, r17; r21 | eff7cfd, 49fd3d7; bc11e7a |
+| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` (release 1.1); release 1.2: 29 passed, SIGNOFF PASS (recorded); 30 with `--release` | r16, r17; r21 | eff7cfd, 49fd3d7; 847341b |
 | Sign-off checks passed, top of release 1.0 | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r16 | eff7cfd |
 | Sign-off checks passed, ECO's top of release 1.1 | every check | 31 passed, `frozen` included, SIGNOFF PASS (recorded); 32 with `--release` | r17 | 49fd3d7; `--release` 94f584f |
+| Sign-off checks passed, top of release 1.2 | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r21 | bc11e7a |
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
-| Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels | r16, r17, check-clocks | eff7cfd, 49fd3d7 |
-| Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns) | r16, r17, check-clocks | eff7cfd, 49fd3d7 |
-| Clock trunk off its layers | 5 um a pin (125 um for a top trunk; 95 um for the site's whole trunk of 19 pins) | top 91.9, 92.6, 81.1 and 84.7 um (release 1.1); top 93.52, 89.50, 88.36 and 88.12 um (release 1.2, ECO database not yet signed off); site 37.50 um over the whole trunk, pin to every band tap (release 1.2's partition; release 1.1's figure of 1.0 um covered the pin's first two nets only) | r16, r17; r20; r18, r19, check-rules | eff7cfd, 49fd3d7; d35d27b; 59a45d5, b13cb0f |
-| Padding violations | 0 | site 0, top 0 | r16, r17, check-rules | eff7cfd, 49fd3d7 |
+| Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels (release 1.1); 3.655 ns (release 1.2) | r16, r17; r21, check-clocks | eff7cfd, 49fd3d7; bc11e7a |
+| Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns, release 1.1); 0.655 ns flat (3.000 to 3.655 ns, release 1.2) | r16, r17; r21, check-clocks | eff7cfd, 49fd3d7; bc11e7a |
+| Clock trunk off its layers | 5 um a pin (125 um for a top trunk; 95 um for the site's whole trunk of 19 pins) | top 91.9, 92.6, 81.1 and 84.7 um (release 1.1); top 93.52, 89.50, 88.36 and 88.12 um (release 1.2); site 37.50 um over the whole trunk, pin to every band tap (release 1.2's partition; release 1.1's figure of 1.0 um covered the pin's first two nets only) | r16, r17; r21, check-rules | eff7cfd, 49fd3d7; bc11e7a |
+| Padding violations | 0 | site 0, top 0 (releases 1.1 and 1.2) | r16, r17; r21, check-rules | eff7cfd, 49fd3d7; bc11e7a |
 | Antenna ratio of the top's signal gates, stricter copy of the kit's deck (not a `signoff` check) | 200 (up to 220 may stand) | release 1.0: 2 gates above, `output1015` 720.8 and `output1380` 345.4 on Metal2 (107 above in run r14) | t19 (release top, ECO stage) | eff7cfd |
 | Same, on the antenna ECO's top (release 1.1) | 200 (up to 220 may stand) | 0 above 220; both gates no longer named; 6 places between 200 and 220 listed (worst signal gate 202.2), as on release 1.0's top; at most 10 places a layer (report's limit 250) | t22; r17, check-antenna-strict | 9c834bc; 49fd3d7 |
+| Same, release 1.2, every gate of the merged GDS | 200 (up to 220 may stand) | 0 above 220; 2 signal gates between 200 and 220 (200.5 and 200.3 on Metal4); 0 places in an SRAM (run r20's top: `u_exp_lo/u_sram` input at 238.5 on Metal3) | r21, check-antenna-strict | bc11e7a |
 | ECO's changes against release 1.0's top (`[frozen]`) | no cell added, removed, resized or moved; base layers and every layer but Metal2 kept | cells_added, cells_removed, cells_resized, cells_moved 0; nets_rerouted 2; frozen PASS, 21 of 21 items | t23, signoff --only; r17, signoff --record | 9c834bc; 49fd3d7 |
-| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0; 0 tracks blocked in the hand-off's list at both levels | r16, r17, check-rules, handoff | eff7cfd, 49fd3d7 (handoff 94f584f) |
-| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; **42.11 mW**, release 1.2's partition, SIGNOFF PASS | r17; r19 | 49fd3d7; b13cb0f |
-| Power, block, four partitions included | 219.5 mW at most, from release 1.2 | 243.92 mW, release 1.1; release 1.2 not yet measured at sign-off | r17 | 49fd3d7 |
-| Power, top's own share (`power_mw - macro_power_mw`) | 27.0 mW at most, from release 1.2 | 29.99 mW, release 1.1; release 1.2 not yet measured at sign-off (13.10 mW at the clock-tree stage against release 1.1's 27.99 mW there, t26c) | r17; t26c | 49fd3d7; 2dd8fe2 |
-| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% (release 1.1); site 0.18% (release 1.2) | r16, r17; r19 | eff7cfd, 49fd3d7; b13cb0f |
-| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast | r16, r17, check-flat-timing | eff7cfd, 49fd3d7 |
-| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions (release 1.1); site 57.3% (release 1.2) | r16, r17; r19, check-utilization | eff7cfd, 49fd3d7; b13cb0f |
-| DC current density | the kit's limits | worst 45.6% (Metal1, VDD, top) | r16, r17, check-current | eff7cfd, 49fd3d7 |
-| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits | r16, r17, check-scan | eff7cfd, 49fd3d7 |
-| Control outputs after reset, gate level | none unknown | none unknown | r16, r17, check-reset | eff7cfd, 49fd3d7 |
+| Signal and supply shapes on reserved Metal5 tracks | 0 | site 0 and 0, top 0 and 0 (releases 1.1 and 1.2); 0 tracks blocked in the hand-off's list at both levels (release 1.1) | r16, r17; r21, check-rules, handoff | eff7cfd, 49fd3d7 (handoff 94f584f); bc11e7a |
+| Power, site (`power_mw`, bench workload, typical) | 48.1 mW at most, from release 1.2 | 53.48 mW, release 1.1; **42.11 mW**, release 1.2 | r17; r21 | 49fd3d7; 847341b |
+| Power, block, four partitions included | 219.5 mW at most, from release 1.2 | 243.92 mW, release 1.1; **182.62 mW**, release 1.2 | r17; r21 | 49fd3d7; bc11e7a |
+| Power, top's own share (`power_mw - macro_power_mw`) | 27.0 mW at most, from release 1.2 | 29.99 mW, release 1.1; **14.19 mW**, release 1.2 | r17; r21 | 49fd3d7; bc11e7a |
+| Static IR drop | 1.0% top, 2.0% site | top 0.81% fed at the TopMetal2 strap ends, site 0.24% (release 1.1); top 0.64%, site 0.18% (release 1.2) | r16, r17; r21 | eff7cfd, 49fd3d7; bc11e7a |
+| Flat setup slack, both levels, slow | 0 ns or better | +0.121 ns; hold +0.201 ns slow, +0.025 ns fast (release 1.1); +0.045 ns; hold +0.131 ns slow, **+0.006 ns** fast (release 1.2) | r16, r17; r21, check-flat-timing | eff7cfd, 49fd3d7; bc11e7a |
+| Final utilization | 70% at most | site 58.7%, top 62.2% of the strips between partitions (release 1.1); site 57.3%, top 59.8% (release 1.2) | r16, r17; r21, check-utilization | eff7cfd, 49fd3d7; bc11e7a |
+| DC current density | the kit's limits | worst 45.6% (Metal1, VDD, top; release 1.1); worst 26.6% (Metal1, VDD, top; release 1.2) | r16, r17; r21, check-current | eff7cfd, 49fd3d7; bc11e7a |
+| Scan shift through every chain | no broken chain | 2 site chains (1,578 and 1,577), 10 top chains, 0 wrong bits (releases 1.1 and 1.2) | r16, r17; r21, check-scan | eff7cfd, 49fd3d7; bc11e7a |
+| Control outputs after reset, gate level | none unknown | none unknown (releases 1.1 and 1.2) | r16, r17; r21, check-reset | eff7cfd, 49fd3d7; bc11e7a |
 | Site starting utilization | 52% | 52.0% (floorplan with scan, tie and tap cells; 48.6% at synthesis) | r13 | a9a41ba |
 | Die aspect ratio | 2.4:1 | 4,173.12 x 1,738.8 um | r4 | 65c4097 |
 | Channels between sites | 40 um at most | 32.40 um | r10 | 33e88b4 |
@@ -425,7 +481,10 @@ The release run r17 of release 1.1 took 5 hours 20 minutes to both levels
 through both ECOs (the site's detailed route 3 hours 56 minutes) and 2 hours
 1 minute for the top's sign-off stage run alone (its drc 6,901 s), longer
 than one working session in all: plan it in the passes of the section
-Release 1.2 on the kept build folder.
+Release 1.2 on the kept build folder. Release 1.2's sign-off stage (run
+r21: the top's `--record` sign-off, the simulations and the stricter antenna
+deck beside it, then the checks across both levels) took 1 hour 10 minutes,
+the top's drc 3,971 s of it.
 
 ## Hand-off views
 
@@ -442,8 +501,11 @@ commit and run. It fails when a view is missing or empty, and
 writes the pin table of doc/integration_pins.rst. The notes for the chip team
 are in doc/integration.rst. The top's views come from the database and
 sign-off run that `TOP_RELEASE` and `TOP_SIGNOFF` name, by default the top's
-ECO stage (`eco`) and `alanya_stx`. The views of releases 1.0 and 1.1 come
-from their own commits.
+ECO stage (`eco`) and `alanya_stx`. The views of release 1.2 were written by
+`make handoff HANDOFF_RUN=r21` at commit bc11e7a (45 files, manifest PASS;
+0 of 910 and 0 of 1,036 reserved tracks blocked; record "Run r21", section
+Hand-off and power); the views of releases 1.0 and 1.1 come from their own
+commits.
 
 ## Required tools
 
