@@ -353,8 +353,9 @@ and capacitance with 20% of each limit in hand, then setup and hold. Those
 estimates missed the routed wire in release 1.2's partition (run r18): a
 round that read +0.025 ns on them read -0.203 ns once routed and extracted,
 on a repair buffer driving 0.248 pF and a hold buffer of 0.64 ns ahead of
-it. The round legalizes with every unchanged cell locked except those within 10 um of a new
-or resized cell that no clock reaches, which may give way by a site or two,
+it. The round legalizes with every unchanged cell locked, except in the
+partition those within 10 um of a new or resized cell that no clock reaches,
+which may give way by a site or two,
 and takes back any new or resized cell whose nearest legal site lies more than
 5 um away. It takes the flow's antenna diodes off the nets that it changed,
 destroys the wires of only those nets, and routes them with a bounded number
@@ -365,8 +366,10 @@ antenna ratio, since the router also reroutes neighbours of the changed nets,
 puts a diode beside each gate that the check marks as violating and routes
 again, up to three passes, and writes one line for each round with its time,
 its changed nets and cells, its largest move and its figures before and after.
-A round that makes any figure worse is taken back. The partition runs one
-round, the top none.
+A round that makes any figure worse is taken back. Each level runs one
+round: the top's is judged on the partition's final views, where the top is
+placed and routed against the views of its clock-tree stage, and on run
+r20's top it took fast hold from -0.064 to +0.036 ns (run r21).
 
 The stage bounds the router's passes but not their time. ``eco_run.sh``
 stops a stage that has not ended within 100 minutes (``ECO_TIME_LIMIT``)
