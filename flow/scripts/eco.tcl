@@ -966,6 +966,9 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) $::env(ECO_MAX_LAYER)
 set ::env(CLOCK_ROUTING_LAYERS) [expr {$::env(ECO_MAX_LAYER) eq "TopMetal1" ? "Metal5-TopMetal1" : "Metal4-Metal5"}]
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
+if {$::env(ECO_MAX_LAYER) eq "TopMetal1"} {
+  source $::env(FLOW_SCRIPTS)/top_trunk_band.tcl
+}
 
 # Route again every signal net that the flow's router left with a violation, named in its report.
 # The partition of run r13 kept a short between cmd_addr[0] and a reserved Metal5 track's obstruction

@@ -20,12 +20,13 @@ if {$::env(MAX_ROUTING_LAYER) eq "Metal5"} {
 
 # Give the top's horizontal layers their full capacity. Its north strip is 4.2 mm long and 187 um
 # tall and carries every bus along the die, and with 15% held back the router sent about 30 nets
-# down the channels and across a partition.
+# down the channels and across a partition. The Metal5 held back over the clock trunk is set apart
+# (top_trunk_band.tcl), by the hooks that run once the trunk buffers stand: before global routing and
+# in the ECO stage. This script also runs at the floorplan, before the trunk exists.
 if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
   set_global_routing_layer_adjustment Metal3 0.0
   set_global_routing_layer_adjustment Metal5 0.0
   set_global_routing_layer_adjustment TopMetal1 0.15
-  source $::env(FLOW_SCRIPTS)/top_trunk_band.tcl
 }
 
 # Keep the clock trunk, every clock net that drives no register, on the layers of the rules

@@ -4,6 +4,7 @@ source $::env(FLOW_SCRIPTS)/padding.tcl
 
 # Apply the layer settings again, since the flow reads them only at the floorplan
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
+source $::env(FLOW_SCRIPTS)/top_trunk_band.tcl
 
 # Estimate the routed wires as sign-off extracts them, for the repairs after global routing
 source $::env(FLOW_SCRIPTS)/layer_rc.tcl

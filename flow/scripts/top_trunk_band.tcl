@@ -1,5 +1,8 @@
 # Metal5 held back for the top's clock trunk in global routing
 #
+# Sourced after fastroute.tcl by the top's hook before global routing (top_antennas.tcl) and by the
+# top's ECO stage, once the tree stage has placed the trunk buffers; it stops where none stands.
+#
 # The ECO stage draws each of the trunk's nets on one Metal5 run, within three 1.68 um bands of its
 # pins, with an obstruction on the track on each side (top_trunk_layers.tcl). A run and its shields
 # take three of the four Metal5 tracks of its band, and global routing, which runs before them, gave
