@@ -15,21 +15,6 @@ alanya_stx,setup_slack_ns,0.235929
 alanya_stx,synth_cells,14939
 alanya_stx,timed_endpoints,31764
 alanya_stx,wire_length_um,2.18171e+06
-alanya_stx_eco1,bench_cycles,13110
-alanya_stx_eco1,bench_read_mbps,8512
-alanya_stx_eco1,cell_area_um2,514041
-alanya_stx_eco1,core_area_um2,7.21138e+06
-alanya_stx_eco1,die_area_um2,7.25622e+06
-alanya_stx_eco1,excepted_endpoints,9122
-alanya_stx_eco1,exceptions,18
-alanya_stx_eco1,hold_slack_ns,0.054343
-alanya_stx_eco1,max_delays_ns,77.518
-alanya_stx_eco1,period_ns,7.518
-alanya_stx_eco1,power_mw,243.924
-alanya_stx_eco1,setup_slack_ns,0.17461
-alanya_stx_eco1,synth_cells,19033
-alanya_stx_eco1,timed_endpoints,31542
-alanya_stx_eco1,wire_length_um,2.28721e+06
 stx_site,bench_cycles,13110
 stx_site,bench_read_mbps,8512
 stx_site,cell_area_um2,418598
