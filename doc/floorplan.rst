@@ -294,7 +294,10 @@ Metal5 tracks of its band, and global routing, which comes first, would give
 those tracks to other nets. The top's global routing therefore holds back
 half of Metal5 over the trunk buffers' strip, from the westmost to the
 eastmost trunk buffer and from three bands and a shield below their rows to
-three bands and a shield above (``top_trunk_band.tcl``). Without it, the
+three bands and a shield above (``top_trunk_band.tcl``). The top's hook
+before global routing applies it after the router's layer settings, and the
+ECO stage again before its own routing; the flow also reads those settings
+at the floorplan, where no trunk buffer stands yet. Without it, the
 register bank's long data nets had their Metal5 guides in the gcell row of
 the runs of ``core_clk_trunk_4``, ``core_clk_h0`` and ``core_clk_trunk_5``
 above the fail merger, and the trunk step left 6 shorts after 10 router

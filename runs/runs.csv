@@ -78,3 +78,5 @@ r21,2026-12-28,847341b,stx_site,"6_final eco (r18's routed partition; round as i
 r21,2026-12-28,146fc6d,alanya_stx,"eco on r20's routed top (trunk step 0 violations in 47.2 min; round: 20 hold buffers, 14 capacitance buffers, 114 nets rerouted, hold -0.064 to +0.036 ns, 1 capacitance pin left on a changed net)",0.234,0.000,0.036,,0,,,,,,0.036,,
 r21,2026-12-28,1136b28,alanya_stx,"electrical step on the finished top (timer read the extraction in part: no pin named); signoff --only timing: electrical FAIL, value[18] Q 314 fF",0.236,0.000,0.035,,,,,,,,0.035,,
 r21,2026-12-28,bc11e7a,alanya_stx,"6_final eco (round's database finished with the electrical step: value[18] to sg13g2_sdfrbpq_2, 6 nets rerouted; signoff --record SIGNOFF PASS, 30 checks; own scripts PASS)",0.236,0.000,0.035,0,0,494272,59.8,25204,182.62,243.92,0.035,0.655,3.655
+r22,2026-12-28,09556ae,stx_site,"6_final eco (rebuilt from an empty build folder in passes; route 1 h 2 min, 0 violations; round as in r21; signoff --record SIGNOFF PASS, 29 checks, runs/signoff.csv unchanged)",0.045,0.000,0.069,0,0,418598,57.3,25833,42.11,53.48,0.069,,
+r22,2026-12-28,09556ae,alanya_stx,"6_final eco (rebuilt from an empty build folder in passes; band held back before global routing, 0 overflow; route 1 h 17 min; ECO stage 70 min in one make; signoff --record SIGNOFF PASS, 30 checks, runs/signoff.csv unchanged; own scripts PASS)",0.236,0.000,0.035,0,0,494272,59.8,25204,182.62,243.92,0.035,0.655,3.655

@@ -25,7 +25,12 @@ share 14.19 mW (goal 27.0 mW). Its figures are in the section Release 1.2 and
 in the targets table, and come from run r21 ("Run r21: the top's repair
 round, an electrical step and SRAM antenna diodes"), made at commit bc11e7a
 in passes on the build folder that run r18 began empty (section Release
-1.2).
+1.2). Run r22 rebuilt both levels from committed files in an empty build
+folder (flow files of commit 724e145, sign-off at 09556ae) and signed them off, with every figure equal to
+run r21's (record "Run r22: release 1.2 rebuilt from an empty build
+folder"). Commit 724e145 made that rebuild possible: from an empty folder
+the top's floorplan had stopped, since the script that holds Metal5 back
+over the clock trunk ran there before the trunk buffers stood.
 
 Release 1.1 (commit 94f584f, run r17) stays buildable from its own commit
 (section Release 1.1). What release 1.2 holds against release 1.1:
@@ -103,22 +108,19 @@ levels as `signoff` judges them, the stricter antenna deck on the top's
 merged GDS, the top's clock trunk on its layers, the reserved tracks' signal
 and supply shapes, the top's IR drop with the supply fed where the chip
 feeds it, an ECO stage that converges, the hand-off views, sign-off of both
-levels from a clean checkout (releases 1.0 and 1.1), releases 1.0, 1.1 and
+levels from a clean checkout (releases 1.0, 1.1 and 1.2), releases 1.0, 1.1 and
 1.2, the power goals of release 1.2 at both levels, the power breakdown of
 release 1.1, the register port's reset fault in the RTL and its test, and the
 rules report's judgement of the partition's whole trunk.
 
 Open:
 
-- release 1.2 was signed off in passes on one kept build folder (runs r18 to
-  r21), not by one `make -j2 signoff` from an empty folder: that takes
-  longer than one working session on this machine (about 7.3 hours to the
-  end of the top's recorded sign-off in run r17). In run r21 the session
-  that finishes the top's round was run by hand, with the environment that
-  `eco.tcl` gives it (`runs/r21/finish_r21.sh`), and the top's first ECO
-  session read the partition's views of run r19, which differ from run
-  r21's by at most 7.8 ps. A rebuild from committed files at commit bc11e7a
-  has not been run;
+- the rebuild from an empty folder (run r22) ran in six passes of `make`
+  on one folder, not as one `make -j2 signoff`: the whole takes longer than
+  one working session on this machine, and a session ended during the
+  top's ECO stage, which then ran again from its start. Each target of
+  `make -j2 signoff` ran to its end in one of the passes, and the last
+  pass, from the top's sign-off on, exited 0;
 - the flat fast hold across both levels is +0.006 ns, 29 ps less than the
   top's sign-off reads on the partition's views for the same paths into
   the fail merger (record "Run r21", section Sign-off); the views'
@@ -142,7 +144,8 @@ r17)", trials t25 to t29 in "Runs t25 to t29: power trials of release 1.2",
 run r18 and trials t32 to t34 in "Run r18: first release run of 1.2",
 runs r19 and r20 and trial t41 in "Run r19: ECO stages and sign-off of
 release 1.2", run r21 and the top's sign-off of run r20 in "Run r21: the
-top's repair round, an electrical step and SRAM antenna diodes", earlier
+top's repair round, an electrical step and SRAM antenna diodes", run r22 in
+"Run r22: release 1.2 rebuilt from an empty build folder", earlier
 runs in the other records of runs/.
 
 ## Release 1.2
@@ -294,10 +297,14 @@ antenna deck had found an SRAM input of each partition at 238.5 against 200.
   0.655 ns), utilization, rules report and current density all pass.
 - `signoff run signoff/alanya_stx.toml --release`: SIGNOFF PASS, 31 checks.
 
-Release 1.2's sources are those of commit bc11e7a, which main keeps: `make
--j2 signoff` builds both levels from them and signs them off, but that
-rebuild from an empty folder has not been run (see Open in the section
-Status). Releases 1.0 and 1.1 stay buildable and signable from their own commits:
+Release 1.2 was signed off from the sources of commit bc11e7a (run r21).
+From an empty folder those sources stop at the top's floorplan; commit
+724e145 mends the flow alone, and run r22 rebuilt both levels from its
+flow files, an empty folder and `make -j2 signoff` run in passes, and signed
+them off with the same figures (record "Run r22: release 1.2 rebuilt from
+an empty build folder", `runs/r22/`): the partition SIGNOFF PASS, 29
+checks, and the top SIGNOFF PASS, 30 checks, both with `--record` and
+`runs/signoff.csv` unchanged, and every own script passing. Releases 1.0 and 1.1 stay buildable and signable from their own commits:
 clone commit eff7cfd (release 1.0) or 94f584f (release 1.1) and follow that
 commit's README. There `make -j2 signoff` builds the release's databases and
 signs them off (release 1.1's top is the flow variant `eco1`, signed off by
@@ -414,10 +421,10 @@ release bars' output in runs/r16/.
 | Hold slack at sign-off, site | 0 ns or better | +0.069 ns (releases 1.1 and 1.2) | r16, r17; r21 | eff7cfd, 49fd3d7; 847341b |
 | Setup slack at sign-off, top, slow, func | 0 ns or better | +0.175 ns on the partition's final views, release 1.0 and the ECO's top; release 1.2: **+0.236 ns** | r16, r17; r21 | eff7cfd, 49fd3d7; bc11e7a |
 | Hold slack at sign-off, top | 0 ns or better | +0.054 ns, release 1.0 and the ECO's top; release 1.2: **+0.035 ns** fast (-0.063 ns on run r20's top without a repair round) | r16, r17; r21 | eff7cfd, 49fd3d7; bc11e7a |
-| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` (release 1.1); release 1.2: 29 passed, SIGNOFF PASS (recorded); 30 with `--release` | r16, r17; r21 | eff7cfd, 49fd3d7; 847341b |
+| Sign-off checks passed, site | every check | 29 passed, SIGNOFF PASS (recorded); 30 with `--release` (release 1.1); release 1.2: 29 passed, SIGNOFF PASS (recorded); 30 with `--release`; the same from an empty folder | r16, r17; r21; r22 | eff7cfd, 49fd3d7; 847341b; 09556ae |
 | Sign-off checks passed, top of release 1.0 | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r16 | eff7cfd |
 | Sign-off checks passed, ECO's top of release 1.1 | every check | 31 passed, `frozen` included, SIGNOFF PASS (recorded); 32 with `--release` | r17 | 49fd3d7; `--release` 94f584f |
-| Sign-off checks passed, top of release 1.2 | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release` | r21 | bc11e7a |
+| Sign-off checks passed, top of release 1.2 | every check | 30 passed, SIGNOFF PASS (recorded); 31 with `--release`; the same from an empty folder | r21; r22 | bc11e7a; 09556ae |
 | Partition clock pins, east no later | east site no later | 1.627, 1.628, 1.616, 1.613 ns west to east (flow extraction) | r14 | ea81b32 |
 | Core insertion delay | 5.1 ns at most | 3.501 ns, flat across both levels (release 1.1); 3.655 ns (release 1.2) | r16, r17; r21, check-clocks | eff7cfd, 49fd3d7; bc11e7a |
 | Skew | 0.8 ns at most | 0.575 ns flat (2.925 to 3.501 ns, release 1.1); 0.655 ns flat (3.000 to 3.655 ns, release 1.2) | r16, r17; r21, check-clocks | eff7cfd, 49fd3d7; bc11e7a |
@@ -484,7 +491,10 @@ than one working session in all: plan it in the passes of the section
 Release 1.2 on the kept build folder. Release 1.2's sign-off stage (run
 r21: the top's `--record` sign-off, the simulations and the stricter antenna
 deck beside it, then the checks across both levels) took 1 hour 10 minutes,
-the top's drc 3,971 s of it.
+the top's drc 3,971 s of it. Run r22, from an empty folder: the partition's detailed route 1
+hour 2 minutes, the top's 1 hour 17 minutes, the top's ECO stage with its report and GDS 1 hour
+10 minutes, and the sign-off stage 1 hour 14 minutes (the top's drc 3,924
+s).
 
 ## Hand-off views
 
